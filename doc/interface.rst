@@ -56,7 +56,7 @@ Lane ``n`` of ``disp_func`` is ``disp_func[24n+23:24n]``, tag ``n`` of an 8-bit 
    * - ``disp_load``
      - in
      - 4
-     - Lane ``n`` only marks the destination of a load. It takes no queue entry and only clears the ready bit of ``disp_dest_tag``.
+     - Lane ``n`` only marks the destination of a load. It takes no queue entry and only clears the ready bit of ``disp_dest_tag``. A mark with ``disp_dest_valid`` at 0 does nothing.
    * - ``disp_port``
      - in
      - 8
@@ -175,6 +175,7 @@ Lane ``n`` of ``disp_func`` is ``disp_func[24n+23:24n]``, tag ``n`` of an 8-bit 
 
 Every ``pay_`` and ``opd_`` output is a register output.
 ``pay_valid`` is 0 after reset.
+Where ``pay_valid`` of a pipe is 0, the other ``pay_`` fields of that pipe are not specified, and ``pay_left_pipe`` or ``pay_right_pipe`` is meaningful only where its bypass bit is 1.
 An operand bus whose operand is not loaded in a cycle keeps its previous value, so ``opd_left`` and ``opd_right`` are meaningful only where ``pay_valid`` is 1, the source is valid and its bypass bit is 0.
 
 Timing at the pins
@@ -254,16 +255,18 @@ The operand of a source whose producer was granted (or whose load tag arrived) k
      - The producer's result on its write bus, in the same cycle.
      - The load data, from the delay line.
    * - 3
-     - The register file. The value is written on the same edge as the read address is taken, and the block forwards it.
+     - The register file. The write is still pending when the read address is taken, and the block forwards it.
      - The load data, from the delay line.
    * - 4
      - The register file.
-     - The register file, forwarded as for k = 3 of an ALU producer.
+     - The register file, forwarded from the pending write as for k = 3 of an ALU producer.
    * - 5 and more
      - The register file.
      - The register file.
 
 In every case the operand on ``opd_*`` (or on the named bypass) is the value that the producer wrote.
+If a register has two producers within this window, the one with the smaller k decides, and an ALU producer wins over a load at equal k.
+Rename never lets this happen to a register that a waiting op reads, so it matters only to a testbench that reuses registers quickly.
 
 Dispatch flow control
 ---------------------
@@ -304,6 +307,7 @@ In each slot the block compares each write bus with what it expects.
 It writes the register that it expects, with the data on the bus, whatever ``res_valid`` and ``res_tag`` show.
 A slot in which ``res_valid`` differs from the expectation, or ``res_tag`` differs from the expected register while a write is expected, sets the bus's bit in ERROR.
 A bus that shows a result where none is expected writes nothing.
+A read of ERROR taken two cycles or more after the slot shows the bit. In the cycle of the slot and the one after it, the bit may or may not show yet.
 
 Configuration
 -------------
@@ -351,7 +355,7 @@ A request is one 16-bit word, and each request gets one 16-bit response.
    * - 1
      - WATERMARK
      - 4
-     - Free entries that every port must keep for ``disp_ready``, bits 4:0. A write below 4 stores 4, and a write above 12 stores 12, and either sets ERROR bit 6.
+     - Free entries that every port must keep for ``disp_ready``, bits 4:0. The whole 12-bit write data is compared with the range. A write below 4 stores 4, and a write above 12 (the entries of one port) stores 12, and either sets ERROR bit 6.
    * - 2
      - ERROR
      - 0
@@ -385,7 +389,7 @@ The data arrives on bus 4+j one cycle after the tag.
 The load unit must keep two rules:
 
 - A tag must not arrive before the load mark (or op) that names its register as destination has reached D1. A tag that breaks this rule is overridden by the clear at D1, and the consumers of that register wait until the register is set again.
-- The two load ports must not name one bank in the same cycle. If they do, load port 0 writes the bank, the write of load port 1 is lost, and ERROR bit 8 is set.
+- The two load ports must not name one bank in the same cycle. If they do, load port 0 writes the bank, the write of load port 1 is lost, and ERROR bit 8 is set. Both tags still wake their consumers, and consumers granted one to three cycles after the tags still get the data of their own load port from the delay line. A read of ERROR taken two cycles or more after the tags shows the bit.
 
 Reset
 -----
@@ -400,3 +404,10 @@ The register file keeps its contents.
 
 The logic leaves reset at the edge after the first cycle in which the pin is 1.
 ``disp_ready`` and ``cfg_in_ready`` are 1 in that first cycle out of reset, and a group or request can be taken in it.
+
+In the first cycle in reset the other outputs still show the registers loaded at the end of the cycle before, so ``cfg_out_valid`` (the response to a request taken as the pin fell) and ``pay_valid`` can be 1 in that cycle.
+From the second cycle in reset on, ``cfg_out_valid`` and ``pay_valid`` are 0.
+Note that a result or load data that arrives after the logic has left reset is checked like any other.
+If the pin is 0 for one cycle only, the result of an op shown in the first cycle in reset arrives in the first cycle out of reset, where no result is expected, and sets the bit of its bus in ERROR.
+Load data that follows a tag sent in the last cycle in reset does the same.
+Reset the pipes and the load unit with the block to avoid this.

@@ -66,6 +66,7 @@ module lugger_iq #(
     logic [3:0]  port_enable;
     logic [4:0]  watermark;
     logic [5:0]  bus_error;
+    logic        load_conflict;
 
     // D1 lanes from the staging register
     logic [3:0]  stage_valid;
@@ -108,7 +109,9 @@ module lugger_iq #(
     logic [1:0]  load_valid_q;
     logic [15:0] load_tag_q;
 
-    lq_config u_config (
+    lq_config #(
+        .ENTRIES (ENTRIES)
+    ) u_config (
         .clk           (clk),
         .rst_n         (rst_n),
         .cfg_in_valid  (cfg_in_valid),
@@ -118,6 +121,7 @@ module lugger_iq #(
         .cfg_out_data  (cfg_out_data),
         .cfg_out_ready (cfg_out_ready),
         .bus_error     (bus_error),
+        .load_conflict (load_conflict),
         .logic_reset   (logic_reset),
         .port_enable   (port_enable),
         .watermark     (watermark)
@@ -240,36 +244,126 @@ module lugger_iq #(
     );
 
     // R1 and R2 datapath
-    lq_datapath u_datapath (
+    logic [3:0]   read_left_enable;
+    logic [23:0]  read_left_row;
+    logic [3:0]   read_right_enable;
+    logic [23:0]  read_right_row;
+    logic [3:0]   issue_valid;
+    logic [95:0]  issue_func;
+    logic [3:0]   issue_dest_valid;
+    logic [31:0]  issue_dest_tag;
+    logic [3:0]   left_load;
+    logic [15:0]  left_bank;
+    logic [23:0]  left_delay;
+    logic [15:0]  left_late;
+    logic [3:0]   left_bypass;
+    logic [7:0]   left_pipe;
+    logic [3:0]   right_load;
+    logic [15:0]  right_bank;
+    logic [23:0]  right_delay;
+    logic [15:0]  right_late;
+    logic [3:0]   right_bypass;
+    logic [7:0]   right_pipe;
+    logic [255:0] bank_left_data;
+    logic [255:0] bank_right_data;
+    logic [383:0] delay_data;
+
+    lq_read_addr u_read_addr (
+        .clk               (clk),
+        .logic_reset       (logic_reset),
+        .grant             (grant),
+        .win_func          (win_func),
+        .win_left_valid    (win_left_valid),
+        .win_left_tag      (win_left_tag),
+        .win_left_read     (win_left_read),
+        .win_right_valid   (win_right_valid),
+        .win_right_tag     (win_right_tag),
+        .win_right_read    (win_right_read),
+        .win_dest_valid    (win_dest_valid),
+        .win_dest_tag      (win_dest_tag),
+        .load_valid_q      (load_valid_q),
+        .load_tag_q        (load_tag_q),
+        .read_left_enable  (read_left_enable),
+        .read_left_row     (read_left_row),
+        .read_right_enable (read_right_enable),
+        .read_right_row    (read_right_row),
+        .issue_valid       (issue_valid),
+        .issue_func        (issue_func),
+        .issue_dest_valid  (issue_dest_valid),
+        .issue_dest_tag    (issue_dest_tag),
+        .left_load         (left_load),
+        .left_bank         (left_bank),
+        .left_delay        (left_delay),
+        .left_late         (left_late),
+        .left_bypass       (left_bypass),
+        .left_pipe         (left_pipe),
+        .right_load        (right_load),
+        .right_bank        (right_bank),
+        .right_delay       (right_delay),
+        .right_late        (right_late),
+        .right_bypass      (right_bypass),
+        .right_pipe        (right_pipe)
+    );
+
+    lq_regfile u_regfile (
+        .clk               (clk),
+        .logic_reset       (logic_reset),
+        .read_left_enable  (read_left_enable),
+        .read_left_row     (read_left_row),
+        .read_right_enable (read_right_enable),
+        .read_right_row    (read_right_row),
+        .issue_dest_valid  (issue_dest_valid),
+        .issue_dest_tag    (issue_dest_tag),
+        .load_valid_q      (load_valid_q),
+        .load_tag_q        (load_tag_q),
+        .res_valid         (res_valid),
+        .res_tag           (res_tag),
+        .res_data          (res_data),
+        .bank_left_data    (bank_left_data),
+        .bank_right_data   (bank_right_data),
+        .delay_data        (delay_data),
+        .bus_error         (bus_error),
+        .load_conflict     (load_conflict)
+    );
+
+    lq_operand u_operand (
         .clk             (clk),
-        .logic_reset     (logic_reset),
         .scan_en         (scan_en),
-        .grant           (grant),
-        .win_func        (win_func),
-        .win_left_valid  (win_left_valid),
-        .win_left_tag    (win_left_tag),
-        .win_left_read   (win_left_read),
-        .win_right_valid (win_right_valid),
-        .win_right_tag   (win_right_tag),
-        .win_right_read  (win_right_read),
-        .win_dest_valid  (win_dest_valid),
-        .win_dest_tag    (win_dest_tag),
-        .load_valid_q    (load_valid_q),
-        .load_tag_q      (load_tag_q),
-        .res_valid       (res_valid),
-        .res_tag         (res_tag),
-        .res_data        (res_data),
-        .bus_error       (bus_error),
+        .left_load       (left_load),
+        .left_bank       (left_bank),
+        .left_delay      (left_delay),
+        .left_late       (left_late),
+        .right_load      (right_load),
+        .right_bank      (right_bank),
+        .right_delay     (right_delay),
+        .right_late      (right_late),
+        .bank_left_data  (bank_left_data),
+        .bank_right_data (bank_right_data),
+        .delay_data      (delay_data),
+        .late_data       (res_data[255:0]),
         .opd_left        (opd_left),
-        .opd_right       (opd_right),
-        .pay_valid       (pay_valid),
-        .pay_func        (pay_func),
-        .pay_dest_valid  (pay_dest_valid),
-        .pay_dest_tag    (pay_dest_tag),
-        .pay_left_bypass (pay_left_bypass),
-        .pay_left_pipe   (pay_left_pipe),
-        .pay_right_bypass(pay_right_bypass),
-        .pay_right_pipe  (pay_right_pipe)
+        .opd_right       (opd_right)
+    );
+
+    lq_payload u_payload (
+        .clk              (clk),
+        .logic_reset      (logic_reset),
+        .issue_valid      (issue_valid),
+        .issue_func       (issue_func),
+        .issue_dest_valid (issue_dest_valid),
+        .issue_dest_tag   (issue_dest_tag),
+        .left_bypass      (left_bypass),
+        .left_pipe        (left_pipe),
+        .right_bypass     (right_bypass),
+        .right_pipe       (right_pipe),
+        .pay_valid        (pay_valid),
+        .pay_func         (pay_func),
+        .pay_dest_valid   (pay_dest_valid),
+        .pay_dest_tag     (pay_dest_tag),
+        .pay_left_bypass  (pay_left_bypass),
+        .pay_left_pipe    (pay_left_pipe),
+        .pay_right_bypass (pay_right_bypass),
+        .pay_right_pipe   (pay_right_pipe)
     );
 
 endmodule

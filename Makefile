@@ -1,0 +1,99 @@
+# Lugger-IQ build
+
+FLOW_HOME ?= /opt/orfs/flow
+DESIGN_CONFIG ?= $(CURDIR)/flow/config.mk
+WORK_HOME ?= $(CURDIR)/build/flow
+FLOW_VARIANT = base
+
+# Pin the thread count, so that a rerun repeats the placement
+NUM_CORES = 8
+
+# Flops must map to DFFHQN, whose scan twin is SDFH, so DFFHQx4 is barred.
+# The platform sets this list with '=', so it can only be given on make's command line.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
+STAMPS = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
+
+.PHONY: all synth floorplan place cts route final clean
+all: place
+
+# Stage inputs
+RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_INPUTS = design.json $(RTL) constraints/func.sdc $(DESIGN_CONFIG) \
+	flow/config.mk flow/setup.tcl flow/synth_report.tcl
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/scan_insert.tcl \
+	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/place.tcl flow/check_place.tcl flow/check_sdc.tcl \
+	flow/report_paths.tcl constraints/shift.sdc
+CTS_INPUTS =
+ROUTE_INPUTS =
+FINAL_INPUTS =
+
+# Hash each stage's inputs by content, chained to the stage before.
+# A missing input hashes as missing, and its stage then fails in the flow.
+digest = $(shell (echo '$(2)'; sha256sum $(1) 2>&1) | sha256sum | cut -c1-16)
+SYNTH_HASH := $(call digest,$(SYNTH_INPUTS),$(FLOW_HOME) $(NUM_CORES) $(DONT_USE))
+FLOORPLAN_HASH := $(call digest,$(FLOORPLAN_INPUTS),$(SYNTH_HASH))
+PLACE_HASH := $(call digest,$(PLACE_INPUTS),$(FLOORPLAN_HASH))
+CTS_HASH := $(call digest,$(CTS_INPUTS),$(PLACE_HASH))
+ROUTE_HASH := $(call digest,$(ROUTE_INPUTS),$(CTS_HASH))
+FINAL_HASH := $(call digest,$(FINAL_INPUTS),$(ROUTE_HASH))
+
+# Rewrite a stage's hash file only when the hash changes, so that its date
+# moves with the content of the inputs.
+define hash_rule
+$(STAMPS)/$(1).hash: FORCE
+	@mkdir -p $$(@D)
+	@echo $(2) | cmp -s - $$@ || echo $(2) > $$@
+endef
+$(eval $(call hash_rule,synth,$(SYNTH_HASH)))
+$(eval $(call hash_rule,floorplan,$(FLOORPLAN_HASH)))
+$(eval $(call hash_rule,place,$(PLACE_HASH)))
+$(eval $(call hash_rule,cts,$(CTS_HASH)))
+$(eval $(call hash_rule,route,$(ROUTE_HASH)))
+$(eval $(call hash_rule,final,$(FINAL_HASH)))
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis
+synth: $(STAMPS)/synth.done
+$(STAMPS)/synth.done: $(STAMPS)/synth.hash
+	$(ORFS) clean_synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+# Floorplan, macros, taps and power grid
+floorplan: $(STAMPS)/floorplan.done
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
+	$(ORFS) do-floorplan
+	touch $@
+
+# Placement, then the checks that gate it
+place: $(STAMPS)/place.done
+$(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
+	$(ORFS) do-place
+	$(ORFS) check-place report-place
+	touch $@
+
+# Clock tree, routing and final reports: stock stages until their own scripts exist
+cts: $(STAMPS)/cts.done
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
+	$(ORFS) do-cts
+	touch $@
+
+route: $(STAMPS)/route.done
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
+	$(ORFS) do-route
+	touch $@
+
+final: $(STAMPS)/final.done
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+	$(ORFS) do-finish
+	touch $@
+
+clean:
+	rm -rf $(WORK_HOME)

@@ -1,0 +1,421 @@
+Lugger-IQ specification
+=======================
+
+Lugger-IQ is the integer issue queue and banked physical register file of one core of a 64-core server part.
+Rename hands it up to four micro-ops per cycle.
+It holds them in 48 entries, 12 for each of the four ALU ports, wakes them from its own grants and from two load-return tags, and issues at most one op per port per cycle.
+Issued ops read their sources from 256 physical registers of 64 bits, kept in four banks, and leave on eight registered 64-bit operand buses with their payload.
+Results come back on six write buses, four from the ALU pipes and two from the load ports.
+Peak throughput is four issues and eight operands per cycle.
+
+The block is one flat level, ``lugger_iq``, in ASAP7 at 1,176 ps (850 MHz) at the slow corner, with about 48,000 cells and eight ``fakeregfile_64x64`` macros.
+Its ports, configuration registers and every outcome that you can see from outside are given in the Lugger-IQ interface specification.
+Where this document and the interface specification differ, the interface specification is right.
+
+Pipeline
+--------
+
+An op takes the stages below.
+The cycles are those of an op taken from rename in cycle c and granted in cycle t, which is c+2 at the earliest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - Stage
+     - Cycle
+     - Work
+   * - D0
+     - c
+     - The group is captured in the staging register beside the north pins. ``disp_ready`` for the next cycle is loaded (see Dispatch flow control).
+   * - D1
+     - c+1
+     - Each op gets a free entry of its port. Its sources are looked up in the ready scoreboard and compared with this cycle's broadcast tags and with the destinations of older lanes of the group. The entries are written at the end of the cycle.
+   * - I
+     - t
+     - Wakeup, per-port oldest-ready select, bank-port grant and tag broadcast. A granted entry is freed. A winner that is not granted stays and competes again.
+   * - R1
+     - t+1
+     - The source tags go through the read-address crossbar to the macros, which register the address at the end of R1. Each operand's source is chosen by tag comparison (see Operand sources).
+   * - R2
+     - t+2
+     - Macro read data, the same-edge write fix, the operand crossbar and the bypass load the eight operand registers. The payload registers load with them.
+   * - EX
+     - t+3
+     - Outside, in the ALU pipe, which sees ``pay_*`` and ``opd_*``.
+   * - WB
+     - t+4
+     - The result arrives on its write bus at 765 ps. It is written into both copies of its bank at the end of the cycle and feeds the late bypass into R2.
+
+A producer granted in cycle T broadcasts its tag in T, so a dependent op can be granted in T+1 and back-to-back single-cycle ops issue without a gap.
+An op whose last source tag is broadcast in cycle w reaches the pipe in cycle w+4 at the earliest.
+
+Issue
+-----
+
+Each entry keeps, for each source, a ready bit and a two-bit count of the cycles since wakeup that stops at 3.
+In every cycle the entries compare their waiting source tags with six broadcast tags, the destinations of the four grants and the two load tags.
+Each port picks its oldest ready entry with a 12 x 12 age matrix.
+Lane order sets the age within one dispatch group.
+A port that is disabled by PORT_ENABLE selects nothing, and its entries keep waking up.
+
+The grant unit then takes the four winners in fixed order, port 0 first.
+Each bank has one left read port, one right read port and one write port.
+A winner is granted only if it can have every resource that it needs:
+
+- the left read port of the bank of its left source, if that source needs a bank read,
+- the right read port of the bank of its right source, if that source needs a bank read,
+- the write slot of the bank of its destination, if it has one.
+
+A source needs a bank read when its count is 3.
+A read port already taken in this cycle for the same register counts as free, so two ops can share one read.
+An op whose left and right sources are the same register takes one left and one right read, because the left copies feed only the left buses.
+
+A granted op writes in slot t+4.
+Loads announced in cycle t-1 claim the same slot, and they take their banks first.
+The load tag arrives at 590 ps, too late to take part in the grant of its own cycle, so its bank is registered at the west edge and the grant of the next cycle sees it as a flop.
+Granted ops then take the remaining banks in port order.
+There is no replay, so every granted op issues, and its result always has its slot.
+
+Operand sources
+---------------
+
+In R1 each operand compares its tag with the destinations of the ops granted one and two cycles before its own grant and with the load tags of one to three cycles before.
+The distance k found there chooses the source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - k
+     - ALU producer
+     - Load
+   * - 1
+     - The pipe's own bypass. The payload names the producing pipe, and the operand bus keeps its value.
+     - Load delay stage 2
+   * - 2
+     - Late result on the write bus, at 765 ps
+     - Load delay stage 3
+   * - 3
+     - Bank read, corrected by the bank's last-write register
+     - Load delay stage 4
+   * - 4
+     - Bank read
+     - Bank read, corrected by the last-write register
+   * - 5 and more
+     - Bank read
+     - Bank read
+
+The wake count only decides whether the grant claims a read port, and the R1 comparison alone decides where the operand comes from.
+A source that the scoreboard shows ready at D1 starts with its count at 3, even when its producer was granted only one cycle before.
+Such a source can take a read port that the bypass then makes unnecessary, but a source that needs a read always has its port.
+A load at k = 3 also spends its read for the same reason.
+
+Register file
+-------------
+
+Physical register ``p`` lives in bank ``p[1:0]``, row ``p[7:2]``.
+Each bank is a left copy and a right copy, each one ``fakeregfile_64x64`` behind the ``lq_sram_64x64`` wrapper.
+The macro is 64 words of 64 bits with one read port and one write port, both on ``clk``.
+Both copies of a bank are written together with every write-mask bit set, and the left copies feed only the four left operand buses.
+The project models the macro in ``model/fakeregfile_64x64.sv`` because the model shipped with the PDK has the wrong ports.
+
+The data of slot s is captured at the end of s in a pending-write register of its bank, next to the east edge, and both copies are written from that register at the end of s+1.
+The late result therefore only has to reach a flop in the 340 ps after its 765 ps arrival, and the macros' write pins get a whole cycle.
+A read whose address was taken at the end of s does not yet see slot s, so R2 takes the operand from the pending-write register when the read row matches.
+The model returns an unknown value for a read of a row written on the same edge, so each bank also keeps a last-write register with the row and data of the write made at the end of s+1, and R2 takes the operand from it for a read taken on that edge.
+The pending-write register covers an ALU producer at k = 3 and a load at k = 4, and the last-write register covers an ALU producer at k = 4 and a load at k = 5.
+
+Load data arrives on write bus 4 or 5 one cycle after its tag and waits in a four-stage delay line of its load port until slot L+5.
+Stages 2 to 4 also serve consumers at k = 1 to 3.
+The register file is not reset.
+
+Dispatch flow control
+---------------------
+
+``disp_ready`` is a register, so a group taken in cycle c is written into the entries only at the end of c+1.
+Two groups are therefore in flight between the ready register and the entries.
+If the ready bit counted only free entries, a port with four free entries would take one group in cycle c, show the old count again in c+1, and take a second group that finds no entry at D1.
+Its destinations would already be cleared in the scoreboard, and their consumers would wait forever.
+
+The count for each port is therefore the free entries at the start of the cycle, less the ops at D1 in this cycle, less the ops for that port in the group taken in this cycle, counted from the ``disp_`` pins.
+A group is taken in cycle c+1 only if this count was at least the watermark (never below 4) in cycle c.
+The entries free at D1 in c+2 are at least that count, because grants only add entries, so the four ops of the group always fit.
+Entries freed by grants of the current cycle are counted from the next cycle, which keeps the grant off the path into the ready register.
+
+Ready scoreboard
+----------------
+
+The block keeps a ready bit for each of the 256 registers, with eight lookups (two sources of four lanes) at D1.
+An op with a destination, and a load mark, clear the bit of the destination at D1.
+A grant sets the bit of its destination in the grant cycle, and a load tag sets its bit in the cycle in which it arrives.
+When a set and a clear meet on one register, the set wins.
+Reset sets every bit.
+
+At D1 a source is ready if its bit is set and no older lane of the group names it as destination, or if it is broadcast in this cycle.
+The broadcast wins over the older lane.
+This matters when a load tag arrives in the D1 cycle of its own load mark, which the load unit may do.
+A younger lane of that group then wakes at k = 1 from the delay line, and a later group finds the bit set.
+The interface specification gives the two rules that the load unit must keep, and the outcome when it breaks them.
+
+Configuration and reset
+-----------------------
+
+The configuration link, the packet format, the four registers and the effect of a change on traffic in flight are given under Configuration in the interface specification.
+
+Reset is synchronous, because no ASAP7 scan flop has an asynchronous reset.
+The logic is reset from a registered copy of ``rst_n``, one cycle after the pin.
+The pin itself makes the ``disp_ready`` and ``cfg_in_ready`` registers load 0, so both are low in every cycle in which the logic is in reset.
+This keeps the pin off every other path, and no transfer is accepted while the logic behind it is in reset.
+The interface specification gives the cycle-by-cycle outcome under Reset.
+
+Clocks, modes and test
+----------------------
+
+There is one clock, ``clk``, and there are no asynchronous inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 56
+
+   * - Mode
+     - Period
+     - ``scan_en``
+     - Port budgets
+   * - ``func``
+     - 1,176 ps
+     - 0
+     - As in the table of port budgets below. Capture also runs in this mode, on the functional clock and constraints.
+   * - ``shift``
+     - 10 ns
+     - 1
+     - Half the period on every input and output.
+
+Clock gates sit on the payload of each queue entry and on each operand register group.
+Each is an ``ICGx1_ASAP7_75t_L`` behind the ``lq_clock_gate`` wrapper, with its test enable on ``scan_en`` so that every gate is open in shift.
+Scan is inserted after synthesis by the project's own database script, which swaps every flop for ``SDFHx1`` and stitches 16 chains by location.
+The flow's own scan replacement fails on ASAP7.
+
+Units and size
+--------------
+
+Each unit is one module under ``rtl/`` with the prefix ``lq_``.
+The cell counts are planning figures and will be replaced by those of the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 60 16
+
+   * - Module
+     - Contents
+     - Planned cells
+   * - ``lugger_iq``
+     - Top level, ports and wiring
+     - 0
+   * - ``lq_dispatch``
+     - Staging register, free-entry search per port, ready register and watermark
+     - 2,500
+   * - ``lq_scoreboard``
+     - 256 ready bits, eight lookups, set and clear decoders
+     - 3,000
+   * - ``lq_iq_port`` (4 copies)
+     - 12 entries, six-tag wake compare, wake counts, age matrix, select
+     - 4,500 each
+   * - ``lq_grant``
+     - Bank-port check, write-slot allocation, load priority
+     - 1,000
+   * - ``lq_read_addr``
+     - Read-address crossbar and operand-source choice (R1)
+     - 1,000
+   * - ``lq_regfile``
+     - Four banks of two macros, write-data multiplexers, last-write registers, load delay line
+     - 4,000
+   * - ``lq_operand``
+     - Operand crossbar, bypass, eight operand registers
+     - 7,000
+   * - ``lq_payload``
+     - Payload pipeline to the pipes
+     - 1,000
+   * - ``lq_config``
+     - Configuration link and registers
+     - 500
+   * - ``lq_clock_gate``, ``lq_sram_64x64``
+     - Wrappers for the clock gate and the macro
+     -
+
+These add up to 38,000 cells for synthesis.
+Buffering, timing and hold repair, the clock tree and the taps bring the placed count towards the 48,000 of the outline below.
+The queue depth ``QUEUE_DEPTH`` (a multiple of 4 from 32 to 64, planned 48) moves the size most.
+It is set after the first synthesis so that the placed design comes nearest 48,000 cells, and the outline is fixed then.
+
+Floorplan
+---------
+
+The outline is sized from the scan-flop area plus about 0.085 um\ :sup:`2` for every other cell, at 47% utilization.
+Utilization counts cells, taps and macros over the core.
+It is set low because the wakeup broadcast and the operand crossbar are bound by wires rather than by cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Item
+     - Count
+     - Area (um\ :sup:`2`)
+   * - Scan flops, ``SDFHx1`` at 0.3645 um\ :sup:`2`
+     - 4,700
+     - 1,713
+   * - Other cells at about 0.085 um\ :sup:`2`
+     - 43,000
+     - 3,655
+   * - Macros, 8.36 x 28 um
+     - 8
+     - 1,873
+   * - Total
+     -
+     - 7,241
+
+At 47% the core needs 7,241 / 0.47 = 15,406 um\ :sup:`2`, which is 98.1 x 157.0 um at 1.6:1.
+Taps add about 100 um\ :sup:`2`, so the core is about 99 x 158 um, rounded to the site and row grid, with a 2.16 um margin to the die.
+The flop and cell counts are planning figures until the first synthesis.
+
+The macros stand in two columns of four, both mirrored so that their pins, which the LEF puts on the west side, face east.
+Bank 0 is at the south, and the four banks are spread evenly over the height (112 um of macros in 158 um, about 11 um between banks).
+Across the width, from the east edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Band
+     - Width (um)
+     - Contents
+   * - East band
+     - 22
+     - Operand registers, bypass and crossbar, payload registers and load delay line, sliced by bit with bit 0 at the south
+   * - Right copies
+     - 8.36
+     - Right copy of each bank, with its write-data multiplexer beside it
+   * - Channel
+     - 10
+     - Routing only. Rows shorter than 14 um beside a macro get no taps, so the channel is blocked for cells.
+   * - Left copies
+     - 8.36
+     - Left copy of each bank
+   * - West part
+     - about 50
+     - The four queue ports stacked north to south, with the grant unit and the scoreboard in their middle, the dispatch staging under the north pins and the configuration unit at the west edge
+
+The west part holds about two thirds of the cells, which is why it gets half the width.
+The east pins are interleaved by bit, so that each bit slice holds the operand and result bits of one bit position.
+The result net from its pin to the farthest bank is the tightest write path, at about 305 of its 321 ps for a 126 um trunk by hand estimate.
+Judge pin order and bank order on this net at placement.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 12 46 12 30
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - East
+     - ``res_*``, ``opd_*``, ``pay_*``
+     - 1,110
+     - M4 and M6
+   * - North
+     - ``disp_*``, ``disp_ready``
+     - 221
+     - M5 and M7
+   * - West
+     - ``ldt_*``, ``cfg_in_*``, ``cfg_out_*``, ``rst_n``
+     - 55
+     - M4 and M6
+   * - South
+     - ``clk``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 34
+     - M5 and M7
+
+At the PDK's pitches (48 nm on M4, 64 nm on M6) the 158 um east edge has about 5,700 tracks on the two layers, about five for each east pin.
+Signals and the clock are routed on M2 to M7.
+The power mesh is on M8 and M9 and the cell rails on M1 and M2, and lower straps are added only where the drop limit needs them.
+The macros' M4 supply pins are picked up from above.
+Every port is buffered at the edge.
+
+Timing budgets
+--------------
+
+Setup is checked at SS with a 5% derate on cells and nets and 35 ps of clock uncertainty.
+The macro has only a typical Liberty view, so it takes a 10% derate, which makes its 218 ps clock-to-output 240 ps and its 50 ps setup and hold 55 ps.
+Every figure that rests on these macro values is an estimate until the macro has a slow-corner view.
+The budgets take 35 ps of setup for the ``SDFHx1`` capture flop, which the SS Liberty gives as about 31 to 36 ps for fast data slews.
+Port delays count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Path
+     - Arithmetic (ps)
+     - Budget (ps)
+   * - Issue loop, from ready flop through select, grant, broadcast and wake compare back to the ready flop
+     - 1,176 - 35 - 35
+     - 1,106 derated, about 1,050 before derate
+   * - Late result, pin to operand register
+     - 1,176 - 765 - 35 - 35
+     - about 340
+   * - Late result, pin to macro write data
+     - 1,176 - 765 - 35 - 55
+     - 321 (estimate)
+   * - Load tag, pin to wake compare and bank register
+     - 1,176 - 590 - 35 - 35
+     - about 515
+   * - Macro read to operand register
+     - 1,176 - 240 - 35 - 35
+     - about 870 (estimate)
+   * - Operand or payload register to east pin
+     - 1,176 - 765 - 35
+     - 376
+   * - Dispatch pins to staging register
+     - 1,176 - 530 - 35 - 35
+     - 576
+   * - ``disp_ready`` register to pin
+     - 1,176 - 530 - 35
+     - 611
+   * - Configuration and reset pins to register
+     - 1,176 - 470 - 35 - 35
+     - 636
+   * - Configuration register to pin
+     - 1,176 - 470 - 35
+     - 671
+
+The late-result budget covers the edge buffer, the wire and the last multiplexer level, and the write-data budget covers the wire and a 4:1 multiplexer.
+The load tag reaches only the wake compare and the bank register, never the grant.
+The issue loop sets the floorplan of the queue, so keep the grant unit and the scoreboard between the four ports.
+
+Every path into the macros must also meet hold at every corner with 55 ps (estimate) plus the hold uncertainty, because the typical view gives the same hold time everywhere.
+That covers 624 macro input pins, 78 on each macro (6 read address, read enable, 6 write address, write enable and 64 write data).
+The write-mask pins are tied high and have no timing.
+Leave room in front of these pins for hold buffers.
+
+Production revision
+-------------------
+
+The base revision closes with 5 ps of hold uncertainty and a 250 ps limit on data transition.
+The production revision must reach 10 ps and 180 ps by a script on the routed base database that only resizes cells and adds buffers, touching at most 3% of the instances (about 1,440 of 48,000).
+Macros, flops, the clock tree, the pins and the outline stay fixed.
+The 624 macro inputs alone are over 40% of that allowance, so the base flow repairs hold with at least 5 ps of margin at SS and FF in both modes, and data transition with margin below 250 ps.
+Placement keeps room around the macro inputs and in the east band for the cells that the script adds.
+The script sets ``dont_touch`` on flops, macros and clock-tree cells.
+
+Reference model
+---------------
+
+``model/lugger_iq_model.py`` is a cycle model of the whole block at its ports, written from this document and the interface specification in Python with the standard library only.
+Its ``step`` method takes the pin values of one cycle, as integers under the port names of ``lugger_iq``, and returns the outputs that the block drives in that cycle.
+It keeps the queue with its age order, the scoreboard, the grant rules, the write slots, both copies of every bank, the bypass choice, the delay line, the configuration link and reset.
+It raises an error where the block would break one of its own invariants, such as an op that finds its port full at D1.
+Run its tests with ``python3 -m pytest -q model/test_model.py``.
+
+The model covers functional mode only.
+It leaves out scan and the clock gates, keeps no timing inside the cycle, and tracks unknown values only for registers that have never been written.

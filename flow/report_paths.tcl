@@ -1,0 +1,52 @@
+# Worst paths by group after placement
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# Load the slow corner and the functional constraints, with scan_en held
+set ::env(CORNERS) slow
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+unset -nocomplain ::env(LQ_SCAN_EN_FREE)
+read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+set folder $::env(REPORTS_DIR)/3_place_paths
+file mkdir $folder
+
+# Name the path groups
+set ready [get_cells g_port*.u_port.*_ready*]
+set operands [get_cells u_operand.g_operand*.operand_q*]
+set write_data [get_pins u_regfile.g_bank*.u_macro/wdata_in*]
+set load_banks [get_cells u_grant.load_*_q*]
+set scoreboard [get_cells u_scoreboard.ready_bit*]
+set groups [list \
+    issue_loop [list -from $ready -to $ready] \
+    grant_scoreboard [list -from $ready -to $scoreboard] \
+    late_result [list -from [get_ports res_data*] -to [concat $operands $write_data]] \
+    load_tag [list -from [get_ports ldt_*] -to [concat $ready $load_banks]] \
+    result_write [list -from [get_ports res_*] -to $write_data] \
+    all {}]
+
+# Report each group's worst paths and its worst slack
+set summary [open $folder/summary.txt w]
+puts $summary [format "%-17s %9s  %s" group slack_ps "worst path"]
+foreach {group selection} $groups {
+    puts "Reporting $group"
+    report_checks -path_delay max {*}$selection -group_path_count 5 -endpoint_path_count 1 \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $folder/$group.rpt
+    set path [lindex [find_timing_paths -path_delay max {*}$selection] 0]
+    if {$path eq ""} {
+        error "group $group has no timed path"
+    }
+    set line [format "%-17s %9.1f  %s -> %s" $group [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    puts $summary $line
+    puts $line
+}
+
+# Add the totals
+set line [format "wns_ps %.1f tns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $summary $line
+puts $line
+close $summary

@@ -1,0 +1,34 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is setup at the slow corner in functional mode, from the
+stage named, with ideal clocks before the clock tree. Figures rest on the macro's typical view
+and are estimates. A dash marks a figure that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - place_trial_stock_floorplan
+     - placement
+     - -1.1
+     - -1.6
+     - \-
+     - \-
+     - \-
+     - 6,696
+   * - place_project_floorplan
+     - placement
+     - -32.9
+     - -233.7
+     - \-
+     - \-
+     - \-
+     - 7,129
