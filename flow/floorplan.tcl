@@ -1,12 +1,14 @@
 # Lugger-IQ outline
 
 # Core size
-# 4,700 SDFHx1 flops (1,713 um2), 43,300 other cells at 0.085 um2 (3,681 um2), eight macros
-# (1,873 um2) and about 3,500 taps (101 um2) need 15,680 um2 of core at 47%, which is
-# 99 x 158 um at 1.6:1. The width is rounded to the 0.432 um grid of sites and M5 tracks,
-# the height to the 2.16 um grid of rows and M4 tracks.
-set ::floorplan(core_width) 98.928
-set ::floorplan(core_height) 157.68
+# The first placement at QUEUE_DEPTH 48 (run place_project_floorplan) gave 5,705 scan flops,
+# 43,300 other cells, 651 taps, 1,168 end caps and eight macros, 9,080 um2 in all, which
+# filled 58% of the planned 99 x 158 um core. At 46.4% that area needs 19,590 um2, leaving
+# about a point for the clock tree and hold buffers below the 47% target: 110.6 x 177.1 um
+# at 1.6:1. The width is rounded to the 0.432 um grid of sites and M5 tracks, the height to
+# the 2.16 um grid of rows and M4 tracks.
+set ::floorplan(core_width) 110.592
+set ::floorplan(core_height) 177.12
 set ::floorplan(core_margin) 2.16
 set ::floorplan(utilization) 0.47
 

@@ -4,8 +4,9 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set ::env(PLATFORM_DIR) $flow_home/platforms/asap7
 
-# Insertion delay from the closing notes: about 300 ps at 52,000 cells with clock wires on M5
-# and an LVT tree. The plan states no skew, so sinks are held to 5% of the 1,176 ps period.
+# An LVT tree with clock wires on M5 gave about 300 ps of insertion delay at 52,000 cells on
+# ASAP7 (signoff help closing). No skew is specified for the block, so every sink is held to
+# 5% of the 1,176 ps period.
 set insertion_limit 300.0
 set skew_limit 58.8
 
@@ -68,14 +69,14 @@ if {[info exists ::env(LQ_SPEF)] && $::env(LQ_SPEF) ne ""} {
     if {![file exists $::env(LQ_SPEF)]} {
         fail_run "$::env(LQ_SPEF) does not exist"
     }
-    puts "clock check: parasitics extracted, from $::env(LQ_SPEF)"
+    puts "clock check: reading parasitics from $::env(LQ_SPEF)"
     read_spef $::env(LQ_SPEF)
-    set parasitics extracted
+    set parasitics "parasitics from SPEF"
 } else {
     puts "clock check: parasitics estimated from placement, with the flow's wire settings"
     source $root/flow/setup.tcl
     estimate_parasitics -placement
-    set parasitics estimated
+    set parasitics "parasitics estimated"
 }
 
 # Sort the clock pins into macros and registers
@@ -162,7 +163,7 @@ proc judge {name value limit} {
         set verdict FAIL
         lappend failed $name
     }
-    puts [format "%s %s at %s: %.1f ps, limit %.1f ps (%s parasitics)" $verdict $name $corner $value $limit $parasitics]
+    puts [format "%s %s at %s: %.1f ps, limit %.1f ps (%s)" $verdict $name $corner $value $limit $parasitics]
 }
 judge "insertion delay" [lindex $all end 0] $insertion_limit
 judge "register skew" [expr {[lindex $registers end 0] - [lindex $registers 0 0]}] $skew_limit

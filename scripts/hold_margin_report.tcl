@@ -97,18 +97,18 @@ if {[info exists ::env(LQ_SPEF)] && $::env(LQ_SPEF) ne ""} {
     if {![file exists $::env(LQ_SPEF)]} {
         fail_run "$::env(LQ_SPEF) does not exist"
     }
-    puts "hold margin: parasitics extracted, from $::env(LQ_SPEF)"
+    puts "hold margin: reading parasitics from $::env(LQ_SPEF)"
     read_spef $::env(LQ_SPEF)
-    set parasitics extracted
+    set parasitics "parasitics from SPEF"
 } elseif {[info exists ::env(LQ_ESTIMATE)] && $::env(LQ_ESTIMATE) eq "1"} {
     puts "hold margin: parasitics estimated from placement (LQ_ESTIMATE=1), not a record"
     source $root/flow/setup.tcl
     estimate_parasitics -placement
-    set parasitics estimated
+    set parasitics "parasitics estimated, not a record"
 } else {
     fail_run "set LQ_SPEF to the database's parasitics, or LQ_ESTIMATE=1 for a trial estimate"
 }
-set where "$corner $mode, $parasitics parasitics"
+set where "$corner $mode, $parasitics"
 
 # Count the instances that the production script may touch
 set instances 0
@@ -121,6 +121,7 @@ set allowance [expr {int($eco_share * $instances)}]
 
 # Find the hold misses
 puts "hold margin: timing hold at $hold_uncertainty ps of uncertainty"
+report_worst_slack -min
 set hold_misses [sta::endpoint_violation_count min]
 set paths [find_timing_paths -path_delay min -group_path_count $listed -endpoint_path_count 1 -sort_by_slack \
     -slack_max 0]
@@ -150,21 +151,21 @@ foreach line [split $slew_report "\n"] {
         continue
     }
     set pin [sta::find_pin $name]
-    if {$pin ne "NULL"} {
-        if {[sta::is_clock $pin]} {
-            continue
-        }
-        set net [$pin net]
-        set net_name [expr {$net eq "NULL" ? $name : [get_full_name $net]}]
-    } else {
-        set net_name $name
+    if {$pin eq "NULL"} {
+        incr unread
+        continue
     }
+    if {[sta::is_clock $pin]} {
+        continue
+    }
+    set net [$pin net]
+    set net_name [expr {$net eq "NULL" ? $name : [get_full_name $net]}]
     if {![dict exists $worst $net_name] || [lindex [dict get $worst $net_name] 0] < $slew} {
         dict set worst $net_name [list $slew $name]
     }
 }
 if {$unread} {
-    fail_run "$unread lines of the transition report could not be read"
+    fail_run "$unread lines of the transition report could not be read or named no pin"
 }
 set slow_nets [dict size $worst]
 set ranked {}

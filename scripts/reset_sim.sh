@@ -28,7 +28,7 @@ done
 models=("$cell_dir"/asap7sc7p5t_*_RVT_TT_*.v)
 [ ${#models[@]} -eq 5 ] && [ -f "${models[0]}" ] || fail "expected 5 RVT cell model files in $cell_dir, found ${#models[@]}"
 macro_model="$root/model/fakeregfile_64x64.sv"
-bench="$root/tests/cases/reset_sim_tb.v"
+bench="$root/tests/cases/reset_sim_tb.sv"
 [ -f "$macro_model" ] || fail "$macro_model is missing"
 [ -f "$bench" ] || fail "$bench is missing"
 
@@ -117,6 +117,10 @@ timeout 1800 iverilog -g2012 -o "$work/reset_sim.vvp" -s reset_sim_tb \
     "${models[@]}" "$work/flavours.v" "$work/physical.v" "$macro_model" $sources "$bench" \
     > "$work/compile.log" 2>&1
 status=$?
+
+# Show the compiler's messages
+# Icarus notes every edge-sensitive ifnone path of the cell models, which it skips and which
+# only carry timing, so those lines are left out.
 grep -v 'sorry: ifnone with an edge-sensitive path' "$work/compile.log" | tail -20
 [ $status -eq 0 ] || fail "iverilog stopped with code $status, see $work/compile.log"
 
