@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
 STAMPS = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 
-.PHONY: all synth floorplan place cts route final clean
+.PHONY: all synth floorplan place cts grt route final clean
 all: place
 
 # Stage inputs
@@ -28,7 +28,8 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/scan_insert.tcl \
 	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/place.tcl flow/check_place.tcl flow/check_sdc.tcl \
 	flow/report_paths.tcl constraints/shift.sdc
-CTS_INPUTS =
+CTS_INPUTS = flow/clock.mk flow/clock_prepare.tcl flow/clock.tcl
+GRT_INPUTS =
 ROUTE_INPUTS =
 FINAL_INPUTS =
 
@@ -39,7 +40,8 @@ SYNTH_HASH := $(call digest,$(SYNTH_INPUTS),$(FLOW_HOME) $(NUM_CORES) $(DONT_USE
 FLOORPLAN_HASH := $(call digest,$(FLOORPLAN_INPUTS),$(SYNTH_HASH))
 PLACE_HASH := $(call digest,$(PLACE_INPUTS),$(FLOORPLAN_HASH))
 CTS_HASH := $(call digest,$(CTS_INPUTS),$(PLACE_HASH))
-ROUTE_HASH := $(call digest,$(ROUTE_INPUTS),$(CTS_HASH))
+GRT_HASH := $(call digest,$(GRT_INPUTS),$(CTS_HASH))
+ROUTE_HASH := $(call digest,$(ROUTE_INPUTS),$(GRT_HASH))
 FINAL_HASH := $(call digest,$(FINAL_INPUTS),$(ROUTE_HASH))
 
 # Rewrite a stage's hash file only when the hash changes, so that its date
@@ -53,6 +55,7 @@ $(eval $(call hash_rule,synth,$(SYNTH_HASH)))
 $(eval $(call hash_rule,floorplan,$(FLOORPLAN_HASH)))
 $(eval $(call hash_rule,place,$(PLACE_HASH)))
 $(eval $(call hash_rule,cts,$(CTS_HASH)))
+$(eval $(call hash_rule,grt,$(GRT_HASH)))
 $(eval $(call hash_rule,route,$(ROUTE_HASH)))
 $(eval $(call hash_rule,final,$(FINAL_HASH)))
 
@@ -79,21 +82,34 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
 	$(ORFS) check-place report-place
 	touch $@
 
-# Clock tree, routing and final reports: stock stages until their own scripts exist
+# Clock tree, with the macros on the register tree and repair against the built tree
 cts: $(STAMPS)/cts.done
 $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 	$(ORFS) do-cts
 	touch $@
 
-route: $(STAMPS)/route.done
-$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
-	$(ORFS) do-route
+# Global routing with incremental repair and antenna repair
+grt: $(STAMPS)/grt.done
+$(STAMPS)/grt.done: $(STAMPS)/grt.hash $(STAMPS)/cts.done
+	$(ORFS) do-5_1_grt
 	touch $@
 
+# Detailed routing and filler cells
+route: $(STAMPS)/route.done
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Final database, parasitics, reports and GDS
 final: $(STAMPS)/final.done
 $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
 	$(ORFS) do-finish
+	$(ORFS) do-gds
 	touch $@
 
 clean:
 	rm -rf $(WORK_HOME)
+
+# Continuous integration, hand-off views and the full sign-off build
+include flow/ci.mk
+include flow/handoff.mk

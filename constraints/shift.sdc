@@ -11,7 +11,9 @@ set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads at every port
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 10 [get_ports *]
+# Supply ports are left out, because a load on them crashes the timer once its graph is built.
+set_load 10 [all_inputs]
+set_load 10 [all_outputs]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -64,3 +64,6 @@ check-place:
 
 report-place:
 	$(OPENROAD_CMD) $(PROJECT_DIR)/flow/report_paths.tcl 2>&1 | tee $(LOG_DIR)/3_9_report_paths.log
+
+# Clock tree, routing and finishing
+include $(PROJECT_DIR)/flow/clock.mk

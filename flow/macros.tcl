@@ -66,14 +66,14 @@ foreach side {left right} {
   }
 }
 
-# Block the channel
-# Rows in the channel would be shorter than min_row once the halos are cut, so it is kept
-# for routing only.
-set channel_x1 [[[dict get $columns left 0] getBBox] xMax]
-set channel_x2 [[[dict get $columns right 0] getBBox] xMin]
-set channel_y1 [[[dict get $columns left 0] getBBox] yMin]
-set channel_y2 [[[dict get $columns left 3] getBBox] yMax]
-odb::dbBlockage_create $block $channel_x1 $channel_y1 $channel_x2 $channel_y2
-puts [format "macros: channel blockage %.3f to %.3f um wide %.3f" \
-  [expr {double($channel_x1) / $dbu}] [expr {double($channel_x2) / $dbu}] \
-  [expr {double($channel_x2 - $channel_x1) / $dbu}]]
+# Block the channel beside each bank
+# Rows in the channel would be shorter than min_row once the halos are cut, so the channel
+# beside each bank is kept for routing only. Rows between the banks run across it.
+foreach bank {0 1 2 3} {
+  set left_box [[dict get $columns left $bank] getBBox]
+  set right_box [[dict get $columns right $bank] getBBox]
+  odb::dbBlockage_create $block [$left_box xMax] [$left_box yMin] [$right_box xMin] [$left_box yMax]
+  puts [format "macros: bank %d channel blockage %.3f to %.3f um, %.3f um wide" $bank \
+    [expr {double([$left_box xMax]) / $dbu}] [expr {double([$right_box xMin]) / $dbu}] \
+    [expr {double([$right_box xMin] - [$left_box xMax]) / $dbu}]]
+}

@@ -241,17 +241,20 @@ def check_keepouts(report, block, plan, columns):
 
     if columns:
         left, right = columns
-        x1, x2 = left[0].getBBox().xMax(), right[0].getBBox().xMin()
-        y1, y2 = left[0].getBBox().yMin(), left[3].getBBox().yMax()
-        blocked = any(not blockage.isSoft() and blockage.getBBox().xMin() <= x1 and blockage.getBBox().xMax() >= x2
-                      and blockage.getBBox().yMin() <= y1 and blockage.getBBox().yMax() >= y2
-                      for blockage in block.getBlockages())
-        inside = [inst.getName() for inst in block.getInsts()
-                  if inst.isPlaced() and not inst.getMaster().isBlock()
-                  and inst.getBBox().xMax() > x1 and inst.getBBox().xMin() < x2
-                  and inst.getBBox().yMax() > y1 and inst.getBBox().yMin() < y2]
-        report.check("channel blockage", blocked and not inside,
-                     f"hard blockage {'over' if blocked else 'missing from'} the channel, {len(inside)} cells in it")
+        for bank in range(4):
+            x1, x2 = left[bank].getBBox().xMax(), right[bank].getBBox().xMin()
+            y1, y2 = left[bank].getBBox().yMin(), left[bank].getBBox().yMax()
+            blocked = any(not blockage.isSoft() and blockage.getBBox().xMin() <= x1
+                          and blockage.getBBox().xMax() >= x2
+                          and blockage.getBBox().yMin() <= y1 and blockage.getBBox().yMax() >= y2
+                          for blockage in block.getBlockages())
+            inside = [inst.getName() for inst in block.getInsts()
+                      if inst.isPlaced() and not inst.getMaster().isBlock()
+                      and inst.getBBox().xMax() > x1 and inst.getBBox().xMin() < x2
+                      and inst.getBBox().yMax() > y1 and inst.getBBox().yMin() < y2]
+            report.check(f"bank {bank} channel blockage", blocked and not inside,
+                         f"hard blockage {'over' if blocked else 'missing from'} the channel beside bank {bank}, "
+                         f"{len(inside)} cells in it")
 
 
 def check_pins(report, block):
