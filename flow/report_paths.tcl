@@ -18,14 +18,16 @@ file mkdir $folder
 set ready [get_cells g_port*.u_port.*_ready*]
 set operands [get_cells u_operand.g_operand*.operand_q*]
 set write_data [get_pins u_regfile.g_bank*.u_macro/wdata_in*]
+set pending [get_cells u_regfile.g_bank*.pending_*]
 set load_banks [get_cells u_grant.load_*_q*]
 set scoreboard [get_cells u_scoreboard.ready_bit*]
 set groups [list \
     issue_loop [list -from $ready -to $ready] \
     grant_scoreboard [list -from $ready -to $scoreboard] \
-    late_result [list -from [get_ports res_data*] -to [concat $operands $write_data]] \
+    late_result [list -from [get_ports res_data*] -to $operands] \
     load_tag [list -from [get_ports ldt_*] -to [concat $ready $load_banks]] \
-    result_write [list -from [get_ports res_*] -to $write_data] \
+    result_write [list -from [get_ports res_*] -to $pending] \
+    pending_write [list -from $pending -to $write_data] \
     all {}]
 
 # Report each group's worst paths and its worst slack

@@ -32,3 +32,19 @@ and are estimates. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 7,129
+   * - place_channel_taps
+     - detailed placement, stopped on 67 taps in the channel
+     - +0.6 (flow's view before legalization)
+     - 0.0
+     - \-
+     - \-
+     - \-
+     - \-
+   * - place_outline
+     - placement
+     - -40.1
+     - -5,239.7
+     - \-
+     - \-
+     - \-
+     - 7,212
