@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
 STAMPS = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 
-.PHONY: all synth floorplan place cts grt route final picture clean
+.PHONY: all synth floorplan place_gp place cts grt route final picture clean
 all: place
 
 # Stage inputs
@@ -26,6 +26,7 @@ SYNTH_INPUTS = design.json $(RTL) constraints/func.sdc $(DESIGN_CONFIG) \
 	flow/config.mk flow/setup.tcl flow/synth_report.tcl
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/scan_insert.tcl \
 	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_GP_INPUTS = flow/scan_insert.tcl
 PLACE_INPUTS = flow/place.tcl flow/check_place.tcl flow/check_sdc.tcl \
 	flow/report_paths.tcl constraints/shift.sdc
 CTS_INPUTS = flow/clock.mk flow/clock_prepare.tcl flow/clock.tcl
@@ -35,10 +36,11 @@ FINAL_INPUTS =
 
 # Hash each stage's inputs by content, chained to the stage before.
 # A missing input hashes as missing, and its stage then fails in the flow.
-digest = $(shell (echo '$(2)'; sha256sum $(1) 2>&1) | sha256sum | cut -c1-16)
+digest = $(shell (echo '$(2)'; sha256sum $(1) </dev/null 2>&1) | sha256sum | cut -c1-16)
 SYNTH_HASH := $(call digest,$(SYNTH_INPUTS),$(FLOW_HOME) $(NUM_CORES) $(DONT_USE))
 FLOORPLAN_HASH := $(call digest,$(FLOORPLAN_INPUTS),$(SYNTH_HASH))
-PLACE_HASH := $(call digest,$(PLACE_INPUTS),$(FLOORPLAN_HASH))
+PLACE_GP_HASH := $(call digest,$(PLACE_GP_INPUTS),$(FLOORPLAN_HASH))
+PLACE_HASH := $(call digest,$(PLACE_INPUTS),$(PLACE_GP_HASH))
 CTS_HASH := $(call digest,$(CTS_INPUTS),$(PLACE_HASH))
 GRT_HASH := $(call digest,$(GRT_INPUTS),$(CTS_HASH))
 ROUTE_HASH := $(call digest,$(ROUTE_INPUTS),$(GRT_HASH))
@@ -53,6 +55,7 @@ $(STAMPS)/$(1).hash: FORCE
 endef
 $(eval $(call hash_rule,synth,$(SYNTH_HASH)))
 $(eval $(call hash_rule,floorplan,$(FLOORPLAN_HASH)))
+$(eval $(call hash_rule,place_gp,$(PLACE_GP_HASH)))
 $(eval $(call hash_rule,place,$(PLACE_HASH)))
 $(eval $(call hash_rule,cts,$(CTS_HASH)))
 $(eval $(call hash_rule,grt,$(GRT_HASH)))
@@ -75,10 +78,16 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
 	$(ORFS) do-floorplan
 	touch $@
 
-# Placement, then the checks that gate it
+# Global placement, after which the scan chains are stitched
+place_gp: $(STAMPS)/place_gp.done
+$(STAMPS)/place_gp.done: $(STAMPS)/place_gp.hash $(STAMPS)/floorplan.done
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+# Resizing and detailed placement, then the checks that gate them
 place: $(STAMPS)/place.done
-$(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
-	$(ORFS) do-place
+$(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/place_gp.done
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(ORFS) check-place report-place
 	touch $@
 

@@ -23,7 +23,14 @@ foreach corner $::env(CORNERS) {
         read_liberty -corner $corner $library
     }
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+
+# Read the detailed placement, or the database that LQ_PLACE_DB names
+set database 3_place.odb
+if {[info exists ::env(LQ_PLACE_DB)]} {
+    set database $::env(LQ_PLACE_DB)
+}
+puts "Reading $database"
+read_db $::env(RESULTS_DIR)/$database
 
 # Read the mode's own SDC as sign-off reads it, with scan_en held
 unset -nocomplain ::env(LQ_SCAN_EN_FREE)

@@ -16,6 +16,6 @@ gui::show {
     gui::set_display_controls "Misc/Instances/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
     set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-    save_image -resolution [expr {$height / 600.0}] $::env(LQ_PICTURE)
+    save_image -resolution [expr {$height / 1500.0}] $::env(LQ_PICTURE)
     puts "picture: wrote $::env(LQ_PICTURE)"
 } false

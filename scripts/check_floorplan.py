@@ -144,7 +144,12 @@ def check_settings(report, settings):
                  else f"the flow also sets {', '.join(overrides)}")
 
 
-def check_outline(report, block, plan):
+def is_legalized(path):
+    """False for a database from before detailed placement (stages 3_1 to 3_4)."""
+    return re.match(r"3_[1-4]_", path.name) is None
+
+
+def check_outline(report, block, plan, legalized):
     print("outline", flush=True)
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
@@ -161,8 +166,10 @@ def check_outline(report, block, plan):
         used += master.getWidth() * master.getHeight() / dbu / dbu
     percent = 100.0 * used / (width * height)
     target = 100.0 * plan["utilization"]
+    stage = "as placed" if legalized else "from global placement, before resizing"
     report.check("utilization", abs(percent - target) <= UTILIZATION_TOLERANCE,
-                 f"{percent:.1f}% (cells, taps and macros over the core), target {target:.0f} +- {UTILIZATION_TOLERANCE}")
+                 f"{percent:.1f}% (cells, taps and macros over the core, {stage}), "
+                 f"target {target:.0f} +- {UTILIZATION_TOLERANCE}")
 
 
 def check_macros(report, block, plan):
@@ -217,7 +224,7 @@ def check_macros(report, block, plan):
     return [columns["left"], columns["right"]]
 
 
-def check_keepouts(report, block, plan, columns):
+def check_keepouts(report, block, plan, columns, legalized):
     print("keep-outs", flush=True)
     dbu = block.getDbUnitsPerMicron()
     halo = round(plan["macro_halo"] * dbu) - 1
@@ -228,11 +235,17 @@ def check_keepouts(report, block, plan, columns):
                 if box.xMin() < macro.xMax() + margin and box.xMax() > macro.xMin() - margin
                 and box.yMin() < macro.yMax() + margin and box.yMax() > macro.yMin() - margin]
 
-    crowded = [inst.getName() for inst in block.getInsts()
-               if not inst.getMaster().isBlock() and inst.isPlaced() and near(inst.getBBox(), halo)]
+    # Judge the rows before detailed placement, which keeps every cell on a row
+    if legalized:
+        kind = "cell"
+        crowded = [inst.getName() for inst in block.getInsts()
+                   if not inst.getMaster().isBlock() and inst.isPlaced() and near(inst.getBBox(), halo)]
+    else:
+        kind = "row"
+        crowded = [row.getName() for row in block.getRows() if near(row.getBBox(), halo)]
     report.check("macro halos", not crowded,
-                 f"no cell within {plan['macro_halo']} um of a macro" if not crowded
-                 else f"{len(crowded)} cells inside a halo, such as {crowded[0]}")
+                 f"no {kind} within {plan['macro_halo']} um of a macro" if not crowded
+                 else f"{len(crowded)} {kind}s inside a halo, such as {crowded[0]}")
 
     short = [row.getName() for row in block.getRows() if row.getBBox().dx() < plan["min_row"] * dbu]
     report.check("row length", not short,
@@ -249,12 +262,12 @@ def check_keepouts(report, block, plan, columns):
                           and blockage.getBBox().yMin() <= y1 and blockage.getBBox().yMax() >= y2
                           for blockage in block.getBlockages())
             inside = [inst.getName() for inst in block.getInsts()
-                      if inst.isPlaced() and not inst.getMaster().isBlock()
+                      if legalized and inst.isPlaced() and not inst.getMaster().isBlock()
                       and inst.getBBox().xMax() > x1 and inst.getBBox().xMin() < x2
                       and inst.getBBox().yMax() > y1 and inst.getBBox().yMin() < y2]
             report.check(f"bank {bank} channel blockage", blocked and not inside,
                          f"hard blockage {'over' if blocked else 'missing from'} the channel beside bank {bank}, "
-                         f"{len(inside)} cells in it")
+                         + (f"{len(inside)} cells in it" if legalized else "cells not legalized yet"))
 
 
 def check_pins(report, block):
@@ -400,6 +413,14 @@ def check_power(report, block):
 
 
 def main():
+    # Rerun under OpenROAD's Python, which alone has the odb module
+    try:
+        import odb  # noqa: F401
+    except ImportError:
+        if Path(sys.executable).name.startswith("openroad"):
+            raise
+        os.execvp("openroad", ["openroad", "-python", "-exit", "-no_splash", str(Path(__file__).resolve()), *sys.argv[1:]])
+
     parser = argparse.ArgumentParser(description="Hold a placed Lugger-IQ database and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("odb", type=Path, help="placed database")
     parser.add_argument("--config", type=Path, default=ROOT / "flow" / "config.mk", help="the flow's design configuration")
@@ -422,9 +443,13 @@ def main():
         database = odb.dbDatabase.create()
         odb.read_db(database, str(args.odb))
         block = database.getChip().getBlock()
-        check_outline(report, block, plan)
+        legalized = is_legalized(args.odb)
+        if not legalized:
+            print(f"{args.odb.name} is from before detailed placement, "
+                  "so keep-outs are judged by its rows and blockages, not its cells", flush=True)
+        check_outline(report, block, plan, legalized)
         columns = check_macros(report, block, plan)
-        check_keepouts(report, block, plan, columns)
+        check_keepouts(report, block, plan, columns, legalized)
         check_pins(report, block)
         check_scan(report, block)
         check_power(report, block)

@@ -1,0 +1,21 @@
+# Continuous integration
+
+PLACE_GP_DB = $(WORK_HOME)/results/asap7/lugger_iq/$(FLOW_VARIANT)/3_3_place_gp.odb
+
+# A checkout without the locked files next to it gets lock as not applicable, and the
+# other checks still decide the verdict. The placement checks skip cell legality on the
+# global placement, because its cells are legalized only by detailed placement.
+.PHONY: ci
+ci:
+	@echo "ci: reference model"
+	python3 -m pytest -q model/test_model.py
+	@echo "ci: sign-off on the RTL"
+	signoff run signoff/lugger_iq.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci_rtl
+	@echo "ci: synthesis, floorplan and global placement"
+	$(MAKE) --no-print-directory place_gp
+	@echo "ci: macro, supply and constraint checks on the global placement"
+	LQ_PLACE_DB=3_3_place_gp.odb $(ORFS) check-place
+	@echo "ci: early sign-off on the global placement"
+	signoff run signoff/lugger_iq.toml --early $(PLACE_GP_DB) -j $(NUM_CORES) --out build/signoff/ci_early
+	@echo "ci: floorplan and scan targets"
+	python3 scripts/check_floorplan.py $(PLACE_GP_DB)
