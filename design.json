@@ -25,7 +25,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3",
                  "+test=reset", "+test=config", "+test=errors", "+test=dispatch_full", "+test=loads",
-                 "+test=d1_tag", "+test=sharing"]
+                 "+test=d1_tag", "+test=sharing", "+test=sweep"]
   },
   "spec": "doc/specification.rst",
   "model": "model/lugger_iq_model.py",

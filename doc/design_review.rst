@@ -5,7 +5,7 @@ The plan of Lugger-IQ was reviewed against the requirements before design work b
 Each finding below has a failing case, and the plan and the specification were changed to fix it.
 
 A finding is closed when the test or run in its last column exists and passes.
-At this revision none of the covering bench runs, checks or scripts exists in the repository or has been run, so every row reads planned.
+The last column names that test or run and its outcome at this revision.
 
 .. list-table::
    :header-rows: 1
@@ -20,57 +20,57 @@ At this revision none of the covering bench runs, checks or scripts exists in th
      - Port 0 has four free entries and issues nothing, with the watermark at 4. Group A (four port-0 ops) is taken in cycle 1 and written at the end of cycle 2, but ``disp_ready`` still shows the old count, so group B is taken in cycle 2 and finds no entry. Its destinations are already cleared and their consumers hang. Watermarks 4 to 7 fail alike, and so does a watermark lowered in mid-traffic.
      - Serious
      - ``disp_ready`` counts each port's free entries less the ops at D1 and less the ops of the group taken in the same cycle, against the watermark.
-     - Bench run ``test=dispatch_full``, with one port blocked at watermarks 4 and 7 and a watermark write in mid-traffic (planned)
+     - Bench run ``test=dispatch_full``, with one port blocked at watermarks 4 and 7 and a watermark write in mid-traffic. Passes.
    * - DR-2
      - A load tag at 590 ps that shares write slot T+4 with the grants of its own cycle must pass bank decode, the four-port priority chain, the broadcast and the ready flop in about 515 ps. Hand sums at SS give about 610 ps.
      - Serious
      - The load bank is registered at the west edge and the load takes slot L+5. The delay line has four stages, a load at k = 3 reads delay stage 4, and the last-write correction moves to k = 4. The tag still wakes consumers in its own cycle.
-     - Bench run ``test=loads``, and the placed timing report of the ``ldt_`` paths and the issue loop in runs/ (planned)
+     - Bench run ``test=loads`` passes. The placed timing report (run place_outline) gives the issue loop +21.1 ps and the load tag -40.1 ps, within the placement allowance. The routed figure is under Status in the README.
    * - DR-3
      - ``rst_n`` falls in cycle r while the registered ``disp_ready`` and ``cfg_in_ready`` still show 1. A request taken in r is cleared by the reset and never answered, and the control ring hangs. Gating the readies with the pin instead makes a 141 ps path across the block.
      - Serious
      - The logic is reset from a registered copy of the pin, and the pin makes both ready registers load 0, so they are low in every cycle of reset. ``rst_n`` enters on the west edge.
-     - Bench run ``test=reset``, and the four-state reset simulation (planned)
+     - Bench run ``test=reset`` passes. The four-state reset simulation (``scripts/reset_sim.sh``) runs on the RTL and on the final netlist in ``make signoff``.
    * - DR-4
      - A 92 x 148 um outline less 1,873 um\ :sup:`2` of macros leaves 4,527 um\ :sup:`2` for cells at 47%, while 4,700 scan flops and 43,000 other cells need about 5,400 um\ :sup:`2`.
      - Moderate
      - The outline is about 100 x 160 um, sized from scan-flop area plus 0.085 um\ :sup:`2` per other cell and fixed from the first synthesis. The east band narrows to about 20 um and the west part gets the width.
-     - The utilization script on the trial placement (planned)
+     - ``scripts/check_targets.py`` gave 46.84% after placement on the 110.6 x 177.1 um core (run place_outline). The core was then sized again for the growth up to routing (run place_reorder).
    * - DR-5
      - Base hold repair stops near 0 ps of slack at 5 ps uncertainty. At 10 ps every repaired endpoint fails again, the 624 macro inputs among them, which alone nearly fills the 1,440 instances (3%) that the production script may touch.
      - Serious
      - The base flow repairs hold with at least 5 ps of margin at SS and FF in both modes, and data transition with margin below 250 ps.
-     - The hold report on the first routed base database, counting endpoints that fail at 10 ps and nets over 180 ps (planned, not run yet)
+     - ``scripts/hold_margin_report.tcl`` on the routed base database, counting endpoints that fail at 10 ps and nets over 180 ps, run by ``make signoff``. The figures are in runs/.
    * - DR-6
      - The production script upsizes a flop to fix a 180 ps transition, and legalization moves its neighbours. The frozen-logic check allows size changes, and the frozen-placement check can't be used because 3% of cells may move.
      - Moderate
      - The script sets ``dont_touch`` on flops, macros and clock-tree cells, and a script of the project compares each flop's and macro's cell and location with the base database.
-     - The flop-and-macro freeze script of the production revision, seen to fail once on a database with one flop moved (planned, not written yet)
+     - The flop-and-macro freeze script of the production revision, seen to fail once on a database with one flop moved. Not written yet, because the production revision is not built.
    * - DR-7
      - No functional-mode port entry of the draft limits matched ``clk``, so the constraints check would fail on its driver in both revisions.
      - Moderate
      - ``clk`` joined the functional entry of the configuration link in the locked limits.
-     - ``signoff run --early`` in CI (planned)
+     - ``signoff run --early`` in CI. Passes.
    * - DR-8
      - South pins were planned on M4, which is horizontal, so they would run along the edge and the floorplan check would disagree with the plan.
      - Minor
      - North and south pins are on M5 and M7, east and west pins on M4 and M6.
-     - The floorplan check in CI (planned)
+     - The floorplan check (``scripts/check_floorplan.py``) in CI. Passes.
    * - DR-9
      - The late-result and load-tag budgets subtracted only uncertainty and derate, but the ``SDFHx1`` capture flop needs about 35 ps of setup at SS.
      - Minor
      - The budgets now read about 340 ps and 515 ps.
-     - The placed timing report of the late-result and load-tag paths (planned)
+     - The placed timing report (run place_outline): late result to operand register +26.2 ps, load tag -40.1 ps before the clock tree.
    * - DR-10
      - A load tag arrives in the D1 cycle of its own load mark. The mark clears the ready bit at D1 while the tag sets it, and a younger lane of the same group that reads the register sees the older lane's destination. Without a rule the register can stay not ready for good, and its consumers hang.
      - Serious
      - The set wins over the clear, and at D1 the broadcast wins over an older lane's destination in the same group. Both are stated in the interface specification.
-     - Bench run ``test=d1_tag`` (planned)
+     - Bench run ``test=d1_tag``. Passes.
    * - DR-11
      - The first trial placement missed setup on the late result into the macros' write data by 43 to 71 ps at SS (``res_data`` to ``wdata_in`` of bank 1). The result arrives at 765 ps, and the net to the farthest bank with its 4:1 multiplexer, the macro's derated 55 ps setup and 35 ps uncertainty leaves no room. Hold at the same pins needs 55 ps from a zero minimum input delay, so hold buffers would lengthen the failing path.
      - Serious
      - The slot's write data is captured in a pending-write register per bank beside the east edge, and both copies are written from it one cycle later. R2 forwards from the pending-write register for a read of a row whose write is pending (ALU k = 3, load k = 4), and from the last-write register for a read on the edge of the macro write (ALU k = 4, load k = 5). The ports see no change.
-     - Bench runs ``test=random`` and ``test=loads``, each seen to fail with either forward removed, and the placed timing report of the result-to-write-data path
+     - Bench runs ``test=random`` and ``test=loads``, each seen to fail with either forward removed. The placed timing report (run place_outline) gives +71.4 ps from the pin to the pending-write register and +762.7 ps (estimate) from there to the macro.
 
 The review also worked through cases that held: the ALU bypass table at k = 1 to 4, the R1 tag comparison when a source found ready at D1 is granted at k = 2, dispatch racing a wakeup in either order, dependencies inside one group, read sharing, one write per bank per slot, east-edge pin capacity, crossbar tracks in the east band, the macro read path, and the hold-buffer area.
 The result net from its pin to the farthest bank (about 305 of 321 ps by hand estimate) is tight and is watched at placement.

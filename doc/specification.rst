@@ -196,6 +196,14 @@ Each is an ``ICGx1_ASAP7_75t_L`` behind the ``lq_clock_gate`` wrapper, with its 
 Scan is inserted after synthesis by the project's own database script, which swaps every flop for ``SDFHx1`` and stitches 16 chains by location.
 The flow's own scan replacement fails on ASAP7.
 
+The clock tree is built in three steps.
+
+1. The 16 clock pins of the macros are taken off the clock net, and the tree is built for the 5,989 flops and 56 clock gates with ``BUFx12f``, ``BUFx8`` and ``BUFx4`` buffers in clusters of at most 20 sinks within 25 um. Wire delay is estimated on M5. The clock gates are sinks of the top of the tree, and each gate drives a subtree of its own for its 51 entry flops or 64 operand flops.
+2. Each macro clock pin is joined to a leaf net of the register tree, the one with the earliest arrival among those whose driver lies within 30 um, so that the macros are clocked with the flops around them rather than ahead of them.
+3. The scan chains are reordered so that flops of one leaf net follow each other. Each chain keeps its flops and its ends, and from each flop the next is the nearest unused flop of the same leaf within 10 um, or else the next flop of the old chain. A shift hop between two leaves needs a hold buffer about half the time, and a hop within one leaf does not.
+
+The constraints are then read again with the tree built, so that the port delays count from the registers' mean clock arrival, and setup, hold (with 10 ps of margin beyond the 5 ps uncertainty) and transitions (to 200 ps) are repaired against the propagated clocks.
+
 Units and size
 --------------
 
@@ -251,36 +259,34 @@ It is set after the first synthesis so that the placed design comes nearest 48,0
 Floorplan
 ---------
 
-The outline is sized from the scan-flop area plus about 0.085 um\ :sup:`2` for every other cell, at 47% utilization.
-Utilization counts cells, taps and macros over the core.
+The outline is sized for 47% utilization, which counts cells, taps and macros over the core.
 It is set low because the wakeup broadcast and the operand crossbar are bound by wires rather than by cells.
+The plan sized it from the scan-flop area plus about 0.085 um\ :sup:`2` for every other cell, which gave 99 x 158 um.
+The first placement on that core filled 58%, so the core is now sized from placed and repaired designs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 50 25 25
 
-   * - Item
-     - Count
-     - Area (um\ :sup:`2`)
-   * - Scan flops, ``SDFHx1`` at 0.3645 um\ :sup:`2`
-     - 4,700
-     - 1,713
-   * - Other cells at about 0.085 um\ :sup:`2`
-     - 43,000
-     - 3,655
-   * - Macros, 8.36 x 28 um
-     - 8
-     - 1,873
-   * - Total
-     -
-     - 7,241
+   * - Stage (run)
+     - Cells, taps and macros (um\ :sup:`2`)
+     - Share of a 20,292 um\ :sup:`2` core
+   * - Placed (place_outline)
+     - 9,175
+     - 45.2%
+   * - Clock tree and hold repair (cts_first)
+     - 9,600
+     - 47.3%
+   * - Routed, about 3% more
+     - about 9,900
+     - about 48.8%
 
-At 47% the core needs 7,241 / 0.47 = 15,406 um\ :sup:`2`, which is 98.1 x 157.0 um at 1.6:1.
-Taps add about 100 um\ :sup:`2`, so the core is about 99 x 158 um, rounded to the site and row grid, with a 2.16 um margin to the die.
-The flop and cell counts are planning figures until the first synthesis.
+Utilization must stay within 47 plus or minus 2 points at every stage, which needs a core of 20,200 to 20,400 um\ :sup:`2`.
+The core is 113.184 x 179.28 um (1.58:1), on the site and M5 grid in width and the row and M4 grid in height, with a 2.16 um margin to the die.
+Reordering the scan chains by clock leaf (see Clocks, modes and test) removes most of the shift hold buffers, so the routed share is expected below the figure in the table.
 
 The macros stand in two columns of four, both mirrored so that their pins, which the LEF puts on the west side, face east.
-Bank 0 is at the south, and the four banks are spread evenly over the height (112 um of macros in 158 um, about 11 um between banks).
+Bank 0 is at the south, and the four banks are spread evenly over the height, with about 17 um between banks.
 Across the width, from the east edge:
 
 .. list-table::
@@ -298,18 +304,17 @@ Across the width, from the east edge:
      - Right copy of each bank, with its write-data multiplexer beside it
    * - Channel
      - 10
-     - Routing only. Rows shorter than 14 um beside a macro get no taps, so the channel is blocked for cells.
+     - Routing only beside each bank. Rows shorter than 14 um beside a macro get no taps, so the channel is blocked for cells from the south to the north edge of each bank. The rows between banks run across it.
    * - Left copies
      - 8.36
      - Left copy of each bank
    * - West part
-     - about 50
+     - about 64
      - The four queue ports stacked north to south, with the grant unit and the scoreboard in their middle, the dispatch staging under the north pins and the configuration unit at the west edge
 
-The west part holds about two thirds of the cells, which is why it gets half the width.
+The west part holds about two thirds of the cells, which is why it gets more than half the width.
 The east pins are interleaved by bit, so that each bit slice holds the operand and result bits of one bit position.
-The result net from its pin to the farthest bank is the tightest write path, at about 305 of its 321 ps for a 126 um trunk by hand estimate.
-Judge pin order and bank order on this net at placement.
+The late result is captured in a pending-write register per bank beside the east edge (finding DR-11), so no result net runs from its pin to a macro in the same cycle.
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -336,7 +341,7 @@ Judge pin order and bank order on this net at placement.
      - 34
      - M5 and M7
 
-At the PDK's pitches (48 nm on M4, 64 nm on M6) the 158 um east edge has about 5,700 tracks on the two layers, about five for each east pin.
+At the PDK's pitches (48 nm on M4, 64 nm on M6) the 179 um east edge has about 6,500 tracks on the two layers, about six for each east pin.
 Signals and the clock are routed on M2 to M7.
 The power mesh is on M8 and M9 and the cell rails on M1 and M2, and lower straps are added only where the drop limit needs them.
 The macros' M4 supply pins are picked up from above.

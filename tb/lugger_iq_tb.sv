@@ -25,6 +25,11 @@ module lugger_iq_tb;
     localparam int GEN_RANDOM   = 1;
     localparam int GEN_WORKLOAD = 2;
 
+    // wake cases of the read-claim sweep
+    localparam int WAKE_AT_D1     = 0;
+    localparam int WAKE_IN_QUEUE  = 1;
+    localparam int WAKE_BEFORE_D1 = 2;
+
     // pins
     logic         clk = 1'b0;
     logic         rst_n = 1'b0;
@@ -267,6 +272,9 @@ module lugger_iq_tb;
     bit [23:0]   order_accepted [$];
     bit [23:0]   order_issued [$];
 
+    // registers of the ops that the sweep parks in each entry, -1 for none
+    int          sweep_parked [PORTS][ENTRIES];
+
     // ------------------------------------------------------------------
     // architectural registers as the neighbours see them
 
@@ -295,6 +303,7 @@ module lugger_iq_tb;
     int          last_k = 5;
     int          d1_rounds = 24;
     int          churn_rounds = 30;
+    int          chain_links = 3;
     int          scatter_rounds = 30;
 
     function automatic logic [23:0] next_func();
@@ -490,6 +499,11 @@ module lugger_iq_tb;
     longint      cnt_load_before = 0;
     longint      cnt_load_after = 0;
     longint      cnt_d1_tag = 0;
+    longint      cnt_probe [2][2];
+    longint      cnt_first = 0;
+    longint      cnt_order = 0;
+    longint      cnt_pairs = 0;
+    longint      cnt_chain = 0;
     bit [3:0]    hist_alu_bank [8];
     bit [3:0]    hist_load_bank [8];
 
@@ -2503,6 +2517,713 @@ module lugger_iq_tb;
         end
     endtask
 
+    // One group of four ops that each read one register of a row, all on one side
+    function automatic group_t row_readers(int base, int shift, int side);
+        group_t group;
+        int     own;
+        int     port;
+        group = idle_group();
+        for (int lane = 0; lane < 4; lane++) begin
+            own = base + (lane + shift) % 4;
+            port = (lane + shift + side) % 4;
+            if (side == 0) begin
+                group[lane] = make_op(port, own, -1, -1);
+            end
+            if (side == 1) begin
+                group[lane] = make_op(port, -1, own, -1);
+            end
+        end
+        return group;
+    endfunction
+
+    // Every lane clears every register, and every lookup sees it clear and then set
+    task automatic sweep_clears();
+        group_t group;
+        int     base;
+        int     marked;
+        for (int turn = 0; turn < 4; turn++) begin
+            for (int row = 0; row < REGS / 4; row++) begin
+                base = 4 * row;
+
+                // Mark one register of the row in each lane
+                group = idle_group();
+                for (int lane = 0; lane < 4; lane++) begin
+                    marked = base + (lane + turn) % 4;
+                    if (!can_allocate(marked)) begin
+                        fail($sformatf("r%0d is still in use at the scoreboard sweep", marked));
+                    end
+                    claim_dest(marked, 1'b1);
+                    group[lane] = make_mark(marked);
+                end
+                group_queue.push_back(group);
+
+                // Readers of the marked row wait, each on one register
+                group_queue.push_back(row_readers(base, turn + 1, 0));
+                group_queue.push_back(row_readers(base, turn + 2, 1));
+                while (group_queue.size() > 0) begin
+                    cycle();
+                end
+                run(2);
+
+                // Set the row from both load ports, two banks a cycle
+                for (int pair = 0; pair < 2; pair++) begin
+                    for (int j = 0; j < 2; j++) begin
+                        force_ldt_valid[j] = 1'b1;
+                        force_ldt_tag[j] = 8'(base + (2 * pair + j + turn) % 4);
+                    end
+                    cycle();
+                end
+
+                // Later readers find the row set
+                group_queue.push_back(row_readers(base, turn + 3, 0));
+                group_queue.push_back(row_readers(base, turn, 1));
+            end
+            drain(1000);
+        end
+    endtask
+
+    // Every pipe sets every register, and a group two places later reads it from the scoreboard
+    task automatic sweep_grant_sets();
+        group_t group;
+        int     base;
+        int     dest;
+        for (int turn = 0; turn < 4; turn++) begin
+            for (int row = 0; row < REGS / 4 + 2; row++) begin
+                if (row < REGS / 4) begin
+                    base = 4 * row;
+                    group = idle_group();
+                    for (int lane = 0; lane < 4; lane++) begin
+                        dest = base + lane;
+                        if (!can_allocate(dest)) begin
+                            fail($sformatf("r%0d is still in use at the grant sweep", dest));
+                        end
+                        claim_dest(dest, 1'b0);
+                        group[lane] = make_op((lane + turn) % 4, -1, -1, dest);
+                    end
+                    group_queue.push_back(group);
+                end
+                if (row >= 2) begin
+                    base = 4 * (row - 2);
+                    group = idle_group();
+                    for (int lane = 0; lane < 4; lane++) begin
+                        group[lane] = make_op((lane + turn + 1) % 4, base + lane, -1, -1);
+                    end
+                    group_queue.push_back(group);
+                end
+            end
+            drain(1000);
+        end
+    endtask
+
+    function automatic int entry_of(int port, logic [23:0] func);
+        for (int i = 0; i < ENTRIES; i++) begin
+            if (m_queue[port][i].busy && m_queue[port][i].op.func == func) begin
+                return i;
+            end
+        end
+        return -1;
+    endfunction
+
+    // Count the free entries of a port, only those below limit if it is not negative
+    function automatic int free_entries(int port, int limit);
+        int count;
+        count = 0;
+        for (int i = 0; i < ENTRIES; i++) begin
+            if (!m_queue[port][i].busy && (limit < 0 || i < limit)) begin
+                count++;
+            end
+        end
+        return count;
+    endfunction
+
+    // Park one op in the lowest free entry of a port, on a register that only its own tag sets
+    task automatic park_entry(int port);
+        group_t group;
+        int     hold;
+        int     entry;
+        hold = allocate_dest(-1, 1'b1);
+        group = idle_group();
+        group[0] = make_mark(hold);
+        group[1] = make_op(port, hold, -1, -1);
+        group_queue.push_back(group);
+        dispatch_all();
+        entry = entry_of(port, group[1].func);
+        if (entry < 0) begin
+            fail($sformatf("the parked op of port %0d is not in the queue", port));
+            stop_on_error();
+        end
+        sweep_parked[port][entry] = hold;
+    endtask
+
+    task automatic release_entry(int port, int entry);
+        int waited;
+        force_ldt_valid[0] = 1'b1;
+        force_ldt_tag[0] = 8'(sweep_parked[port][entry]);
+        sweep_parked[port][entry] = -1;
+        cycle();
+        waited = 0;
+        while (m_queue[port][entry].busy) begin
+            if (waited == 20) begin
+                fail($sformatf("the parked op in entry %0d of port %0d did not leave", entry, port));
+                stop_on_error();
+            end
+            cycle();
+            waited++;
+        end
+    endtask
+
+    // Release parked entries of a port, the highest first, until four are free
+    task automatic make_room(int port);
+        int victim;
+        while (free_entries(port, -1) < 4) begin
+            victim = -1;
+            for (int i = 0; i < ENTRIES; i++) begin
+                if (sweep_parked[port][i] >= 0) begin
+                    victim = i;
+                end
+            end
+            if (victim < 0) begin
+                fail($sformatf("no parked entry of port %0d to release", port));
+                stop_on_error();
+            end
+            release_entry(port, victim);
+        end
+    endtask
+
+    // Put an op into a chosen entry of a port. Parked ops are released until four entries are free,
+    // and fillers parked on their own registers take the free entries below the chosen one.
+    task automatic place_op(int port, int entry, lane_t op);
+        group_t group;
+        int     below;
+        int     holds [4];
+        int     target_lane;
+        int     needed;
+        int     found;
+
+        if (m_queue[port][entry].busy) begin
+            if (sweep_parked[port][entry] < 0) begin
+                fail($sformatf("entry %0d of port %0d is not parked", entry, port));
+                stop_on_error();
+            end
+            release_entry(port, entry);
+        end
+        while (free_entries(port, entry) > 3) begin
+            park_entry(port);
+        end
+        make_room(port);
+
+        // Mark the fillers' registers
+        below = free_entries(port, entry);
+        group = idle_group();
+        for (int filler = 0; filler < below; filler++) begin
+            holds[filler] = allocate_dest(-1, 1'b1);
+            group[filler] = make_mark(holds[filler]);
+        end
+        if (below > 0) begin
+            group_queue.push_back(group);
+            dispatch_all();
+        end
+
+        // Fillers go in lanes below the op
+        target_lane = below + rnd(4 - below);
+        needed = below;
+        group = idle_group();
+        for (int lane = 0; lane < target_lane; lane++) begin
+            if (needed > 0 && (target_lane - lane == needed || chance(500))) begin
+                needed--;
+                group[lane] = make_op(port, holds[needed], -1, -1);
+            end
+        end
+        group[target_lane] = op;
+        group_queue.push_back(group);
+        dispatch_all();
+
+        for (int lane = 0; lane < target_lane; lane++) begin
+            found = entry_of(port, group[lane].func);
+            if (group[lane].valid && found >= 0) begin
+                sweep_parked[port][found] = int'(group[lane].left_tag);
+            end
+        end
+        found = entry_of(port, op.func);
+        if (found != entry) begin
+            fail($sformatf("an op for entry %0d of port %0d went to entry %0d", entry, port, found));
+            stop_on_error();
+        end
+    endtask
+
+    // Two ops of one port wait on one register in chosen entries, the first one written older.
+    // Their tag wakes both, so they are the only requests and the older one must go first.
+    task automatic pair_case(int port, int older, int younger);
+        group_t group;
+        int     shared;
+        lane_t  first;
+        lane_t  second;
+        int     waited;
+        make_room(port);
+        shared = allocate_dest(-1, 1'b1);
+        group = idle_group();
+        group[rnd(4)] = make_mark(shared);
+        group_queue.push_back(group);
+        dispatch_all();
+        first = make_op(port, shared, chance(500) ? pick_stable(-1) : -1, -1);
+        place_op(port, older, first);
+        second = make_op(port, chance(500) ? pick_stable(-1) : -1, shared, -1);
+        place_op(port, younger, second);
+
+        force_ldt_valid[0] = 1'b1;
+        force_ldt_tag[0] = 8'(shared);
+        cycle();
+        begin_cycle();
+        for (int i = 0; i < ENTRIES; i++) begin
+            if (entry_ready(m_queue[port][i]) != (i == older || i == younger)) begin
+                fail($sformatf("entries %0d and %0d of port %0d are not the only requests", older, younger, port));
+            end
+        end
+        if (c_winner[port] != older) begin
+            fail($sformatf("entry %0d of port %0d is not the oldest request", older, port));
+        end
+        cnt_pairs++;
+        end_cycle();
+        waited = 0;
+        while (m_queue[port][older].busy || m_queue[port][younger].busy) begin
+            if (waited == 10) begin
+                fail($sformatf("entries %0d and %0d of port %0d did not leave", older, younger, port));
+                stop_on_error();
+            end
+            cycle();
+            waited++;
+        end
+    endtask
+
+    // Leave ops waiting in every entry of a port through a reset, so that each entry's next op finds
+    // its own state from D1 alone. Their two registers stay reserved until the port's sweep ends,
+    // because no tag may wake the emptied entries before their first use.
+    task automatic reset_full_port(int port, output int left, output int right);
+        group_t group;
+        left = allocate_dest(-1, 1'b1);
+        right = allocate_dest(-1, 1'b1);
+        reg_reserved[left] = 1'b1;
+        reg_reserved[right] = 1'b1;
+        group = idle_group();
+        group[0] = make_mark(left);
+        group[1] = make_mark(right);
+        group_queue.push_back(group);
+        for (int row = 0; row < ENTRIES / 4; row++) begin
+            group = idle_group();
+            for (int lane = 0; lane < 4; lane++) begin
+                group[lane] = make_op(port, left, right, -1);
+            end
+            group_queue.push_back(group);
+        end
+        dispatch_all();
+        if (free_entries(port, -1) != 0) begin
+            fail($sformatf("port %0d is not full before the reset", port));
+        end
+        pin_request = 1'b0;
+        run(2);
+        pin_request = 1'b1;
+        run(2);
+    endtask
+
+    // The first op in an entry after the reset has both sources ready at D1 and goes at once, so it
+    // must take both bank reads
+    task automatic first_use(int port, int entry);
+        lane_t op;
+        op = make_op(port, pick_stable(-1), pick_stable(-1), -1);
+        place_op(port, entry, op);
+        cycle();
+        if (m_queue[port][entry].busy) begin
+            fail($sformatf("the first op in entry %0d of port %0d did not go at once", entry, port));
+        end
+        cnt_first++;
+    endtask
+
+    // An op in a chosen entry meets an op of another port on one bank read port. Its probed source
+    // wakes at D1, in the queue or before D1, and its other source holds the grant k cycles after that.
+    task automatic probe_case(int port, int entry, int side, int wake, int k, int lane);
+        int     fillers;
+        int     bank;
+        int     probe;
+        int     gate;
+        int     other;
+        int     hold;
+        int     partner_port;
+        int     target_lane;
+        int     found;
+        bit     need;
+        lane_t  target;
+        lane_t  partner;
+        group_t group;
+        entry_t state;
+        longint d1;
+        longint probe_cycle;
+        longint gate_cycle;
+        longint grant_cycle;
+
+        fillers = entry > 8 ? entry - 8 : 0;
+        bank = rnd(4);
+        probe = -1;
+        if (wake == WAKE_BEFORE_D1) begin
+            probe = pick_stable(bank);
+        end
+        if (wake != WAKE_BEFORE_D1) begin
+            probe = allocate_dest(bank, 1'b1);
+        end
+        gate = allocate_dest((bank + 1 + rnd(3)) % 4, 1'b1);
+        hold = -1;
+        if (fillers > 0) begin
+            hold = allocate_dest(-1, 1'b1);
+        end
+        other = pick_stable(bank);
+        for (int attempt = 0; attempt < attempts && other == probe; attempt++) begin
+            other = pick_stable(bank);
+        end
+        if (probe < 0 || gate < 0 || other < 0 || other == probe || (fillers > 0 && hold < 0)) begin
+            fail("no registers left for the read-claim probe");
+            stop_on_error();
+        end
+        partner_port = (port + 1 + rnd(3)) % 4;
+
+        // Mark the loaded registers and queue the partner behind the gate
+        group = idle_group();
+        group[0] = make_mark(gate);
+        if (wake != WAKE_BEFORE_D1) begin
+            group[1] = make_mark(probe);
+        end
+        if (fillers > 0) begin
+            group[2] = make_mark(hold);
+        end
+        if (side == 0) begin
+            partner = make_op(partner_port, other, gate, -1);
+        end
+        if (side == 1) begin
+            partner = make_op(partner_port, gate, other, -1);
+        end
+        group[3] = partner;
+        group_queue.push_back(group);
+
+        // Fillers take the free entries below the one under test
+        group = idle_group();
+        for (int filler = 0; filler < fillers; filler++) begin
+            group[filler] = make_op(port, hold, -1, -1);
+        end
+        target_lane = lane >= fillers ? lane : fillers + rnd(4 - fillers);
+        if (side == 0) begin
+            target = make_op(port, probe, gate, -1);
+        end
+        if (side == 1) begin
+            target = make_op(port, gate, probe, -1);
+        end
+        group[target_lane] = target;
+        group_queue.push_back(group);
+        while (group_queue.size() > 0) begin
+            cycle();
+        end
+        d1 = cyc + 1;
+
+        // Time the two tags
+        probe_cycle = NEVER;
+        gate_cycle = d1 + rnd(3);
+        if (wake == WAKE_AT_D1) begin
+            probe_cycle = d1;
+            gate_cycle = d1 + k - 1;
+        end
+        if (wake == WAKE_IN_QUEUE) begin
+            probe_cycle = d1 + 1 + rnd(2);
+            gate_cycle = probe_cycle + k - 1;
+        end
+        grant_cycle = gate_cycle + 1;
+
+        while (cyc < grant_cycle + 1) begin
+            begin_cycle();
+            if (cyc == probe_cycle) begin
+                force_ldt_valid[0] = 1'b1;
+                force_ldt_tag[0] = 8'(probe);
+            end
+            if (cyc == gate_cycle) begin
+                force_ldt_valid[1] = 1'b1;
+                force_ldt_tag[1] = 8'(gate);
+            end
+            if (cyc == grant_cycle) begin
+                found = entry_of(port, target.func);
+                if (found != entry) begin
+                    fail($sformatf("the probed op of port %0d is in entry %0d, expected %0d", port, found, entry));
+                end else if (c_winner[port] != entry || c_winner[partner_port] < 0 ||
+                             m_queue[partner_port][c_winner[partner_port]].op.func != partner.func) begin
+                    fail($sformatf("the probed op in entry %0d of port %0d did not meet its partner", entry, port));
+                end else begin
+                    state = m_queue[port][entry];
+                    need = side == 0 ? needs_read(1'b1, state.left_old, state.left_wake)
+                                     : needs_read(1'b1, state.right_old, state.right_wake);
+                    if (need != (wake == WAKE_BEFORE_D1 || k >= 3)) begin
+                        fail($sformatf("the probed op in entry %0d of port %0d has the wrong wake count", entry, port));
+                    end
+                    cnt_probe[side][need]++;
+                end
+            end
+            end_cycle();
+        end
+
+        // Release the fillers
+        if (fillers > 0) begin
+            force_ldt_valid[0] = 1'b1;
+            force_ldt_tag[0] = 8'(hold);
+            run(fillers + 2);
+        end
+    endtask
+
+    // Ops woken at D1 follow each other into one entry, each written in the cycle after the one before it
+    // leaves, and each meets a partner of another port on its bank read port
+    task automatic probe_chain(int port, int entry, int side);
+        int          probes [4];
+        logic [23:0] funcs [4];
+        longint      taken [4];
+        int          other;
+        int          partner_port;
+        int          link_lane;
+        int          next;
+        int          waited;
+        lane_t       link;
+        lane_t       partner;
+        group_t      group;
+        group_t      chain [$];
+
+        // Mark the probed registers
+        group = idle_group();
+        for (int index = 0; index < chain_links; index++) begin
+            probes[index] = allocate_dest(-1, 1'b1);
+            group[index] = make_mark(probes[index]);
+        end
+        group_queue.push_back(group);
+        dispatch_all();
+
+        for (int index = 0; index < chain_links; index++) begin
+            other = pick_stable(probes[index] % 4);
+            partner_port = (port + 1 + rnd(3)) % 4;
+            if (side == 0) begin
+                link = make_op(port, probes[index], -1, -1);
+                partner = make_op(partner_port, other, -1, -1);
+            end
+            if (side == 1) begin
+                link = make_op(port, -1, probes[index], -1);
+                partner = make_op(partner_port, -1, other, -1);
+            end
+            link_lane = rnd(4);
+            group = idle_group();
+            group[link_lane] = link;
+            group[(link_lane + 1 + rnd(3)) % 4] = partner;
+            chain.push_back(group);
+            funcs[index] = link.func;
+            taken[index] = NEVER;
+        end
+
+        // Offer each group two cycles after the one before, and tag its probe at its D1
+        next = 0;
+        waited = 0;
+        while (taken[chain_links - 1] == NEVER || cyc < taken[chain_links - 1] + 2) begin
+            begin_cycle();
+            for (int index = 0; index < next; index++) begin
+                if (cyc == taken[index] + 1) begin
+                    force_ldt_valid[0] = 1'b1;
+                    force_ldt_tag[0] = 8'(probes[index]);
+                end
+                if (cyc == taken[index] + 2 && index > 0 && taken[index] == taken[index - 1] + 2 &&
+                    c_winner[port] == entry && m_queue[port][entry].op.func == funcs[index]) begin
+                    cnt_chain++;
+                end
+            end
+            if (next < chain_links && group_queue.size() == 0 && (next == 0 || cyc >= taken[next - 1] + 2)) begin
+                group_queue.push_back(chain[next]);
+            end
+            end_cycle();
+            if (next < chain_links && last_taken_cycle == cyc) begin
+                taken[next] = cyc;
+                next++;
+            end
+            waited++;
+            if (waited == 60) begin
+                fail($sformatf("the chain in entry %0d of port %0d was not taken", entry, port));
+                stop_on_error();
+            end
+        end
+    endtask
+
+    // Below entry 8 the entries are parked one by one, and above it fillers of the same group take the lower free entries
+    task automatic probe_port(int port);
+        int fillers;
+        int left;
+        int right;
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            sweep_parked[port][entry] = -1;
+        end
+        reset_full_port(port, left, right);
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            first_use(port, entry);
+
+            // Release the first op's fillers
+            for (int entry_above = 8; entry_above < ENTRIES; entry_above++) begin
+                if (sweep_parked[port][entry_above] >= 0) begin
+                    release_entry(port, entry_above);
+                end
+            end
+
+            // Probe each side, with every lane at a wake in D1
+            fillers = entry > 8 ? entry - 8 : 0;
+            for (int side = 0; side < 2; side++) begin
+                for (int lane = fillers; lane < 4; lane++) begin
+                    probe_case(port, entry, side, WAKE_AT_D1, 1 + (lane + side) % 2, lane);
+                end
+                probe_case(port, entry, side, WAKE_AT_D1, 3, -1);
+                probe_case(port, entry, side, WAKE_IN_QUEUE, 1 + rnd(2), -1);
+                probe_case(port, entry, side, WAKE_IN_QUEUE, 3, -1);
+                probe_case(port, entry, side, WAKE_BEFORE_D1, 0, -1);
+                if (entry < 8) begin
+                    probe_chain(port, entry, side);
+                end
+            end
+            if (entry < 8) begin
+                park_entry(port);
+            end
+        end
+        for (int entry = 0; entry < 8; entry++) begin
+            release_entry(port, entry);
+        end
+        reg_reserved[left] = 1'b0;
+        reg_reserved[right] = 1'b0;
+    endtask
+
+    // Ready ops of the given lanes land in the expected entries of a port, and only the age matrix orders them
+    task automatic order_group(int port, bit [3:0] lanes, bit [ENTRIES-1:0] expected);
+        group_t           group;
+        bit               other;
+        bit [ENTRIES-1:0] landed;
+        int               found;
+        int               waited;
+        group = idle_group();
+        for (int lane = 0; lane < 4; lane++) begin
+            other = !lanes[lane] && chance(400);
+            if (lanes[lane]) begin
+                group[lane] = make_op(port, pick_stable(-1), pick_stable(-1), -1);
+            end
+            if (other) begin
+                group[lane] = make_op((port + 1 + rnd(3)) % 4, pick_stable(-1), -1, -1);
+            end
+        end
+        group_queue.push_back(group);
+        dispatch_all();
+
+        landed = '0;
+        for (int lane = 0; lane < 4; lane++) begin
+            found = entry_of(port, group[lane].func);
+            if (lanes[lane] && found >= 0) begin
+                landed[found] = 1'b1;
+            end
+        end
+        if (landed != expected) begin
+            fail($sformatf("lanes %b of port %0d went to entries %03h, expected %03h", lanes, port, landed, expected));
+        end
+        cnt_order++;
+
+        waited = 0;
+        for (int i = 0; i < ENTRIES; i++) begin
+            while (expected[i] && m_queue[port][i].busy) begin
+                if (waited == 30) begin
+                    fail($sformatf("the ordered ops of port %0d did not leave", port));
+                    stop_on_error();
+                end
+                cycle();
+                waited++;
+            end
+        end
+    endtask
+
+    // Walk the two lowest free entries over every pair up to entry 9, then put three or four lanes on entries 9 to 11
+    task automatic order_port(int port);
+        bit [3:0]         pairs [6] = '{4'b0011, 4'b0101, 4'b1001, 4'b0110, 4'b1010, 4'b1100};
+        bit [3:0]         wide [5] = '{4'b1111, 4'b0111, 4'b1011, 4'b1101, 4'b1110};
+        bit [ENTRIES-1:0] expected;
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            sweep_parked[port][entry] = -1;
+        end
+
+        // Entries below high are parked except low
+        for (int high = 1; high < 10; high++) begin
+            for (int low = 0; low < high; low++) begin
+                expected = '0;
+                expected[low] = 1'b1;
+                expected[high] = 1'b1;
+                for (int pair = 0; pair < 6; pair++) begin
+                    order_group(port, pairs[pair], expected);
+                end
+                park_entry(port);
+                if (low + 1 < high) begin
+                    release_entry(port, low + 1);
+                end
+                if (low + 1 == high && high < 9) begin
+                    park_entry(port);
+                    release_entry(port, 0);
+                end
+            end
+        end
+
+        // Entries 0 to 8 are parked except low
+        for (int low = 0; low < 9; low++) begin
+            release_entry(port, low);
+            for (int mask = 0; mask < 5; mask++) begin
+                expected = '0;
+                expected[low] = 1'b1;
+                expected[9] = 1'b1;
+                expected[10] = 1'b1;
+                expected[11] = wide[mask] == 4'b1111;
+                order_group(port, wide[mask], expected);
+            end
+            park_entry(port);
+        end
+
+        // Every other ordered pair meets alone
+        for (int older = 0; older < ENTRIES; older++) begin
+            for (int younger = 0; younger < ENTRIES; younger++) begin
+                if (older != younger && !(older < younger && younger < 10)) begin
+                    pair_case(port, older, younger);
+                end
+            end
+        end
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            if (sweep_parked[port][entry] >= 0) begin
+                release_entry(port, entry);
+            end
+        end
+    endtask
+
+    task automatic test_sweep();
+        for (int side = 0; side < 2; side++) begin
+            cnt_probe[side][0] = 0;
+            cnt_probe[side][1] = 0;
+        end
+
+        sweep_clears();
+        $display("bench: every lane cleared every register by cycle %0d", cyc);
+        sweep_grant_sets();
+        $display("bench: every pipe set every register by cycle %0d", cyc);
+
+        for (int port = 0; port < PORTS; port++) begin
+            probe_port(port);
+        end
+        $display("bench: read claims at every entry by cycle %0d: %0d first ops after reset, left %0d without and %0d with a read, right %0d and %0d, %0d chained reuses",
+                 cyc, cnt_first, cnt_probe[0][0], cnt_probe[0][1], cnt_probe[1][0], cnt_probe[1][1], cnt_chain);
+        if (cnt_probe[0][0] == 0 || cnt_probe[0][1] == 0 || cnt_probe[1][0] == 0 || cnt_probe[1][1] == 0) begin
+            fail("the read-claim sweep missed a case");
+        end
+        if (cnt_chain < PORTS * 8 * 2 * (chain_links - 1)) begin
+            fail("an entry was not reused in the cycle after its op left");
+        end
+
+        for (int port = 0; port < PORTS; port++) begin
+            order_port(port);
+        end
+        $display("bench: %0d groups ordered by lane and %0d pairs of entries met alone by cycle %0d", cnt_order, cnt_pairs, cyc);
+    endtask
+
     // ------------------------------------------------------------------
     // clock, watchdog and run selection
 
@@ -2513,9 +3234,16 @@ module lugger_iq_tb;
         end
     end
 
+    // The sweep walks every register, entry and lane pair, so it gets a longer limit
     initial begin
+        string name;
+        real   limit;
         void'($value$plusargs("period_ns=%f", period_ns));
-        #(period_ns * 12000.0);
+        limit = 12000.0;
+        if ($value$plusargs("test=%s", name) && name == "sweep") begin
+            limit = 30000.0;
+        end
+        #(period_ns * limit);
         $display("bench: watchdog expired at cycle %0d", cyc);
         $display("BENCH FAIL");
         $finish;
@@ -2575,6 +3303,7 @@ module lugger_iq_tb;
             "loads": test_loads();
             "d1_tag": test_d1_tag();
             "sharing": test_sharing();
+            "sweep": test_sweep();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         final_checks();
