@@ -29,7 +29,7 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/scan_insert.tcl \
 PLACE_GP_INPUTS = flow/scan_insert.tcl
 PLACE_INPUTS = flow/place.tcl flow/check_place.tcl flow/check_sdc.tcl \
 	flow/report_paths.tcl constraints/shift.sdc
-CTS_INPUTS = flow/clock.mk flow/clock_prepare.tcl flow/clock.tcl
+CTS_INPUTS = flow/clock.mk flow/clock_prepare.tcl flow/clock.tcl flow/scan_reorder.tcl
 GRT_INPUTS =
 ROUTE_INPUTS =
 FINAL_INPUTS =

@@ -36,42 +36,60 @@ proc lq_register_leaf_nets {root} {
     return $leaves
 }
 
-# Join each macro clock pin to the nearest net of the register tree
+# Time the built tree
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# Join each macro clock pin to the earliest nearby net of the register tree
+# The macro pins add load and wire to a leaf, so of the leaves whose driver lies within
+# reach, the one with the earliest arrival at its driver is taken.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {30 * $dbu}]
 set clock_net [[$block findBTerm clk] getNet]
 set leaves [lq_register_leaf_nets $clock_net]
 puts "Clock tree completion: [llength $leaves] register leaf nets"
 if {![llength $leaves]} {
     error "no register leaf net found below the clock port"
 }
+set drivers {}
+foreach net $leaves {
+    foreach driver [$net getITerms] {
+        if {[[$driver getMTerm] getIoType] ne "OUTPUT"} {
+            continue
+        }
+        set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        set arrival [expr {[llength $pin] ? [get_property $pin arrival_max_rise] : 1e9}]
+        lassign [[$driver getInst] getLocation] x y
+        lappend drivers [list $net $x $y $arrival]
+    }
+}
 foreach entry $::lq_macro_clock_pins {
     set iterm [lindex $entry 0]
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best ""
-    set best_distance 0
-    foreach net $leaves {
-        foreach driver [$net getITerms] {
-            if {[[$driver getMTerm] getIoType] ne "OUTPUT"} {
-                continue
-            }
-            lassign [[$driver getInst] getLocation] x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
+    foreach driver $drivers {
+        lassign $driver net x y arrival
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance > $reach} {
+            continue
+        }
+        if {$best eq "" || $arrival < [lindex $best 1]} {
+            set best [list $net $arrival $distance]
         }
     }
-    $iterm connect $best
-    puts [format "Clock tree completion: %s/%s on %s, driver %.1f um away" \
-        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    if {$best eq ""} {
+        error "no register leaf within 30 um of [[$iterm getInst] getName]"
+    }
+    lassign $best net arrival distance
+    $iterm connect $net
+    puts [format "Clock tree completion: %s/%s on %s, driver %.1f um away, arriving at %.1f ps" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] \
+        [expr {$distance / double($dbu)}] $arrival]
 }
 
-# Rebuild the timing graph after the edits
-# Reading the constraints on the edited netlist without it crashed in the timer.
-estimate_parasitics -placement
-report_worst_slack -max
+# Reorder the scan chains by clock leaf
+source $::env(PROJECT_DIR)/flow/scan_reorder.tcl
 
 # Read the constraints again with the tree built
 # Port budgets now count from the registers' mean clock arrival at each corner.

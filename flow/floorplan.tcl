@@ -1,14 +1,13 @@
 # Lugger-IQ outline
 
 # Core size
-# The first placement at QUEUE_DEPTH 48 (run place_project_floorplan) gave 5,705 scan flops,
-# 43,300 other cells, 651 taps, 1,168 end caps and eight macros, 9,080 um2 in all, which
-# filled 58% of the planned 99 x 158 um core. At 46.4% that area needs 19,590 um2, leaving
-# about a point for the clock tree and hold buffers below the 47% target: 110.6 x 177.1 um
-# at 1.6:1. The width is rounded to the 0.432 um grid of sites and M5 tracks, the height to
-# the 2.16 um grid of rows and M4 tracks.
-set ::floorplan(core_width) 110.592
-set ::floorplan(core_height) 177.12
+# Cells, taps and macros took 9,175 um2 after placement (run place_outline), 9,600 after the
+# clock tree and hold repair, and grow by about 3% more up to routing. For the utilization to
+# stay within 47 +- 2 points from placement to the final database, the core needs 20,200 to
+# 20,400 um2: 113.2 x 179.3 um at 1.6:1. The width is rounded to the 0.432 um grid of sites
+# and M5 tracks, the height to the 2.16 um grid of rows and M4 tracks.
+set ::floorplan(core_width) 113.184
+set ::floorplan(core_height) 179.28
 set ::floorplan(core_margin) 2.16
 set ::floorplan(utilization) 0.47
 
