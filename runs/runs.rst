@@ -48,3 +48,43 @@ and are estimates. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 7,212
+   * - cts_first (clock tree)
+     - clock tree
+     - -5.9
+     - -6.5
+     - +9.3
+     - \-
+     - \-
+     - 7,636
+   * - cts_first (global route)
+     - global route
+     - +0.006
+     - 0.0
+     - \-
+     - 0
+     - \-
+     - \-
+   * - place_reorder (placement)
+     - placement
+     - -5.5
+     - -19.8
+     - \-
+     - \-
+     - \-
+     - 7,217
+   * - place_reorder (clock tree)
+     - clock tree
+     - -0.6
+     - -0.6
+     - +9.6
+     - \-
+     - \-
+     - 7,551
+   * - place_reorder (global route)
+     - global route
+     - +0.029
+     - 0.0
+     - \-
+     - 0
+     - \-
+     - \-
