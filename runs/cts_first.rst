@@ -69,3 +69,16 @@ functional QN nets (one ``SDFHx1`` output reached 221 ps of slew) and took setup
 the reach is bounded. Each macro pin now takes the leaf with the earliest arrival within 30 um.
 The core grows to 113.184 x 179.28 um so that utilization stays within 47 +- 2 points from
 placement to routing.
+
+Detailed route, stopped
+-----------------------
+
+Detailed routing of this database started while the second pass ran beside it on the same
+cores. Its first pass ended with many violations, as a first pass does::
+
+    [INFO DRT-0199]   Number of violations = 29760.
+    [INFO DRT-0195] Start 1st optimization iteration.
+
+The second pass had better timing, fewer hold buffers and a utilization within its band, so
+this run was stopped in its first optimization pass, 66 minutes after it started, to give the
+second pass the cores. No DRC count, routed timing or GDS came from it.

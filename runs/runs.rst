@@ -64,6 +64,14 @@ and are estimates. A dash marks a figure that the stage does not give.
      - 0
      - \-
      - \-
+   * - cts_first (detailed route)
+     - stopped in the first optimization pass of detailed routing
+     - \-
+     - \-
+     - \-
+     - \-
+     - 29,760 after the first pass
+     - \-
    * - place_reorder (placement)
      - placement
      - -5.5
