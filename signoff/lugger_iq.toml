@@ -1,6 +1,9 @@
 include = "signoff/lugger_iq.limits.toml"
 design = "design.json"
 
+# Time-outs are doubled for a flat block of 50,000 cells and eight macros.
+patience = 2
+
 [files]
 synth = "build/flow/results/asap7/lugger_iq/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/lugger_iq/base/6_final.odb"
@@ -40,28 +43,28 @@ workload = "test=workload"
 # apart (400 a mm2) a bump carries about 6 mA, well within a fine-pitch bump's rating. The
 # rails are offset by half a pitch both ways, so neighbouring bumps stand 35 um apart, and each
 # pad is 16 um wide.
-# The array is taken centred on the block, with a VDD bump at its centre: three columns of
-# three VDD bumps and two columns of four VSS bumps. Each pad lands on the one M9 strap of its
-# rail that crosses it, and feeds it at four points 4 um apart along the 16 um crossing. The
-# points stand on the straps of the power grid script, so they must move with them.
+# Where the array falls on the block is set at the chip level, so it is taken with a VDD column
+# on the VDD strap at x = 48.776 um, next to the middle of the block, and with the rows centred
+# in height. That
+# gives two columns of three VDD bumps and two columns of four VSS bumps over the block. Each pad
+# feeds the one M9 strap of its rail that it covers, at four points 4 um apart along the 16 um
+# crossing. The points stand on the straps of the power grid script and the outline, so they
+# must move with either.
 sources.VDD = [
-  ["M9", 15.08, 34.72], ["M9", 15.08, 38.72], ["M9", 15.08, 42.72], ["M9", 15.08, 46.72],
-  ["M9", 15.08, 84.72], ["M9", 15.08, 88.72], ["M9", 15.08, 92.72], ["M9", 15.08, 96.72],
-  ["M9", 15.08, 134.72], ["M9", 15.08, 138.72], ["M9", 15.08, 142.72], ["M9", 15.08, 146.72],
-  ["M9", 58.28, 34.72], ["M9", 58.28, 38.72], ["M9", 58.28, 42.72], ["M9", 58.28, 46.72],
-  ["M9", 58.28, 84.72], ["M9", 58.28, 88.72], ["M9", 58.28, 92.72], ["M9", 58.28, 96.72],
-  ["M9", 58.28, 134.72], ["M9", 58.28, 138.72], ["M9", 58.28, 142.72], ["M9", 58.28, 146.72],
-  ["M9", 101.48, 34.72], ["M9", 101.48, 38.72], ["M9", 101.48, 42.72], ["M9", 101.48, 46.72],
-  ["M9", 101.48, 84.72], ["M9", 101.48, 88.72], ["M9", 101.48, 92.72], ["M9", 101.48, 96.72],
-  ["M9", 101.48, 134.72], ["M9", 101.48, 138.72], ["M9", 101.48, 142.72], ["M9", 101.48, 146.72],
+  ["M9", 48.776, 35.8], ["M9", 48.776, 39.8], ["M9", 48.776, 43.8], ["M9", 48.776, 47.8],
+  ["M9", 48.776, 85.8], ["M9", 48.776, 89.8], ["M9", 48.776, 93.8], ["M9", 48.776, 97.8],
+  ["M9", 48.776, 135.8], ["M9", 48.776, 139.8], ["M9", 48.776, 143.8], ["M9", 48.776, 147.8],
+  ["M9", 91.976, 35.8], ["M9", 91.976, 39.8], ["M9", 91.976, 43.8], ["M9", 91.976, 47.8],
+  ["M9", 91.976, 85.8], ["M9", 91.976, 89.8], ["M9", 91.976, 93.8], ["M9", 91.976, 97.8],
+  ["M9", 91.976, 135.8], ["M9", 91.976, 139.8], ["M9", 91.976, 143.8], ["M9", 91.976, 147.8],
 ]
 sources.VSS = [
-  ["M9", 33.48, 9.72], ["M9", 33.48, 13.72], ["M9", 33.48, 17.72], ["M9", 33.48, 21.72],
-  ["M9", 33.48, 59.72], ["M9", 33.48, 63.72], ["M9", 33.48, 67.72], ["M9", 33.48, 71.72],
-  ["M9", 33.48, 109.72], ["M9", 33.48, 113.72], ["M9", 33.48, 117.72], ["M9", 33.48, 121.72],
-  ["M9", 33.48, 159.72], ["M9", 33.48, 163.72], ["M9", 33.48, 167.72], ["M9", 33.48, 171.72],
-  ["M9", 76.68, 9.72], ["M9", 76.68, 13.72], ["M9", 76.68, 17.72], ["M9", 76.68, 21.72],
-  ["M9", 76.68, 59.72], ["M9", 76.68, 63.72], ["M9", 76.68, 67.72], ["M9", 76.68, 71.72],
-  ["M9", 76.68, 109.72], ["M9", 76.68, 113.72], ["M9", 76.68, 117.72], ["M9", 76.68, 121.72],
-  ["M9", 76.68, 159.72], ["M9", 76.68, 163.72], ["M9", 76.68, 167.72], ["M9", 76.68, 171.72],
+  ["M9", 23.976, 10.8], ["M9", 23.976, 14.8], ["M9", 23.976, 18.8], ["M9", 23.976, 22.8],
+  ["M9", 23.976, 60.8], ["M9", 23.976, 64.8], ["M9", 23.976, 68.8], ["M9", 23.976, 72.8],
+  ["M9", 23.976, 110.8], ["M9", 23.976, 114.8], ["M9", 23.976, 118.8], ["M9", 23.976, 122.8],
+  ["M9", 23.976, 160.8], ["M9", 23.976, 164.8], ["M9", 23.976, 168.8], ["M9", 23.976, 172.8],
+  ["M9", 67.176, 10.8], ["M9", 67.176, 14.8], ["M9", 67.176, 18.8], ["M9", 67.176, 22.8],
+  ["M9", 67.176, 60.8], ["M9", 67.176, 64.8], ["M9", 67.176, 68.8], ["M9", 67.176, 72.8],
+  ["M9", 67.176, 110.8], ["M9", 67.176, 114.8], ["M9", 67.176, 118.8], ["M9", 67.176, 122.8],
+  ["M9", 67.176, 160.8], ["M9", 67.176, 164.8], ["M9", 67.176, 168.8], ["M9", 67.176, 172.8],
 ]
