@@ -25,7 +25,7 @@ The last column names that test or run and its outcome at this revision.
      - A load tag at 590 ps that shares write slot T+4 with the grants of its own cycle must pass bank decode, the four-port priority chain, the broadcast and the ready flop in about 515 ps. Hand sums at SS give about 610 ps.
      - Serious
      - The load bank is registered at the west edge and the load takes slot L+5. The delay line has four stages, a load at k = 3 reads delay stage 4, and the last-write correction moves to k = 4. The tag still wakes consumers in its own cycle.
-     - Bench run ``test=loads`` passes. The placed timing report (run place_outline) gives the issue loop +21.1 ps and the load tag -40.1 ps, within the placement allowance. The routed figure is under Status in the README.
+     - Bench run ``test=loads`` passes. The placed timing report (run place_outline) gives the issue loop +21.1 ps and the load tag -40.1 ps, within the placement allowance. After global routing the issue loop is the worst path, at -1.4 ps (run place_reorder).
    * - DR-3
      - ``rst_n`` falls in cycle r while the registered ``disp_ready`` and ``cfg_in_ready`` still show 1. A request taken in r is cleared by the reset and never answered, and the control ring hangs. Gating the readies with the pin instead makes a 141 ps path across the block.
      - Serious
@@ -35,12 +35,12 @@ The last column names that test or run and its outcome at this revision.
      - A 92 x 148 um outline less 1,873 um\ :sup:`2` of macros leaves 4,527 um\ :sup:`2` for cells at 47%, while 4,700 scan flops and 43,000 other cells need about 5,400 um\ :sup:`2`.
      - Moderate
      - The outline is about 100 x 160 um, sized from scan-flop area plus 0.085 um\ :sup:`2` per other cell and fixed from the first synthesis. The east band narrows to about 20 um and the west part gets the width.
-     - ``scripts/check_targets.py`` gave 46.84% after placement on the 110.6 x 177.1 um core (run place_outline). The core was then sized again for the growth up to routing (run place_reorder).
+     - ``scripts/check_targets.py`` gave 46.84% after placement on the 110.6 x 177.1 um core (run place_outline) and 49.01% after its clock tree. On the 113.2 x 179.3 um core it gives 45.25% after placement and 47.08% after global routing (run place_reorder).
    * - DR-5
      - Base hold repair stops near 0 ps of slack at 5 ps uncertainty. At 10 ps every repaired endpoint fails again, the 624 macro inputs among them, which alone nearly fills the 1,440 instances (3%) that the production script may touch.
      - Serious
      - The base flow repairs hold with at least 5 ps of margin at SS and FF in both modes, and data transition with margin below 250 ps.
-     - ``scripts/hold_margin_report.tcl`` on the routed base database, counting endpoints that fail at 10 ps and nets over 180 ps, run by ``make signoff``. The figures are in runs/.
+     - ``scripts/hold_margin_report.tcl``, counting endpoints that fail at 10 ps and nets over 180 ps, run by ``make signoff`` on the routed base database. No routed database exists yet. A trial on the global-route database with estimated parasitics (run place_reorder) found no endpoint failing at SS or FF in either mode and 31 nets over 180 ps at SS, against an allowance of 1,603 instances.
    * - DR-6
      - The production script upsizes a flop to fix a 180 ps transition, and legalization moves its neighbours. The frozen-logic check allows size changes, and the frozen-placement check can't be used because 3% of cells may move.
      - Moderate

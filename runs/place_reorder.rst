@@ -97,3 +97,54 @@ Global route
 Global routing again left no overflow, at 31.1% of the capacity of M2 to M7. Setup on
 global-route parasitics was repaired from 426 failing endpoints to +0.029 ps, hold repair added
 81 buffers, and the antenna check found no violation.
+
+Timed again after reading, with the clocks propagated and global-route parasitics, the database
+reads (``runs/excerpts/place_reorder_grt_paths.txt``)::
+
+    worst slack max -1.41
+    worst slack min 9.68
+    tns max -4.41
+
+The eight worst setup endpoints are ready flops of the issue loop, all within 1.5 ps.
+
+Checks on the global-route database
+-----------------------------------
+
+These ran on ``5_1_grt.odb`` with parasitics estimated from placement or global routing, so
+they are trial figures and not a sign-off record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``signoff run --early``
+     - PARTIAL, with lock, placement, exceptions, constrained and sdc passed (26,724 timed endpoints, 2 exceptions)
+   * - Utilization, SLVT, hold-buffer area (``check_targets.py``)
+     - 47.08%, 15.43%, 2.61% (2,721 cells named ``hold*``), all passed
+   * - Clock at SS (``check_clock.tcl``)
+     - registers 272 to 323 ps, skew 51.4 ps, passed; insertion 353.0 ps against 300, failed; skew with macros 81.4 ps against 58.8, failed
+   * - Clock at TT
+     - insertion 261.5 ps and register skew 39.6 ps, passed; skew with macros 59.2 ps, failed
+   * - Clock at FF
+     - insertion 215.1 ps, register skew 36.0 ps and skew with macros 51.0 ps, passed
+   * - Hold at 10 ps and transitions over 180 ps (``hold_margin_report.tcl``, finding DR-5)
+     - no endpoint fails at SS or FF in either mode; 31 nets over 180 ps at SS, none at FF, against an allowance of 1,603 instances
+   * - Four-state reset (``reset_sim.sh``)
+     - passed on the RTL and on the global-route netlist
+   * - Scan shift (``scan_shift_sim.py``)
+     - passed on the global-route netlist, 16 chains of 374 or 375 flops
+
+Detailed route
+--------------
+
+Detailed routing started at 04:29 and was still running when this record was written. Its first
+pass ended after about 55 minutes, on cores shared with other jobs::
+
+    [INFO DRT-0199]   Number of violations = 29289.
+    [INFO DRT-0195] Start 1st optimization iteration.
+
+No routed database, DRC count, extracted timing or GDS of this pass exists in this record, and
+no whole ``signoff run`` has been made on it. The 29,289 first-pass violations are about what the
+first pass of run cts_first left, and the run time of detailed routing at this size is the next
+thing to bring down, with the global-route layer adjustments and the pin-access settings.

@@ -90,9 +90,17 @@ and are estimates. A dash marks a figure that the stage does not give.
      - 7,551
    * - place_reorder (global route)
      - global route
-     - +0.029
-     - 0.0
-     - \-
+     - -1.4
+     - -4.4
+     - +9.7
      - 0
      - \-
+     - 7,588
+   * - place_reorder (detailed route)
+     - detailed route, first pass only when recorded
+     - \-
+     - \-
+     - \-
+     - \-
+     - 29,289 after the first pass
      - \-
