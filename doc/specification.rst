@@ -251,10 +251,10 @@ The cell counts are planning figures and will be replaced by those of the first 
      - Wrappers for the clock gate and the macro
      -
 
-These add up to 38,000 cells for synthesis.
-Buffering, timing and hold repair, the clock tree and the taps bring the placed count towards the 48,000 of the outline below.
-The queue depth ``QUEUE_DEPTH`` (a multiple of 4 from 32 to 64, planned 48) moves the size most.
-It is set after the first synthesis so that the placed design comes nearest 48,000 cells, and the outline is fixed then.
+These planning figures add up to 38,000 cells for synthesis.
+The queue depth ``QUEUE_DEPTH`` (a multiple of 4 from 32 to 64) moves the size most.
+Synthesis at depths 40, 44 and 48 gave 42,523, 45,177 and 48,071 cells (run place_project_floorplan), and placement adds about 2%, so depth 48 comes nearest the planned 48,000 placed cells and is kept.
+At depth 48 the netlist has 49,349 cells with its flops and macros, and 49,793 standard cells are placed besides 3,156 taps (run place_reorder).
 
 Floorplan
 ---------
