@@ -25,7 +25,7 @@ Figures before the final database come from the flow's own timer on estimated pa
 | Hold at SS and FF, 5 ps uncertainty | slack 0 | +9.7 ps (global route, flow's timer) | place_reorder |
 | Hold at 10 ps, production revision (DR-5) | no failing endpoint, 3% of instances | none fails at SS or FF in either mode (estimate) | place_reorder |
 | Port budgets (765, 530, 590 and 470 ps) | no easier than specified | `signoff run --early`: sdc passes | place_reorder |
-| Data transition | 250 ps (180 ps production) | worst 187.9 ps, 31 nets over 180 ps at SS (estimate) | place_reorder |
+| Data transition | 250 ps (180 ps production) | worst 199.4 ps, 31 nets over 180 ps at SS (estimate) | place_reorder |
 | Clock transition | 120 ps | not measured | |
 | SLVT share of cells | 35% at most | 15.43% | place_reorder |
 | Utilization | 47% (held within 2 points) | 45.25% placed, 47.08% after global route | place_reorder |
