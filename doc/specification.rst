@@ -199,7 +199,7 @@ The flow's own scan replacement fails on ASAP7.
 The clock tree is built in three steps.
 
 1. The 16 clock pins of the macros are taken off the clock net, and the tree is built for the 5,989 flops and 56 clock gates with ``BUFx12f``, ``BUFx8`` and ``BUFx4`` buffers in clusters of at most 20 sinks within 25 um. Wire delay is estimated on M5. The clock gates are sinks of the top of the tree, and each gate drives a subtree of its own for its 51 entry flops or 64 operand flops.
-2. Each macro clock pin is joined to a leaf net of the register tree, the one with the earliest arrival at its driver among those whose driver lies within 30 um, so that the macros are clocked with the flops around them rather than ahead of them. The leaf's wire and the macro pins' load come after that arrival, and the macros end up about 40 ps after the registers' mean at SS. The read path from the macros has ample slack, but the later clock adds to the hold needed at the macro inputs.
+2. Each macro gets a ``BUFx12f`` clock buffer of its own beside its clock pins, fed from the net one level above the nearest leaf buffer, so that the macros are clocked with the flops around them rather than ahead of them, and their pins load no leaf of the registers. On one tree, joining each macro pin to the leaf with the earliest arrival at its driver, as in run place_reorder, left the macros 36 ps after the registers' mean at SS, and their own buffers 16 ps (run cts_macro_buffers).
 3. The scan chains are reordered so that flops of one leaf net follow each other. Each chain keeps its flops and its ends, and from each flop the next is the nearest unused flop of the same leaf within 10 um, or else the next flop of the old chain. A shift hop between two leaves needs a hold buffer about half the time, and a hop within one leaf does not.
 
 The constraints are then read again with the tree built, so that the port delays count from the registers' mean clock arrival, and setup, hold (with 10 ps of margin beyond the 5 ps uncertainty) and transitions (to 200 ps) are repaired against the propagated clocks.

@@ -36,57 +36,57 @@ proc lq_register_leaf_nets {root} {
     return $leaves
 }
 
-# Time the built tree
-estimate_parasitics -placement
-set_propagated_clock [all_clocks]
-
-# Join each macro clock pin to the earliest nearby net of the register tree
-# The macro pins add load and wire to a leaf, so of the leaves whose driver lies within
-# reach, the one with the earliest arrival at its driver is taken.
+# Give each macro a clock buffer of its own on the register tree
+# The buffer is fed from the net that feeds the nearest leaf buffer, one level above the leaves,
+# so that its output arrives with the leaves and its load stays off the registers' leaves.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {30 * $dbu}]
 set clock_net [[$block findBTerm clk] getNet]
 set leaves [lq_register_leaf_nets $clock_net]
 puts "Clock tree completion: [llength $leaves] register leaf nets"
 if {![llength $leaves]} {
     error "no register leaf net found below the clock port"
 }
-set drivers {}
+set leaf_drivers {}
 foreach net $leaves {
     foreach driver [$net getITerms] {
-        if {[[$driver getMTerm] getIoType] ne "OUTPUT"} {
-            continue
+        if {[[$driver getMTerm] getIoType] eq "OUTPUT"} {
+            lappend leaf_drivers [$driver getInst]
         }
-        set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-        set arrival [expr {[llength $pin] ? [get_property $pin arrival_max_rise] : 1e9}]
-        lassign [[$driver getInst] getLocation] x y
-        lappend drivers [list $net $x $y $arrival]
     }
 }
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set macros [dict create]
 foreach entry $::lq_macro_clock_pins {
     set iterm [lindex $entry 0]
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set best ""
-    foreach driver $drivers {
-        lassign $driver net x y arrival
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance > $reach} {
-            continue
-        }
-        if {$best eq "" || $arrival < [lindex $best 1]} {
-            set best [list $net $arrival $distance]
-        }
-    }
-    if {$best eq ""} {
-        error "no register leaf within 30 um of [[$iterm getInst] getName]"
-    }
-    lassign $best net arrival distance
-    $iterm connect $net
-    puts [format "Clock tree completion: %s/%s on %s, driver %.1f um away, arriving at %.1f ps" \
-        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] \
-        [expr {$distance / double($dbu)}] $arrival]
+    dict lappend macros [[$iterm getInst] getName] $iterm
 }
+set index 0
+dict for {name iterms} $macros {
+    lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+    set best ""
+    foreach driver $leaf_drivers {
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $driver $distance]
+        }
+    }
+    set feed [[[lindex $best 0] findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$index"]
+    set net [odb::dbNet_create $block "clknet_macro_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "Clock tree completion: %s clocked by %s from %s" $name [$buffer getName] [$feed getName]]
+    incr index
+}
+global_connect
+detailed_placement
 
 # Reorder the scan chains by clock leaf
 source $::env(PROJECT_DIR)/flow/scan_reorder.tcl
