@@ -104,3 +104,11 @@ and are estimates. A dash marks a figure that the stage does not give.
      - \-
      - 29,289 after the first pass
      - \-
+   * - cts_macro_buffers
+     - clock tree before repair, macro clock buffers compared
+     - -81.9
+     - \-
+     - -28.2
+     - \-
+     - \-
+     - \-

@@ -40,7 +40,7 @@ Figures before the final database come from the flow's own timer on estimated pa
 
 The block is **not signed off**.
 No routed database exists yet, so no whole `signoff run` has been made.
-The figures below come from runs made with the flow files of commit 1812b1b, which this README's commit keeps, and are recorded in `runs/`.
+The figures below come from runs made with the flow files of commit 1812b1b and are recorded in `runs/`. Since then only the macro clock buffers of the clock stage have changed in the flow.
 
 RTL freeze is declared at commit f31b464: `rtl/` has not changed since.
 At that RTL, with `QUEUE_DEPTH` 48, synthesis gives 49,349 cells (8,516 um<sup>2</sup> with the macros), and placement on the final outline gives 49,793 standard cells of 7,216.7 um<sup>2</sup>, 3,156 taps of 92.0 um<sup>2</sup> and eight macros of 1,872.6 um<sup>2</sup> (run place_reorder).
@@ -58,7 +58,7 @@ Open:
 
 - Detailed routing, the final database, the GDS, the hand-off views and the whole `signoff run`. Detailed routing of the second pass had finished only its first pass (29,289 violations) when this README was written, and the session's runs end with it. `make signoff` from a clean checkout has not been run.
 - Setup on global-route parasitics is at -1.4 ps (TNS -4.4 ps) on issue-loop ready flops.
-- The clock check fails insertion delay at SS (353.0 ps against 300) and skew with the macros at SS and TT (81.4 and 59.2 ps against 58.8), on estimated parasitics. Both stand in `signoff/pending`.
+- The clock check fails insertion delay at SS (353.0 ps against 300) and skew with the macros at SS and TT (81.4 and 59.2 ps against 58.8), on estimated parasitics. Both stand in `signoff/pending`. The clock stage has since given each macro a clock buffer of its own, which on one tree brought the macros from 36 to 16 ps after the registers' mean (run cts_macro_buffers), but it has not run in a full pass.
 - IR drop, clock transition, antennas after detailed routing, DRC and LVS have not been measured.
 - The production revision (10 ps hold uncertainty, 180 ps transitions) is not built, nor is its flop-and-macro freeze script (finding DR-6).
 
