@@ -112,3 +112,11 @@ and are estimates. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - \-
+   * - cts_macro_buffers (clock tree on the place_reorder placement)
+     - clock tree
+     - -0.08
+     - -0.08
+     - +9.83
+     - \-
+     - \-
+     - 7,528

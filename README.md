@@ -58,7 +58,7 @@ Open:
 
 - Detailed routing, the final database, the GDS, the hand-off views and the whole `signoff run`. Detailed routing of the second pass had finished only its first pass (29,289 violations) when this README was written, and the session's runs end with it. `make signoff` from a clean checkout has not been run.
 - Setup on global-route parasitics is at -1.4 ps (TNS -4.4 ps) on issue-loop ready flops.
-- The clock check fails insertion delay at SS (353.0 ps against 300) and skew with the macros at SS and TT (81.4 and 59.2 ps against 58.8), on estimated parasitics. Both stand in `signoff/pending`. The clock stage has since given each macro a clock buffer of its own, which on one tree brought the macros from 36 to 16 ps after the registers' mean (run cts_macro_buffers), but it has not run in a full pass.
+- The clock check fails insertion delay at SS and skew with the macros at SS, on estimated parasitics. With the present clock stage, which gives each macro a clock buffer of its own, the clock-tree database reads 331.7 ps against 300 and 60.0 ps against 58.8 (run cts_macro_buffers), against 353.0 and 81.4 ps in run place_reorder. Both stand in `signoff/pending`. The macro buffers have not been routed yet.
 - IR drop, clock transition, antennas after detailed routing, DRC and LVS have not been measured.
 - The production revision (10 ps hold uncertainty, 180 ps transitions) is not built, nor is its flop-and-macro freeze script (finding DR-6).
 
