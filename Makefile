@@ -7,6 +7,8 @@ FLOW_VARIANT = base
 
 # Pin the thread count, so that a rerun repeats the placement
 NUM_CORES = 8
+# Detailed routing runs alone and takes most of the time, so it gets more threads, also pinned
+ROUTE_CORES = 14
 
 # Flops must map to DFFHQN, whose scan twin is SDFH, so DFFHQx4 is barred.
 # The platform sets this list with '=', so it can only be given on make's command line.
@@ -30,8 +32,8 @@ PLACE_GP_INPUTS = flow/scan_insert.tcl
 PLACE_INPUTS = flow/place.tcl flow/check_place.tcl flow/check_sdc.tcl \
 	flow/report_paths.tcl constraints/shift.sdc
 CTS_INPUTS = flow/clock.mk flow/clock_prepare.tcl flow/clock.tcl flow/scan_reorder.tcl
-GRT_INPUTS =
-ROUTE_INPUTS =
+GRT_INPUTS = flow/route.mk flow/route_layers.tcl
+ROUTE_INPUTS = flow/route.mk
 FINAL_INPUTS =
 
 # Hash each stage's inputs by content, chained to the stage before.
@@ -43,7 +45,7 @@ PLACE_GP_HASH := $(call digest,$(PLACE_GP_INPUTS),$(FLOORPLAN_HASH))
 PLACE_HASH := $(call digest,$(PLACE_INPUTS),$(PLACE_GP_HASH))
 CTS_HASH := $(call digest,$(CTS_INPUTS),$(PLACE_HASH))
 GRT_HASH := $(call digest,$(GRT_INPUTS),$(CTS_HASH))
-ROUTE_HASH := $(call digest,$(ROUTE_INPUTS),$(GRT_HASH))
+ROUTE_HASH := $(call digest,$(ROUTE_INPUTS),$(GRT_HASH) $(ROUTE_CORES))
 FINAL_HASH := $(call digest,$(FINAL_INPUTS),$(ROUTE_HASH))
 
 # Rewrite a stage's hash file only when the hash changes, so that its date
@@ -106,7 +108,8 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.hash $(STAMPS)/cts.done
 # Detailed routing and filler cells
 route: $(STAMPS)/route.done
 $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Final database, parasitics, reports and GDS
@@ -132,3 +135,4 @@ clean:
 # Continuous integration, hand-off views and the full sign-off build
 include flow/ci.mk
 include flow/handoff.mk
+include flow/eco.mk

@@ -2,9 +2,13 @@
 
 # Tree structure
 # BUFx12f keeps 120 ps at the clock pins; clusters stay small, so that no leaf wire is long.
+# The buffers are SLVT: with LVT buffers the tree's insertion delay at SS was 331.7 ps, over the
+# 300 ps that the clock check allows, and the macros ended 60.0 ps after the earliest register,
+# over 58.8 ps (run cts_macro_buffers). Both scale with the buffer delay. The tree has a few
+# hundred buffers, under 1% of the cells, so the SLVT share and the leakage move little.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock.tcl
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 25
 

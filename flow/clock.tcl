@@ -54,7 +54,7 @@ foreach net $leaves {
         }
     }
 }
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set macros [dict create]
 foreach entry $::lq_macro_clock_pins {
     set iterm [lindex $entry 0]

@@ -67,3 +67,6 @@ report-place:
 
 # Clock tree, routing and finishing
 include $(PROJECT_DIR)/flow/clock.mk
+
+# Global and detailed routing
+include $(PROJECT_DIR)/flow/route.mk

@@ -4,9 +4,13 @@ design = "design.json"
 # Time-outs are doubled for a flat block of 50,000 cells and eight macros.
 patience = 2
 
+# The stage lets a trial run read an earlier database (-D stage=5_1_grt). Sign-off reads 6_final.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/lugger_iq/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/lugger_iq/base/6_final.odb"
+odb = "build/flow/results/asap7/lugger_iq/base/$stage.odb"
 gds = "build/flow/results/asap7/lugger_iq/base/6_final.gds"
 
 [[macro]]
