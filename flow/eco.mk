@@ -1,0 +1,88 @@
+# Production revision
+
+# The production revision is an ECO on the routed base database, built as a flow variant of
+# its own. Its database, reports and GDS come from the flow's own final steps.
+PROD_VARIANT = prod
+BASE_RESULTS = $(WORK_HOME)/results/asap7/lugger_iq/base
+PROD_RESULTS = $(WORK_HOME)/results/asap7/lugger_iq/$(PROD_VARIANT)
+PROD_STAMPS = $(WORK_HOME)/stamps/$(PROD_VARIANT)
+PROD_ODB = $(PROD_RESULTS)/6_final.odb
+PROD_SPEFS = $(VIEWS_DIR)/lugger_iq_ss.spef $(VIEWS_DIR)/lugger_iq_ff.spef
+
+# Pin the ECO's detailed-route threads
+# 8 leave room for other work. Give ECO_ROUTE_CORES=14 on make's command line only when nothing
+# else runs.
+ECO_ROUTE_CORES = 8
+
+ORFS_PROD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(PROD_VARIANT) \
+	NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
+
+# Hash the ECO's inputs, chained to the base's final stage
+ECO_INPUTS = flow/eco.mk eco/prod.tcl constraints/prod_func.sdc constraints/func.sdc flow/setup.tcl
+ECO_HASH := $(call digest,$(ECO_INPUTS),$(FINAL_HASH) $(ECO_ROUTE_CORES))
+
+$(PROD_STAMPS)/eco.hash: FORCE
+	@mkdir -p $(@D)
+	@echo $(ECO_HASH) | cmp -s - $@ || echo $(ECO_HASH) > $@
+
+.PHONY: prod prod-database signoff-prod signoff-prod-steps
+
+# ECO, production database and final reports
+# The flow's run target returns the exit status of tee, not of openroad, so the database that
+# the script writes last decides whether the ECO passed.
+prod-database: $(PROD_STAMPS)/eco.done
+$(PROD_STAMPS)/eco.done: $(PROD_STAMPS)/eco.hash $(STAMPS)/final.done $(PROD_SPEFS)
+	@mkdir -p $(PROD_RESULTS)
+	rm -f $(PROD_RESULTS)/6_*
+	LQ_BASE_ODB=$(abspath $(BASE_RESULTS)/6_final.odb) LQ_SDC=$(CURDIR)/constraints/prod_func.sdc \
+		LQ_SPEF_SS=$(abspath $(VIEWS_DIR)/lugger_iq_ss.spef) LQ_SPEF_FF=$(abspath $(VIEWS_DIR)/lugger_iq_ff.spef) \
+		LQ_ROUTE_THREADS=$(ECO_ROUTE_CORES) \
+		$(ORFS_PROD) run RUN_SCRIPT=$(CURDIR)/eco/prod.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(PROD_RESULTS)/6_1_fill.odb
+	cp $(PROD_RESULTS)/6_1_fill.sdc $(PROD_RESULTS)/6_final.sdc
+	$(ORFS_PROD) do-6_report
+	test -f $(PROD_ODB)
+	touch $@
+
+# GDS of the production database
+prod: $(PROD_STAMPS)/gds.done
+$(PROD_STAMPS)/gds.done: $(PROD_STAMPS)/eco.done
+	$(ORFS_PROD) do-gds
+	touch $@
+
+# Production sign-off
+# Each step's output is kept in build/checks_prod, and the target fails at the end with the
+# list of failed steps.
+signoff-prod:
+	$(MAKE) prod
+	$(MAKE) signoff-prod-steps
+
+signoff-prod-steps: SHELL = /bin/bash
+signoff-prod-steps: CHECK_DIR = build/checks_prod
+signoff-prod-steps:
+	rm -rf $(CHECK_DIR)
+	mkdir -p $(CHECK_DIR)
+
+# Run the sign-off command, which passes only with SIGNOFF PASS
+	@echo "signoff: signoff run"; signoff run signoff/lugger_iq_eco.toml 2>&1 | tee $(CHECK_DIR)/signoff_run.log; \
+	grep '^SIGNOFF ' $(CHECK_DIR)/signoff_run.log | tail -n 1 | grep -q '^SIGNOFF PASS' \
+		|| echo signoff_run >> $(CHECK_DIR)/failed
+
+# Check registers and macros against the base, and the share of changed cells
+	$(call check_step,frozen_cells,$(OPENROAD_SCRIPT) -python scripts/check_frozen_cells.py \
+		$(BASE_RESULTS)/6_final.odb $(PROD_ODB))
+
+# Check utilization, SLVT and hold-buffer shares
+	$(call check_step,targets,$(OPENROAD_SCRIPT) -python scripts/check_targets.py $(PROD_ODB))
+
+# Simulate reset in four states and shift through every scan chain on the production netlist
+	$(call check_step,reset_netlist,scripts/reset_sim.sh --work $(CHECK_DIR)/reset_netlist $(PROD_RESULTS)/6_final.v)
+	$(call check_step,scan_shift,python3 scripts/scan_shift_sim.py --work $(CHECK_DIR)/scan_shift $(PROD_RESULTS)/6_final.v)
+
+# Report the failed steps
+	@if [ -s $(CHECK_DIR)/failed ]; then \
+		echo "signoff: failed: $$(tr '\n' ' ' < $(CHECK_DIR)/failed)"; \
+		exit 1; \
+	fi
+	@echo "signoff: every step passed"

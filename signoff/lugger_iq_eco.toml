@@ -1,0 +1,84 @@
+include = "signoff/lugger_iq.limits.toml"
+design = "design.json"
+
+# Time-outs are doubled for a flat block of 50,000 cells and eight macros.
+patience = 2
+
+# The production revision is an ECO on the routed base database, so its netlist is proved
+# against the same synthesized netlist as the base.
+[files]
+synth = "build/flow/results/asap7/lugger_iq/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/lugger_iq/prod/6_final.odb"
+gds = "build/flow/results/asap7/lugger_iq/prod/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["model/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/prod_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prod_shift.sdc"]
+
+# Production hold uncertainty
+[[timing.clock]]
+name = "clk"
+uncertainty_ns = [0.010, 0.035]
+
+# What the ECO keeps from the routed base
+# Up to 3% of the cells may be added, resized or moved, so placement and the netlist are not
+# kept. The project's own check holds every register and macro to its cell and place.
+[frozen]
+start = "build/flow/results/asap7/lugger_iq/base/6_final.odb"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after floorplan and stitched into 16 chains after global placement, so the synthesized netlist has no scan; functional mode holds scan_en at 0"
+
+# Configuration response
+[[allow]]
+what = "constant_output"
+names = ["cfg_out_data[9]", "cfg_out_data[10]", "cfg_out_data[11]"]
+reason = "no register answers in response bits 11:9 (PORT_ENABLE reads 0 above bit 3, WATERMARK above bit 4, ERROR above bit 8, IDENT is 0x1A7, an unknown address reads 0), so the specification makes them 0 in every response"
+
+[power]
+workload = "test=workload"
+
+# Supply sources at the bumps
+# A server die takes its core supply through a flip-chip array of power and ground bumps over
+# the cores. At about 1.6 W/mm2 and 0.7 V a rail draws 2.3 A/mm2. With each rail's bumps 50 um
+# apart (400 a mm2) a bump carries about 6 mA, well within a fine-pitch bump's rating. The
+# rails are offset by half a pitch both ways, so neighbouring bumps stand 35 um apart, and each
+# pad is 16 um wide.
+# Where the array falls on the block is set at the chip level, so it is taken with a VDD column
+# on the VDD strap at x = 48.776 um, next to the middle of the block, and with the rows centred
+# in height. That
+# gives two columns of three VDD bumps and two columns of four VSS bumps over the block. Each pad
+# feeds the one M9 strap of its rail that it covers, at four points 4 um apart along the 16 um
+# crossing. The points stand on the straps of the power grid script and the outline, so they
+# must move with either.
+sources.VDD = [
+  ["M9", 48.776, 35.8], ["M9", 48.776, 39.8], ["M9", 48.776, 43.8], ["M9", 48.776, 47.8],
+  ["M9", 48.776, 85.8], ["M9", 48.776, 89.8], ["M9", 48.776, 93.8], ["M9", 48.776, 97.8],
+  ["M9", 48.776, 135.8], ["M9", 48.776, 139.8], ["M9", 48.776, 143.8], ["M9", 48.776, 147.8],
+  ["M9", 91.976, 35.8], ["M9", 91.976, 39.8], ["M9", 91.976, 43.8], ["M9", 91.976, 47.8],
+  ["M9", 91.976, 85.8], ["M9", 91.976, 89.8], ["M9", 91.976, 93.8], ["M9", 91.976, 97.8],
+  ["M9", 91.976, 135.8], ["M9", 91.976, 139.8], ["M9", 91.976, 143.8], ["M9", 91.976, 147.8],
+]
+sources.VSS = [
+  ["M9", 23.976, 10.8], ["M9", 23.976, 14.8], ["M9", 23.976, 18.8], ["M9", 23.976, 22.8],
+  ["M9", 23.976, 60.8], ["M9", 23.976, 64.8], ["M9", 23.976, 68.8], ["M9", 23.976, 72.8],
+  ["M9", 23.976, 110.8], ["M9", 23.976, 114.8], ["M9", 23.976, 118.8], ["M9", 23.976, 122.8],
+  ["M9", 23.976, 160.8], ["M9", 23.976, 164.8], ["M9", 23.976, 168.8], ["M9", 23.976, 172.8],
+  ["M9", 67.176, 10.8], ["M9", 67.176, 14.8], ["M9", 67.176, 18.8], ["M9", 67.176, 22.8],
+  ["M9", 67.176, 60.8], ["M9", 67.176, 64.8], ["M9", 67.176, 68.8], ["M9", 67.176, 72.8],
+  ["M9", 67.176, 110.8], ["M9", 67.176, 114.8], ["M9", 67.176, 118.8], ["M9", 67.176, 122.8],
+  ["M9", 67.176, 160.8], ["M9", 67.176, 164.8], ["M9", 67.176, 168.8], ["M9", 67.176, 172.8],
+]
