@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
 STAMPS = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 
-.PHONY: all synth floorplan place_gp place cts grt route final picture clean
+.PHONY: all synth floorplan place_gp place cts grt route close final picture clean
 all: place
 
 # Stage inputs
@@ -34,6 +34,7 @@ PLACE_INPUTS = flow/place.tcl flow/check_place.tcl flow/check_sdc.tcl \
 CTS_INPUTS = flow/clock.mk flow/clock_prepare.tcl flow/clock.tcl flow/scan_reorder.tcl
 GRT_INPUTS = flow/route.mk flow/route_layers.tcl
 ROUTE_INPUTS = flow/route.mk
+CLOSE_INPUTS = flow/close.tcl flow/setup.tcl constraints/func.sdc
 FINAL_INPUTS =
 
 # Hash each stage's inputs by content, chained to the stage before.
@@ -46,6 +47,7 @@ PLACE_HASH := $(call digest,$(PLACE_INPUTS),$(PLACE_GP_HASH))
 CTS_HASH := $(call digest,$(CTS_INPUTS),$(PLACE_HASH))
 GRT_HASH := $(call digest,$(GRT_INPUTS),$(CTS_HASH))
 ROUTE_HASH := $(call digest,$(ROUTE_INPUTS),$(GRT_HASH) $(ROUTE_CORES))
+CLOSE_HASH := $(call digest,$(CLOSE_INPUTS),$(ROUTE_HASH))
 FINAL_HASH := $(call digest,$(FINAL_INPUTS),$(ROUTE_HASH))
 
 # Rewrite a stage's hash file only when the hash changes, so that its date
@@ -62,6 +64,7 @@ $(eval $(call hash_rule,place,$(PLACE_HASH)))
 $(eval $(call hash_rule,cts,$(CTS_HASH)))
 $(eval $(call hash_rule,grt,$(GRT_HASH)))
 $(eval $(call hash_rule,route,$(ROUTE_HASH)))
+$(eval $(call hash_rule,close,$(CLOSE_HASH)))
 $(eval $(call hash_rule,final,$(FINAL_HASH)))
 
 .PHONY: FORCE
@@ -110,6 +113,17 @@ route: $(STAMPS)/route.done
 $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Setup and hold repair on extracted parasitics, and routing of the changed nets
+# A trial stage: its detailed routing does not converge yet, so it writes 5_4_close.odb beside
+# the routed database, and the final steps still read 5_route.odb.
+RESULTS = $(WORK_HOME)/results/asap7/lugger_iq/$(FLOW_VARIANT)
+close: $(STAMPS)/close.done
+$(STAMPS)/close.done: $(STAMPS)/close.hash $(STAMPS)/route.done
+	rm -f $(RESULTS)/5_4_close.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/close.tcl RUN_LOG_NAME_STEM=5_4_close
+	test -f $(RESULTS)/5_4_close.odb
 	touch $@
 
 # Final database, parasitics, reports and GDS

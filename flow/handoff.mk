@@ -27,8 +27,12 @@ $(VIEWS_DIR)/lugger_iq.gds: $(VIEWS_GDS)
 	cp $< $@
 
 # Abstract and netlist
+# The flow's run target gives tee's exit status, not openroad's, so each view session is judged
+# by the files that it writes.
 $(VIEWS_DIR)/lugger_iq.lef $(VIEWS_DIR)/lugger_iq.v &: $(VIEWS_ODB) flow/views.tcl
+	rm -f $(VIEWS_DIR)/lugger_iq.lef $(VIEWS_DIR)/lugger_iq.v
 	$(call view_session,abstract)
+	test -s $(VIEWS_DIR)/lugger_iq.lef -a -s $(VIEWS_DIR)/lugger_iq.v
 
 # Constraints for the timing models
 # write_timing_model counts the clock port's driving cell into every arc, so the models are
@@ -41,17 +45,23 @@ $(VIEWS_WORK)/func_model.sdc: constraints/func.sdc
 
 # Parasitics and timing model of each corner
 $(VIEWS_DIR)/lugger_iq_%.lib $(VIEWS_DIR)/lugger_iq_%.spef: $(VIEWS_ODB) $(VIEWS_WORK)/func_model.sdc flow/views.tcl
+	rm -f $(VIEWS_DIR)/lugger_iq_$*.lib $(VIEWS_DIR)/lugger_iq_$*.spef
 	$(call view_session,$*)
+	test -s $(VIEWS_DIR)/lugger_iq_$*.lib -a -s $(VIEWS_DIR)/lugger_iq_$*.spef
 
 # Constraints of each mode
 $(VIEWS_DIR)/lugger_iq_%.sdc: constraints/%.sdc $(VIEW_SPEFS) flow/views.tcl
+	rm -f $@
 	$(call view_session,$*)
+	test -s $@
 
 # Full sign-off build
 # signoff-steps runs every step after the GDS even when an earlier one fails. Each step's
 # output is kept in build/checks, and the target fails at the end with the list of failed steps.
 CHECK_DIR = build/checks
-SIGNOFF_RUN = signoff run signoff/lugger_iq.toml
+# SIGNOFF_FLAGS passes options to the command, such as --record or -j on a shared machine
+SIGNOFF_FLAGS =
+SIGNOFF_RUN = signoff run signoff/lugger_iq.toml $(SIGNOFF_FLAGS)
 OPENROAD_SCRIPT = openroad -exit -no_init
 check_step = @echo "signoff: $(1)"; ( $(2) ) 2>&1 | tee $(CHECK_DIR)/$(1).log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || echo $(1) >> $(CHECK_DIR)/failed
