@@ -29,8 +29,8 @@ $(PROD_STAMPS)/eco.hash: FORCE
 .PHONY: prod prod-database signoff-prod signoff-prod-steps
 
 # ECO, production database and final reports
-# The flow's run target returns the exit status of tee, not of openroad, so the database that
-# the script writes last decides whether the ECO passed.
+# The script writes the database last, so the ECO is judged by that file as well as by its
+# exit status.
 prod-database: $(PROD_STAMPS)/eco.done
 $(PROD_STAMPS)/eco.done: $(PROD_STAMPS)/eco.hash $(STAMPS)/final.done $(PROD_SPEFS)
 	@mkdir -p $(PROD_RESULTS)

@@ -27,8 +27,7 @@ $(VIEWS_DIR)/lugger_iq.gds: $(VIEWS_GDS)
 	cp $< $@
 
 # Abstract and netlist
-# The flow's run target gives tee's exit status, not openroad's, so each view session is judged
-# by the files that it writes.
+# Each view session is judged by the files that it writes as well as by its exit status.
 $(VIEWS_DIR)/lugger_iq.lef $(VIEWS_DIR)/lugger_iq.v &: $(VIEWS_ODB) flow/views.tcl
 	rm -f $(VIEWS_DIR)/lugger_iq.lef $(VIEWS_DIR)/lugger_iq.v
 	$(call view_session,abstract)
