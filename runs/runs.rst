@@ -3,7 +3,9 @@ Runs
 
 Each row is one run of the flow. Slack is setup at the slow corner in functional mode, from the
 stage named, with ideal clocks before the clock tree. Figures rest on the macro's typical view
-and are estimates. A dash marks a figure that the stage does not give.
+and are estimates. A dash marks a figure that the stage does not give. The final row of
+run route_slvt_tree comes from the whole sign-off run, whose figures ``signoff run --record``
+wrote to ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -120,3 +122,27 @@ and are estimates. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 7,528
+   * - route_slvt_tree (clock tree)
+     - clock tree, SLVT buffers
+     - -0.54
+     - \-
+     - +9.82
+     - \-
+     - \-
+     - \-
+   * - route_slvt_tree (global route)
+     - global route
+     - -1.30
+     - -2.29
+     - +10.02
+     - 0
+     - \-
+     - 7,514
+   * - route_slvt_tree (final, sign-off)
+     - final database and GDS, whole ``signoff run``
+     - -17.6
+     - -1,006
+     - +0.11
+     - \-
+     - 0 after detailed routing; sign-off DRC passes
+     - 7,514
