@@ -24,24 +24,6 @@ set block [ord::get_db_block]
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Rename cells and nets whose names carry bare brackets
-# The scan port buffers take their ports' names, such as scan_buffer_scan_out[9]. A SPEF
-# written from the database escapes the brackets, and the timer that reads it back then finds
-# neither the buffer nor its nets, so their parasitics are lost. Port nets keep their names.
-set renamed 0
-foreach object [concat [$block getInsts] [$block getNets]] {
-  set name [$object getName]
-  if { [string first "\[" $name] < 0 || [string first "\\\[" $name] >= 0 } {
-    continue
-  }
-  if { [string match "*dbNet*" $object] && [llength [$object getBTerms]] } {
-    continue
-  }
-  $object rename [string map {"\[" "_" "\]" ""} $name]
-  incr renamed
-}
-puts "close: renamed $renamed cells and nets"
-
 # Extract the routed parasitics
 # The extraction rules serve both corners. The SDC measures the mean clock arrival on the
 # parasitics read before it, and port loads are timed only from a SPEF read after it, so the

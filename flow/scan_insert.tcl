@@ -93,7 +93,8 @@ proc port_buffer { block port_name } {
   if { $master eq "" } {
     utl::error FLW 739 "scan_en has no port buffer to copy"
   }
-  set buffer [odb::dbInst_create $block $master "scan_buffer_$port_name"]
+  # Keep brackets out of the name, since a SPEF escapes them and the timer then loses the buffer
+  set buffer [odb::dbInst_create $block $master "scan_buffer_[string map {\[ _ \] {}} $port_name]"]
   set pin [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
   set site [[lindex [$block getRows] 0] getSite]
   set x [expr {[$pin xMin] / [$site getWidth] * [$site getWidth]}]

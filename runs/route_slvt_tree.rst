@@ -145,3 +145,10 @@ take off the changed cells' nets (``removed the wires of 0 nets``), which sugges
 had already removed them. Why the router then met so many violations has not been found. The
 stage is kept as ``make close``, which writes ``5_4_close.odb`` beside the routed database, and
 the final steps still read the routed one.
+
+A probe from the same routed database without repair, in which one net lost its wires between
+``global_route -start_incremental`` and ``-end_incremental``, routed normally on 8 threads: 87
+violations at 30% of the first iteration, after 11 minutes. That iteration also covers the whole
+die, so even a small change costs about half an hour of routing here. The divergence therefore
+comes from the repair session itself (the repair, or the two nets taken off and reconnected
+there), and has not been narrowed further. The probe was stopped to free the cores.
