@@ -122,7 +122,9 @@ The failures were taken to a closure stage on the routed database (``flow/close.
 ``make close``). It renames the cells and nets whose names carry bare brackets (the 32 scan
 port buffers), extracts the routed parasitics, reads the constraints again with the tree built,
 repairs setup and hold, legalizes the changed cells with every other cell locked, and routes
-the changed nets. Its timing before repair equalled the sign-off command's::
+the changed nets. The renaming has since moved to where the buffers are made
+(``flow/scan_insert.tcl``), which takes effect from the next floorplan. Its timing before repair
+equalled the sign-off command's::
 
     worst slack max -17.60
     tns max -1009.31

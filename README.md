@@ -58,8 +58,8 @@ Closed:
 
 Open:
 
-- Setup misses by 17.6 ps at SS on issue-loop paths, 16 ps worse on extracted parasitics than at global route. A repair stage on extracted parasitics (`make close`, `flow/close.tcl`) reaches +5.0 ps setup and +10.0 ps hold before routing, changing 108 cells, but its detailed routing of the changed nets diverged (939,056 violations at half of its first iteration) and was stopped. It writes beside the routed database and is not part of `make final`.
-- The 32 scan port buffers carry their ports' names with brackets, and the sign-off timer finds neither them nor their 64 nets in the SPEF. That fails the parasitics check and stops the power and IR checks. The fix is a name without brackets where `flow/scan_insert.tcl` makes the buffers; it reruns the flow from the floorplan. `flow/close.tcl` renames them on the routed database in the meantime.
+- Setup misses by 17.6 ps at SS on issue-loop paths, 16 ps worse on extracted parasitics than at global route. A repair stage on extracted parasitics (`make close`, `flow/close.tcl`) reaches +5.0 ps setup and +10.0 ps hold before routing, changing 108 cells, but its detailed routing of the changed nets diverged (939,056 violations at half of its first iteration) and was stopped. A routing probe without repair ran normally, so the cause lies in the repair session. The stage writes beside the routed database and is not part of `make final`.
+- The 32 scan port buffers carry their ports' names with brackets, and the sign-off timer finds neither them nor their 64 nets in the SPEF. That fails the parasitics check and stops the power and IR checks. `flow/scan_insert.tcl` now names them without brackets, which takes effect when the flow runs again from the floorplan, so the committed flow no longer rebuilds the exact database of run route_slvt_tree.
 - Power and static IR drop have not been measured by `signoff`.
 - `make signoff` has not been run from a clean checkout. The results here come from `make final`, `make views` and `make signoff-steps` in one checkout, with the sign-off command run apart with `--record`.
 - The production revision (`make prod`, `make signoff-prod`, `eco/prod.tcl`) has run only as a trial on the global-route database. It has not run on the routed base.
