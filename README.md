@@ -24,9 +24,9 @@ Figures marked `signoff` come from the whole `signoff run` of run route_slvt_tre
 | Period, setup at SS | 1,176 ps, WNS 0 | **WNS -17.6 ps**, 128 endpoints, TNS -1,006 ps (`signoff`) | route_slvt_tree |
 | Hold, 5 ps uncertainty, every mode and corner | slack 0 | +0.11 ps at FF (`signoff`) | route_slvt_tree |
 | Hold at 10 ps, production revision (DR-5) | no failing endpoint, 3% of instances | none fails at SS or FF in either mode | route_slvt_tree |
-| Port budgets (765, 530, 590 and 470 ps) | no easier than specified | constraints and port checks pass (`signoff`) | route_slvt_tree |
+| Port budgets (765, 530, 590 and 470 ps) | no easier than specified | sdc and clocks checks pass (`signoff`) | route_slvt_tree |
 | Data transition | 250 ps (180 ps production) | worst 232.6 ps at SS (`signoff`); 95 nets over 180 ps at SS, 8 at FF | route_slvt_tree |
-| Clock transition | 120 ps | clock checks pass (`signoff`) | route_slvt_tree |
+| Clock transition | 120 ps | electrical and clocks checks pass (`signoff`) | route_slvt_tree |
 | SLVT share of cells | 35% at most | 16.50% | route_slvt_tree |
 | Utilization | 47% (held within 2 points) | 45.25% placed, 46.71% final | route_slvt_tree |
 | Static IR drop per rail | 2.5% | **not measured** by `signoff` (see Status); the flow's own analysis with stock sources reads 2.32% | route_slvt_tree |
