@@ -92,7 +92,7 @@ make ci
 ```
 
 It runs the reference model's tests, `signoff run signoff/lugger_iq.toml --only lock,design,bench,coverage,mutants`, synthesis, floorplan and global placement at full size, the placement and constraint checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database and the floorplan and scan check.
-Clean runs of `.ci/run` with an empty HOME took 31, 36 and 42 minutes on 15 cores while other jobs shared them, of which synthesis and global placement took about 20. That is above the 20 minutes that CI aims at.
+Clean runs of `.ci/run` with an empty HOME took 31, 36, 42 and 40 minutes on 15 cores while other jobs shared them, of which synthesis and global placement took about 20. The last of them ran on a clone of commit 5582767. That is above the 20 minutes that CI aims at.
 
 ## Building
 
