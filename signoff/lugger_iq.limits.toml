@@ -91,3 +91,9 @@ min = 3.96
 [[goal]]
 figure = "bench_operands_per_cycle"
 min = 7.92
+
+# outline at 47% utilization, fixed at RTL freeze: 117.504 x 183.6 um die (113.184 x 179.28 um core)
+[[goal]]
+figure = "die_area_um2"
+min = 21400
+max = 21600
