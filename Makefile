@@ -31,8 +31,9 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/scan_insert.tcl \
 PLACE_GP_INPUTS = flow/scan_insert.tcl
 PLACE_INPUTS = flow/place.tcl flow/check_place.tcl flow/check_sdc.tcl \
 	flow/report_paths.tcl constraints/shift.sdc
-CTS_INPUTS = flow/clock.mk flow/clock_prepare.tcl flow/clock.tcl flow/scan_reorder.tcl
-GRT_INPUTS = flow/route.mk flow/route_layers.tcl
+CTS_INPUTS = flow/clock.mk flow/clock_prepare.tcl flow/clock.tcl flow/scan_reorder.tcl \
+	flow/useful_skew.tcl flow/hold_census.tcl
+GRT_INPUTS = flow/route.mk flow/route_layers.tcl flow/grt_repair.tcl flow/rc_fit.tcl
 ROUTE_INPUTS = flow/route.mk
 CLOSE_INPUTS = flow/close.tcl flow/setup.tcl constraints/func.sdc
 FINAL_INPUTS =

@@ -25,3 +25,7 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
+
+# Useful skew after the tree (flow/useful_skew.tcl): registers with less setup slack than this,
+# in ps on the placement estimate, are candidates
+export LQ_SKEW_THRESHOLD = 30

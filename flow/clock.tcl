@@ -100,6 +100,13 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
+# Useful skew for early-clocked capture registers, then the hold census before repair
+source $::env(PROJECT_DIR)/flow/useful_skew.tcl
+source $::env(PROJECT_DIR)/flow/hold_census.tcl
+if {[catch {lq_hold_census "before repair" $::env(HOLD_SLACK_MARGIN)} message]} {
+    puts "Hold census before repair: not made ($message)"
+}
+
 # Repair transitions, then setup and hold, against the propagated clocks
 repair_design_helper
 repair_timing_helper
