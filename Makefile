@@ -35,7 +35,7 @@ CTS_INPUTS = flow/clock.mk flow/clock_prepare.tcl flow/clock.tcl flow/scan_reord
 	flow/useful_skew.tcl flow/hold_census.tcl
 GRT_INPUTS = flow/route.mk flow/route_layers.tcl flow/grt_repair.tcl flow/rc_fit.tcl
 ROUTE_INPUTS = flow/route.mk
-CLOSE_INPUTS = flow/close.tcl flow/setup.tcl constraints/func.sdc
+CLOSE_INPUTS = flow/close.tcl flow/extract.tcl flow/setup.tcl constraints/func.sdc
 FINAL_INPUTS =
 
 # Hash each stage's inputs by content, chained to the stage before.
@@ -49,7 +49,7 @@ CTS_HASH := $(call digest,$(CTS_INPUTS),$(PLACE_HASH))
 GRT_HASH := $(call digest,$(GRT_INPUTS),$(CTS_HASH))
 ROUTE_HASH := $(call digest,$(ROUTE_INPUTS),$(GRT_HASH) $(ROUTE_CORES))
 CLOSE_HASH := $(call digest,$(CLOSE_INPUTS),$(ROUTE_HASH))
-FINAL_HASH := $(call digest,$(FINAL_INPUTS),$(ROUTE_HASH))
+FINAL_HASH := $(call digest,$(FINAL_INPUTS),$(CLOSE_HASH))
 
 # Rewrite a stage's hash file only when the hash changes, so that its date
 # moves with the content of the inputs.
@@ -113,23 +113,29 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.hash $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_3_fillcell
 	touch $@
 
-# Setup and hold repair on extracted parasitics, and routing of the changed nets
-# A trial stage: its detailed routing does not converge yet, so it writes 5_4_close.odb beside
-# the routed database, and the final steps still read 5_route.odb.
+# Closure on the routed database: extraction, setup and hold repair on it, routing of the changed
+# nets, then extraction and timing again, each in a session of its own. The closed database and
+# its constraints become the routed database that the final steps read.
 RESULTS = $(WORK_HOME)/results/asap7/lugger_iq/$(FLOW_VARIANT)
 close: $(STAMPS)/close.done
 $(STAMPS)/close.done: $(STAMPS)/close.hash $(STAMPS)/route.done
-	rm -f $(RESULTS)/5_4_close.odb
+	rm -f $(RESULTS)/5_4_close.odb $(RESULTS)/5_4_close_before.spef $(RESULTS)/5_4_close.spef
+	LQ_EXTRACT_ODB=$(RESULTS)/5_3_fillcell.odb LQ_EXTRACT_SPEF=$(RESULTS)/5_4_close_before.spef \
+		LQ_EXTRACT_REPORT=routed $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_close_extract
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/close.tcl RUN_LOG_NAME_STEM=5_4_close
 	test -f $(RESULTS)/5_4_close.odb
+	LQ_EXTRACT_ODB=$(RESULTS)/5_4_close.odb LQ_EXTRACT_SPEF=$(RESULTS)/5_4_close.spef \
+		LQ_EXTRACT_REPORT=closed $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_close_report
+	cp $(RESULTS)/5_4_close.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_close.sdc $(RESULTS)/5_route.sdc
 	touch $@
 
 # Final database, parasitics, reports and GDS
 final: $(STAMPS)/final.done
-$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/close.done
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	touch $@

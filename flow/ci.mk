@@ -5,17 +5,25 @@ PLACE_GP_DB = $(WORK_HOME)/results/asap7/lugger_iq/$(FLOW_VARIANT)/3_3_place_gp.
 # A checkout without the locked files next to it gets lock as not applicable, and the
 # other checks still decide the verdict. The placement checks skip cell legality on the
 # global placement, because its cells are legalized only by detailed placement.
-.PHONY: ci
+.PHONY: ci ci-rtl ci-layout
 ci:
 	@echo "ci: reference model"
 	python3 -m pytest -q model/test_model.py
-	@echo "ci: sign-off on the RTL"
-	signoff run signoff/lugger_iq.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci_rtl
-	@echo "ci: synthesis, floorplan and global placement"
-	$(MAKE) --no-print-directory place_gp
+	@echo "ci: RTL sign-off beside synthesis, floorplan and global placement"
+	$(MAKE) --no-print-directory -j 2 --output-sync=line ci-rtl ci-layout
 	@echo "ci: macro, supply and constraint checks on the global placement"
 	LQ_PLACE_DB=3_3_place_gp.odb $(ORFS) check-place
 	@echo "ci: early sign-off on the global placement"
 	signoff run signoff/lugger_iq.toml --early $(PLACE_GP_DB) -j $(NUM_CORES) --out build/signoff/ci_early
 	@echo "ci: floorplan and scan targets"
 	python3 scripts/check_floorplan.py $(PLACE_GP_DB)
+
+# The bench, coverage and mutants run on their own cores while synthesis and placement run
+CI_RTL_JOBS ?= 6
+ci-rtl:
+	@echo "ci: sign-off on the RTL"
+	signoff run signoff/lugger_iq.toml --only lock,design,bench,coverage,mutants -j $(CI_RTL_JOBS) --out build/signoff/ci_rtl
+
+ci-layout:
+	@echo "ci: synthesis, floorplan and global placement"
+	$(MAKE) --no-print-directory place_gp

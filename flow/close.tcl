@@ -24,17 +24,17 @@ set block [ord::get_db_block]
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Extract the routed parasitics
-# The extraction rules serve both corners. The SDC measures the mean clock arrival on the
-# parasitics read before it, and port loads are timed only from a SPEF read after it, so the
-# SPEF is read twice.
+# Read the routed parasitics
+# flow/extract.tcl extracted them in a session of its own. The extraction rules serve both
+# corners. The SDC measures the mean clock arrival on the parasitics read before it, and port
+# loads are timed only from a SPEF read after it, so the SPEF is read twice.
 proc read_extracted { spef } {
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/5_4_close_before.spef
+if { ![file exists $results/5_4_close_before.spef] } {
+  utl::error FLW 775 "$results/5_4_close_before.spef does not exist"
+}
 read_extracted $results/5_4_close_before.spef
 set ::env(LQ_SCAN_EN_FREE) 1
 set ::clock_tree_built 1
@@ -213,11 +213,7 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# Report timing on the new extraction
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/5_4_close.spef
-read_extracted $results/5_4_close.spef
-report_state "closed, extracted"
+# The changed nets are extracted and timed by flow/extract.tcl in a session of its own
 
 # Write the database and its constraints
 # The database is written last, so that it exists only when every step has passed.
