@@ -24,6 +24,7 @@ ci-rtl:
 	@echo "ci: sign-off on the RTL"
 	signoff run signoff/lugger_iq.toml --only lock,design,bench,coverage,mutants -j $(CI_RTL_JOBS) --out build/signoff/ci_rtl
 
+# The flow's own steps must run one at a time, so the layout part leaves the job server
 ci-layout:
 	@echo "ci: synthesis, floorplan and global placement"
-	$(MAKE) --no-print-directory place_gp
+	$(MAKE) --no-print-directory -j 1 place_gp

@@ -1,10 +1,8 @@
-# Extraction of a routed database, in a session of its own
-#
-# The closure stage repairs on these parasitics in another session: a detailed route in the
-# session that extracted diverged (run close_first_trial), while one in a session that only read
-# the SPEF routed normally (run close_probe). With LQ_EXTRACT_REPORT set, the session also reads
-# the SPEF at both corners with the constraints and reports slack.
+# Extraction in a session of its own
 
+# Check the inputs
+# A detailed route in the session that extracted diverged (run close_first_trial), so extraction
+# always runs apart from the repair session.
 foreach name {LQ_EXTRACT_ODB LQ_EXTRACT_SPEF RCX_RULES} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     utl::error FLW 781 "set $name"
@@ -20,6 +18,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(LQ_EXTRACT_SPEF)
 puts "extract: wrote $::env(LQ_EXTRACT_SPEF)"
 
+# Report slack on the extraction
 if { [info exists ::env(LQ_EXTRACT_REPORT)] && $::env(LQ_EXTRACT_REPORT) ne "" } {
   define_corners slow fast
   foreach library [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
@@ -28,8 +27,8 @@ if { [info exists ::env(LQ_EXTRACT_REPORT)] && $::env(LQ_EXTRACT_REPORT) ne "" }
   foreach library [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
     read_liberty -corner fast $library
   }
-  # The SDC measures the mean clock arrival on the parasitics read before it, so the SPEF is read
-  # before and after it
+  # The SDC measures the mean clock arrival on the parasitics read before it, and port loads are
+  # timed only from a SPEF read after it, so the SPEF is read twice.
   read_spef -corner slow $::env(LQ_EXTRACT_SPEF)
   read_spef -corner fast $::env(LQ_EXTRACT_SPEF)
   set ::env(LQ_SCAN_EN_FREE) 1
