@@ -26,7 +26,7 @@ $(PROD_STAMPS)/eco.hash: FORCE
 	@mkdir -p $(@D)
 	@echo $(ECO_HASH) | cmp -s - $@ || echo $(ECO_HASH) > $@
 
-.PHONY: prod prod-database signoff-prod signoff-prod-steps
+.PHONY: prod prod-database views-prod signoff-prod signoff-prod-steps
 
 # ECO, production database and final reports
 # The script writes the database last, so the ECO is judged by that file as well as by its
@@ -51,11 +51,17 @@ $(PROD_STAMPS)/gds.done: $(PROD_STAMPS)/eco.done
 	$(ORFS_PROD) do-gds
 	touch $@
 
+# Hand-off views of the production revision, from its own constraints
+views-prod: $(PROD_STAMPS)/gds.done
+	$(MAKE) --no-print-directory views FLOW_VARIANT=$(PROD_VARIANT) VIEWS_DIR=build/views_prod \
+		VIEWS_WORK=build/views_prod_work VIEWS_SDC_PREFIX=prod_
+
 # Production sign-off
 # Each step's output is kept in build/checks_prod, and the target fails at the end with the
 # list of failed steps.
+PROD_VIEWS = build/views_prod
 signoff-prod:
-	$(MAKE) prod
+	$(MAKE) views-prod
 	$(MAKE) signoff-prod-steps
 
 signoff-prod-steps: SHELL = /bin/bash
@@ -65,7 +71,7 @@ signoff-prod-steps:
 	mkdir -p $(CHECK_DIR)
 
 # Run the sign-off command, which passes only with SIGNOFF PASS
-	@echo "signoff: signoff run"; signoff run signoff/lugger_iq_eco.toml 2>&1 | tee $(CHECK_DIR)/signoff_run.log; \
+	@echo "signoff: signoff run"; signoff run signoff/lugger_iq_eco.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECK_DIR)/signoff_run.log; \
 	grep '^SIGNOFF ' $(CHECK_DIR)/signoff_run.log | tail -n 1 | grep -q '^SIGNOFF PASS' \
 		|| echo signoff_run >> $(CHECK_DIR)/failed
 
@@ -76,9 +82,27 @@ signoff-prod-steps:
 # Check utilization, SLVT and hold-buffer shares
 	$(call check_step,targets,$(OPENROAD_SCRIPT) -python scripts/check_targets.py $(PROD_ODB))
 
+# Check clock skew and insertion at each corner
+	$(call check_step,clock_ss,LQ_CORNER=ss LQ_ODB=$(PROD_ODB) LQ_SPEF=$(PROD_VIEWS)/lugger_iq_ss.spef \
+		$(OPENROAD_SCRIPT) scripts/check_clock.tcl)
+	$(call check_step,clock_tt,LQ_CORNER=tt LQ_ODB=$(PROD_ODB) LQ_SPEF=$(PROD_VIEWS)/lugger_iq_tt.spef \
+		$(OPENROAD_SCRIPT) scripts/check_clock.tcl)
+	$(call check_step,clock_ff,LQ_CORNER=ff LQ_ODB=$(PROD_ODB) LQ_SPEF=$(PROD_VIEWS)/lugger_iq_ff.spef \
+		$(OPENROAD_SCRIPT) scripts/check_clock.tcl)
+
+# Report hold at 10 ps and data transitions over 180 ps
+	$(call check_step,hold_ss_func,LQ_CORNER=ss LQ_MODE=func LQ_ODB=$(PROD_ODB) LQ_WORK=$(CHECK_DIR)/hold_ss_func \
+		LQ_SPEF=$(PROD_VIEWS)/lugger_iq_ss.spef $(OPENROAD_SCRIPT) scripts/hold_margin_report.tcl)
+	$(call check_step,hold_ss_shift,LQ_CORNER=ss LQ_MODE=shift LQ_ODB=$(PROD_ODB) LQ_WORK=$(CHECK_DIR)/hold_ss_shift \
+		LQ_SPEF=$(PROD_VIEWS)/lugger_iq_ss.spef $(OPENROAD_SCRIPT) scripts/hold_margin_report.tcl)
+	$(call check_step,hold_ff_func,LQ_CORNER=ff LQ_MODE=func LQ_ODB=$(PROD_ODB) LQ_WORK=$(CHECK_DIR)/hold_ff_func \
+		LQ_SPEF=$(PROD_VIEWS)/lugger_iq_ff.spef $(OPENROAD_SCRIPT) scripts/hold_margin_report.tcl)
+	$(call check_step,hold_ff_shift,LQ_CORNER=ff LQ_MODE=shift LQ_ODB=$(PROD_ODB) LQ_WORK=$(CHECK_DIR)/hold_ff_shift \
+		LQ_SPEF=$(PROD_VIEWS)/lugger_iq_ff.spef $(OPENROAD_SCRIPT) scripts/hold_margin_report.tcl)
+
 # Simulate reset in four states and shift through every scan chain on the production netlist
-	$(call check_step,reset_netlist,scripts/reset_sim.sh --work $(CHECK_DIR)/reset_netlist $(PROD_RESULTS)/6_final.v)
-	$(call check_step,scan_shift,python3 scripts/scan_shift_sim.py --work $(CHECK_DIR)/scan_shift $(PROD_RESULTS)/6_final.v)
+	$(call check_step,reset_netlist,scripts/reset_sim.sh --work $(CHECK_DIR)/reset_netlist $(PROD_VIEWS)/lugger_iq.v)
+	$(call check_step,scan_shift,python3 scripts/scan_shift_sim.py --work $(CHECK_DIR)/scan_shift $(PROD_VIEWS)/lugger_iq.v)
 
 # Report the failed steps
 	@if [ -s $(CHECK_DIR)/failed ]; then \

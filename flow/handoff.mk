@@ -7,6 +7,8 @@ VIEWS_DIR = build/views
 VIEWS_WORK = build/views_work
 VIEW_CORNERS = ss tt ff
 VIEW_MODES = func shift
+# The production revision's views read its own constraints (prod_func.sdc, prod_shift.sdc)
+VIEWS_SDC_PREFIX =
 VIEW_SPEFS = $(VIEW_CORNERS:%=$(VIEWS_DIR)/lugger_iq_%.spef)
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/lugger_iq,.gds .lef .v) $(VIEW_SPEFS) \
 	$(VIEW_CORNERS:%=$(VIEWS_DIR)/lugger_iq_%.lib) $(VIEW_MODES:%=$(VIEWS_DIR)/lugger_iq_%.sdc)
@@ -15,6 +17,7 @@ VIEW_FILES = $(addprefix $(VIEWS_DIR)/lugger_iq,.gds .lef .v) $(VIEW_SPEFS) \
 # LQ_ESTIMATE=1 on the command line estimates parasitics from placement, for trial runs on an
 # unrouted database.
 view_session = LQ_VIEW=$(1) LQ_ODB=$(abspath $(VIEWS_ODB)) LQ_VIEWS=$(abspath $(VIEWS_DIR)) \
+	LQ_SDC_PREFIX=$(VIEWS_SDC_PREFIX) \
 	LQ_MODEL_SDC=$(abspath $(VIEWS_WORK)/func_model.sdc) \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(1)
 
@@ -36,7 +39,7 @@ $(VIEWS_DIR)/lugger_iq.lef $(VIEWS_DIR)/lugger_iq.v &: $(VIEWS_ODB) flow/views.t
 # Constraints for the timing models
 # write_timing_model counts the clock port's driving cell into every arc, so the models are
 # written from the functional SDC without its driving cells.
-$(VIEWS_WORK)/func_model.sdc: constraints/func.sdc
+$(VIEWS_WORK)/func_model.sdc: constraints/$(VIEWS_SDC_PREFIX)func.sdc
 	@mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@.partial
 	! grep -n set_driving_cell $@.partial
@@ -49,7 +52,7 @@ $(VIEWS_DIR)/lugger_iq_%.lib $(VIEWS_DIR)/lugger_iq_%.spef: $(VIEWS_ODB) $(VIEWS
 	test -s $(VIEWS_DIR)/lugger_iq_$*.lib -a -s $(VIEWS_DIR)/lugger_iq_$*.spef
 
 # Constraints of each mode
-$(VIEWS_DIR)/lugger_iq_%.sdc: constraints/%.sdc $(VIEW_SPEFS) flow/views.tcl
+$(VIEWS_DIR)/lugger_iq_%.sdc: constraints/$(VIEWS_SDC_PREFIX)%.sdc $(VIEW_SPEFS) flow/views.tcl
 	rm -f $@
 	$(call view_session,$*)
 	test -s $@
@@ -65,10 +68,21 @@ OPENROAD_SCRIPT = openroad -exit -no_init
 check_step = @echo "signoff: $(1)"; ( $(2) ) 2>&1 | tee $(CHECK_DIR)/$(1).log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || echo $(1) >> $(CHECK_DIR)/failed
 
+# Build and judge both revisions, then print one verdict line for each
 .PHONY: signoff signoff-steps
+signoff: SHELL = /bin/bash
 signoff:
 	$(MAKE) final
-	$(MAKE) signoff-steps
+	$(MAKE) signoff-steps; echo $$? > build/signoff_base.status
+	$(MAKE) signoff-prod; echo $$? > build/signoff_prod.status
+	@for revision in base prod; do \
+		if [ "$$(cat build/signoff_$$revision.status)" = 0 ]; then \
+			echo "signoff: $$revision revision: SIGNOFF PASS and every own check passed"; \
+		else \
+			echo "signoff: $$revision revision: not signed off, see build/checks$${revision/base/}/failed"; \
+		fi; \
+	done
+	@[ "$$(cat build/signoff_base.status)$$(cat build/signoff_prod.status)" = 00 ]
 
 signoff-steps: SHELL = /bin/bash
 signoff-steps:

@@ -127,6 +127,7 @@ dict for {corner variable} $corner_libraries {
   read_spef -corner $corner $views/${design}_$corner.spef
 }
 unset -nocomplain ::env(LQ_SCAN_EN_FREE)
-read_sdc $::env(PROJECT_DIR)/constraints/$view.sdc
+set sdc_prefix [expr { [info exists ::env(LQ_SDC_PREFIX)] ? $::env(LQ_SDC_PREFIX) : "" }]
+read_sdc $::env(PROJECT_DIR)/constraints/$sdc_prefix$view.sdc
 write_sdc -no_timestamp $views/${design}_$view.sdc
 puts "views: wrote $views/${design}_$view.sdc"
