@@ -1,14 +1,8 @@
-# Clock latency by sink group, and the worst slack between the groups
-#
-# Groups: registers behind an entry clock gate, registers behind an operand clock gate,
-# registers on the free tree, and the macros. For each group the script prints the mean,
-# lowest and highest latency, then the worst setup and hold slack from each group to each
-# other and the worst setup slack at the clock gates' enables.
-#
-# Environment: LQ_CORNER (ss, tt or ff), LQ_ODB (a database with a clock tree) and, optionally,
-# LQ_SPEF (parasitics; without it they are estimated from placement with the flow's wire settings).
-# Any missing input, empty group or unreadable arrival fails the run.
+# Clock latency by sink group
 
+# Read the inputs
+# LQ_CORNER (ss, tt or ff) and LQ_ODB are needed, and LQ_SPEF is optional; without it the
+# parasitics are estimated from placement with the flow's wire settings.
 set root [file dirname [file dirname [file normalize [info script]]]]
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set ::env(PLATFORM_DIR) $flow_home/platforms/asap7

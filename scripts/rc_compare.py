@@ -1,18 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the flow's parasitic estimate with the extraction, net by net.
-
-Usage: rc_compare.py ESTIMATE.spef EXTRACTED.spef [--nets FILE] [--fit OUT.tcl --setup SETUP.tcl]
-
-Reads the total wire capacitance (the D_NET figure) and the total wire resistance (the sum of
-the *RES entries) of each net from both files, in fF and ohm. It prints the error of the
-estimate against the extraction for all nets, for nets of 10 fF or more, and for the nets
-named in --nets (one name a line, such as the nets on the worst paths). With --fit it fits one
-scale for capacitance and one for resistance by least squares over the nets that both files
-hold, prints the errors after scaling, and writes set_layer_rc and set_wire_rc commands with
-the scaled values of SETUP.tcl's kit file, for the flow to read after global routing.
-
-Fails on a file that has no nets, a unit it does not know, or fewer than 1,000 nets in common.
-"""
+"""Estimate against extraction, net by net."""
 import argparse
 import math
 import re
@@ -27,6 +14,7 @@ def fail(text):
     sys.exit(1)
 
 
+# Read each net's total wire capacitance (fF) and resistance (ohm)
 def read_spef(path):
     """Return {net name: (cap fF, res ohm)}."""
     names = {}
@@ -96,7 +84,9 @@ def error_table(label, pairs, c_fit=1.0, r_fit=1.0):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(
+        description="Compare a parasitic estimate with the extraction, and fit one capacitance and one"
+        " resistance scale to it (--fit, with the kit's layer file as --setup).")
     parser.add_argument("estimate")
     parser.add_argument("extracted")
     parser.add_argument("--nets")

@@ -1,0 +1,168 @@
+Lugger-IQ integration notes
+===========================
+
+Lugger-IQ (``lugger_iq``) is a flat hardened block for the ASAP7 PDK with one clock, ``clk``, at 1,176 ps.
+It is 117.504 um wide and 183.6 um high, holds eight ``fakeregfile_64x64`` macros and about 58,000 standard cells, routes its signals on M2 to M7 and takes its supply on M8 and M9 straps.
+Two revisions exist, built from the same RTL: the base revision and the production revision, which is an ECO on the base's routed database.
+These notes give what you need to place, connect, time and supply the block at the chip level.
+The ports and their cycle behaviour are in the Lugger-IQ interface specification.
+
+Views
+-----
+
+``make views`` writes the base revision's views to ``build/views`` and ``make views-prod`` the production revision's to ``build/views_prod``.
+Each folder holds the GDS, an abstract LEF, the gate-level netlist, Liberty timing models and SPEF at SS, TT and FF, and the SDC of each mode (``func`` and ``shift``).
+
+The macro has a typical view only.
+Every figure through a macro (its access and setup times, and the paths that start or end at it) rests on that view with a 10% derate at every corner, and is an estimate.
+The Liberty models of the block carry those paths, so they are estimates too.
+The timing models are written from the functional SDC without its driving cells, so that a model's arcs do not include the clock port's driver.
+
+Pins
+----
+
+Every pin is on one edge, on two layers that alternate, each pin centred on a track.
+The budget is the delay outside the block, counted from the mean clock arrival at the block's registers.
+An input must be stable that long after the edge, and an output is given that long before the next edge.
+Every minimum is 0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Budget
+   * - North
+     - ``disp_*`` inputs, ``disp_ready``
+     - 221
+     - M5, M7
+     - 530 ps
+   * - East
+     - ``res_*`` inputs
+     - 438
+     - M4, M6
+     - 765 ps
+   * - East
+     - ``opd_*`` and ``pay_*`` outputs
+     - 672
+     - M4, M6
+     - 765 ps
+   * - West
+     - ``ldt_*``
+     - 18
+     - M4, M6
+     - 590 ps
+   * - West
+     - ``cfg_*`` and ``rst_n``
+     - 37
+     - M4, M6
+     - 470 ps
+   * - South
+     - ``clk``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 34
+     - M5, M7
+     - 470 ps (scan)
+
+Clock
+-----
+
+``clk`` enters on the south edge and drives one tree of SLVT buffers.
+The eight macros hang on the register tree through a buffer each, and the entry and operand registers sit behind clock gates (``ICGx1``).
+Insertion delay from ``clk`` to the registers, on the base revision's extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean
+     - Earliest
+     - Latest
+   * - SS
+     - FIGURE_SS_MEAN
+     - FIGURE_SS_MIN
+     - FIGURE_SS_MAX
+   * - FF
+     - FIGURE_FF_MEAN
+     - FIGURE_FF_MIN
+     - FIGURE_FF_MAX
+
+Because the port budgets count from the mean arrival, you must balance the chip's clock to the block's pin against that mean.
+The SDC of each mode names the reference register that stands for it.
+Uncertainty is 35 ps for setup, and 5 ps for hold in the base revision and 10 ps in the production revision.
+The clock pin's transition must stay under 120 ps.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, on the west edge.
+The block registers the pin before using it, so the logic is in reset in each cycle after a cycle in which the pin was 0.
+``disp_ready`` and ``cfg_in_ready`` are forced to 0 at once.
+The register file is not reset.
+Reset the pipes and the load unit together with the block, as the interface specification explains.
+A four-state simulation of the netlist shows no unknown control output after reset.
+
+Scan
+----
+
+Every flip-flop is a scan flop (``SDFHx1``).
+They form 16 chains of 374 or 375 flops, 5,973 in all, from ``scan_in[n]`` to ``scan_out[n]``.
+To shift, hold ``scan_en`` at 1, which also opens every clock gate, and clock ``clk`` at 10 ns.
+The scan flops give their output inverted, so each chain inverts the data at every flop it passes.
+``scan_out[n]`` shows the bit shifted in 374 or 375 clocks earlier, inverted when the chain holds an odd number of flops.
+Hold ``scan_en`` at 0 in functional mode.
+The shift through every chain is simulated on the netlist of each revision.
+
+Configuration link
+------------------
+
+The configuration link is a pair of 16-bit valid/ready channels on the west edge, ``cfg_in_*`` for requests and ``cfg_out_*`` for responses, with one response for each request.
+It reads IDENT, PORT_ENABLE, WATERMARK and ERROR and writes PORT_ENABLE and WATERMARK.
+Response bits 11 to 9 are always 0.
+
+Power
+-----
+
+The block has one supply, VDD and VSS, on M9 straps.
+Sign-off feeds it at points where a flip-chip bump array is assumed to fall on those straps: a VDD bump column at x = 48.776 um and x = 91.976 um, and VSS columns at x = 23.976 um and x = 67.176 um, each bump feeding its strap at four points 4 um apart.
+Where the array falls on the block is set at the chip level, so you must check the drop again with the real bumps.
+Each macro is counted at 1.2 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Power at TT (sustained workload)
+     - Static IR drop, VDD
+     - Static IR drop, VSS
+   * - Base
+     - FIGURE_POWER_BASE
+     - FIGURE_IR_VDD_BASE
+     - FIGURE_IR_VSS_BASE
+
+The limit on static IR drop is 2.5% of the supply on each rail.
+
+Revisions
+---------
+
+The production revision has the same RTL, netlist function, floorplan, pins, macros, registers, clock gates and clock tree as the base.
+A script (``eco/prod.tcl``) adds and resizes buffers and gates on the base's routed database so that hold holds with 10 ps of uncertainty and no data net exceeds a 180 ps transition, and reroutes the changed nets.
+``eco/prod_changes.txt`` lists every changed cell with the reason.
+
+What is proved against what:
+
+- The base netlist against its RTL, by ``signoff``'s equivalence check on the base configuration.
+- The production netlist against the synthesized base netlist, by the same check on the production configuration.
+- Registers, macros, clock gates and the clock tree of the production revision against the base, by ``signoff``'s frozen table and the project's frozen-cell check.
+
+What was run
+------------
+
+FIGURE_RUNS
+
+Estimates
+---------
+
+- Every path through a macro, as above.
+- Power and IR drop, which rest on the assumed bump sites and on activity from the sustained workload of the testbench.
