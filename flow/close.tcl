@@ -118,6 +118,11 @@ proc repair_routed { arguments } {
     if { ![catch {tee -variable repair_log "repair_timing $arguments"} message] } {
       return
     }
+    if { [regexp {GRT-0703} $repair_log] && [lsearch -exact $arguments -skip_buffering] < 0 } {
+      puts "repair: global routing lost a pin of a changed net (GRT-0703), so repair goes on by sizing only"
+      append arguments " -skip_buffering -skip_gate_cloning -skip_buffer_removal"
+      continue
+    }
     if { ![regexp {RSZ-0074\] [^\n]* net '([^']+)'} $repair_log -> net_name] } {
       utl::error FLW 773 "repair_timing $arguments failed: $message"
     }
