@@ -62,7 +62,6 @@ if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
     fail_run "the database has no clk port"
 }
 set groups [dict create entry_gated {} operand_gated {} free {} macros {}]
-set gate_enables {}
 set queue [list [list [$clock_port getNet] ""]]
 set seen [dict create]
 while {[llength $queue]} {
@@ -82,7 +81,6 @@ while {[llength $queue]} {
         if {[$master isBlock]} {
             dict lappend groups macros $name/[[$iterm getMTerm] getName]
         } elseif {[regexp {^ICG} [$master getName]]} {
-            lappend gate_enables $name/ENA
             foreach output [$inst getITerms] {
                 if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
                     lappend queue [list [$output getNet] $name]
@@ -131,35 +129,4 @@ dict for {group pins} $groups {
     }
     puts [format "%-14s %6d %8.1f %8.1f %8.1f %8.1f" $group [llength $values] [expr {$sum / [llength $values]}] \
         [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
-}
-
-# Worst slack between the register groups
-proc worst {kind from_pins to_cells} {
-    set paths [find_timing_paths -path_delay $kind -from $from_pins -to $to_cells -group_path_count 1]
-    if {![llength $paths]} {
-        return "   none"
-    }
-    return [format "%7.1f" [expr {[get_property [lindex $paths 0] slack]}]]
-}
-set register_groups {entry_gated operand_gated free}
-set cells [dict create]
-foreach group $register_groups {
-    set names {}
-    foreach name [dict get $groups $group] {
-        lappend names [file dirname $name]
-    }
-    dict set cells $group [get_cells $names]
-}
-puts "worst slack in ps from group (launch) to group (capture), setup / hold"
-foreach from $register_groups {
-    foreach to $register_groups {
-        set from_pins [get_pins [dict get $groups $from]]
-        puts [format "  %-14s -> %-14s %s / %s" $from $to \
-            [worst max $from_pins [dict get $cells $to]] [worst min $from_pins [dict get $cells $to]]]
-    }
-}
-set paths [find_timing_paths -path_delay max -to [get_pins $gate_enables] -group_path_count 1]
-if {[llength $paths]} {
-    puts [format "worst setup slack at the %d clock gate enables: %.1f ps" [llength $gate_enables] \
-        [get_property [lindex $paths 0] slack]]
 }
