@@ -61,6 +61,10 @@ set clock_port [$block findBTerm clk]
 if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
     fail_run "the database has no clk port"
 }
+set port_loads [llength [[$clock_port getNet] getITerms]]
+if {$port_loads > 16} {
+    fail_run "no clock tree: the clk port drives $port_loads pins directly"
+}
 set groups [dict create entry_gated {} operand_gated {} free {} macros {}]
 set queue [list [list [$clock_port getNet] ""]]
 set seen [dict create]
