@@ -11,6 +11,15 @@ foreach name {LQ_EXTRACT_ODB LQ_EXTRACT_SPEF RCX_RULES} {
 if { ![file exists $::env(LQ_EXTRACT_ODB)] } {
   utl::error FLW 782 "$::env(LQ_EXTRACT_ODB) does not exist"
 }
+# Read the corners, the database and the layer settings
+# The layer settings need the libraries' units.
+define_corners slow fast
+foreach library [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty -corner slow $library
+}
+foreach library [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty -corner fast $library
+}
 read_db $::env(LQ_EXTRACT_ODB)
 source $::env(LAYER_PARASITICS_FILE)
 define_process_corner -ext_model_index 0 X
@@ -20,13 +29,6 @@ puts "extract: wrote $::env(LQ_EXTRACT_SPEF)"
 
 # Report slack on the extraction
 if { [info exists ::env(LQ_EXTRACT_REPORT)] && $::env(LQ_EXTRACT_REPORT) ne "" } {
-  define_corners slow fast
-  foreach library [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-    read_liberty -corner slow $library
-  }
-  foreach library [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-    read_liberty -corner fast $library
-  }
   # The SDC measures the mean clock arrival on the parasitics read before it, and port loads are
   # timed only from a SPEF read after it, so the SPEF is read twice.
   read_spef -corner slow $::env(LQ_EXTRACT_SPEF)
