@@ -91,20 +91,20 @@ The project uses these installed tools, and copies none of their files:
 make ci
 ```
 
-It runs the reference model's tests, `signoff run signoff/lugger_iq.toml --only lock,design,bench,coverage,mutants`, synthesis, floorplan and global placement at full size, the placement and constraint checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database and the floorplan and scan check.
-Clean runs of `.ci/run` with an empty HOME took 31, 36, 42 and 40 minutes on 15 cores while other jobs shared them, of which synthesis and global placement took about 20. The last of them ran on a clone of commit 5582767. That is above the 20 minutes that CI aims at.
+It runs the reference model's tests, then `signoff run signoff/lugger_iq.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement at full size, then the placement and constraint checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database and the floorplan and scan check.
+A clean run of `.ci/run` with an empty HOME on a clone of commit 0be2f5e took 36.7 minutes while the main flow's global-route repair and then its detailed routing on 14 threads shared the 15 cores. Synthesis and global placement took most of it. Earlier clean runs, with the RTL sign-off after the flow, took 31 to 42 minutes on shared cores. That is above the 20 minutes that CI aims at.
 
 ## Building
 
 | Command | Result |
 |---|---|
-| `make synth`, `floorplan`, `place_gp`, `place`, `cts`, `grt`, `route`, `final` | The flow up to that stage, in `build/flow`. A stage runs again only when the content of its inputs changes. Detailed routing runs on 14 threads and took 1 hour 48 minutes alone on 15 cores (run route_slvt_tree). |
-| `make close` | Trial repair of setup and hold on the routed database's extracted parasitics, written beside it as `5_4_close.odb`. Its routing does not converge yet. |
-| `make views` | Hand-off views in `build/views`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode. |
-| `make picture` | `doc/layout.png` from the final database. The picture is generated; do not edit it. |
-| `make signoff` | Everything from a clean checkout to GDS, the views, the whole `signoff run` and the project's own checks. It takes hours and runs outside CI. `make signoff-steps SIGNOFF_FLAGS=--record` runs the part after the GDS and records the figures. |
-| `make prod`, `make signoff-prod` | The production revision: the ECO script `eco/prod.tcl` on the routed base database, its GDS, and its sign-off with `signoff/lugger_iq_eco.toml` and the frozen-cell check. |
-
+| `make synth`, `floorplan`, `place_gp`, `place`, `cts`, `grt`, `route` | The flow up to that stage, in `build/flow`. A stage runs again only when the content of its inputs changes. Detailed routing runs on 14 threads and took 1 hour 33 minutes (run route_closure). |
+| `make close` | The closure stage on the routed database: extraction, setup and hold repair on it, routing of the changed nets and extraction again, each in a session of its own. The closed database becomes the routed database that the final steps read. |
+| `make final` | The final database and GDS, after the closure stage. |
+| `make views`, `make views-prod` | Hand-off views of the base revision in `build/views` and of the production revision in `build/views_prod`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode. |
+| `make picture`, `make congestion` | `doc/layout.png` from the final database, and `doc/congestion.png`, the placer's congestion estimate on the global-route database. Both pictures are generated; do not edit them. |
+| `make prod` | The production revision: the ECO script `eco/prod.tcl` on the routed base database, and its GDS. |
+| `make signoff` | Both revisions from a clean checkout to GDS, their views, the whole `signoff run` of each configuration and the project's own checks on each, with one verdict line per revision. It takes hours and runs outside CI. `make signoff-steps` and `make signoff-prod-steps` run the part after each revision's GDS; `SIGNOFF_FLAGS=--record` records the figures. |
 `build/` can be a link to a folder outside the checkout.
 Runs are recorded in `runs/runs.rst`, with a short record of each run that decided something.
 
@@ -117,9 +117,9 @@ Runs are recorded in `runs/runs.rst`, with a short record of each run that decid
 | `model/` | Cycle-level reference model in Python, its tests, and the macro's behavioral model |
 | `constraints/` | One SDC for each mode, `func` and `shift`, and the production revision's two |
 | `flow/` | Tcl flow library (set-up, floorplan, pins, macros, scan, power grid, clock tree, routing, closure, checks, views) and the flow's settings |
-| `eco/` | The production revision's ECO script |
+| `eco/` | The production revision's ECO script and its record of changed cells |
 | `scripts/` | The project's own checks of what `signoff` does not measure |
 | `signoff/` | Sign-off configuration, the locked limits and the list of open items |
-| `doc/` | Specification, interface specification, design review and the layout picture |
+| `doc/` | Specification, interface specification, design review, integration notes, and the layout and congestion pictures |
 | `runs/` | Table and records of the runs |
 | `tests/cases/` | Test inputs written for the project |
