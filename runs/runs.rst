@@ -3,9 +3,10 @@ Runs
 
 Each row is one run of the flow. Slack is setup at the slow corner in functional mode, from the
 stage named, with ideal clocks before the clock tree. Figures rest on the macro's typical view
-and are estimates. A dash marks a figure that the stage does not give. The final row of
-run route_slvt_tree comes from the whole sign-off run, whose figures ``signoff run --record``
-wrote to ``runs/signoff.csv``.
+and are estimates. A dash marks a figure that the stage does not give. The final rows of
+runs route_slvt_tree and route_closure come from their whole sign-off runs; ``signoff run
+--record`` wrote the last one's figures to ``runs/signoff.csv``. Runs rc_fit, close_probe and
+hold_buffers built no database and have records only.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +147,43 @@ wrote to ``runs/signoff.csv``.
      - \-
      - 0 after detailed routing; sign-off DRC passes
      - 7,514
+   * - route_closure (clock tree)
+     - clock tree with useful skew
+     - -0.15
+     - -0.26
+     - +9.88
+     - \-
+     - \-
+     - \-
+   * - route_closure (global route)
+     - global route, repair on fitted parasitics with 10 ps margin
+     - +6.09
+     - 0
+     - +9.66
+     - 0
+     - \-
+     - \-
+   * - route_closure (routed, extracted)
+     - detailed routing
+     - -0.44
+     - -0.44
+     - +5.47
+     - \-
+     - 0 after detailed routing
+     - \-
+   * - route_closure (closure stage)
+     - repair on the extraction, changed nets routed
+     - +3.06
+     - 0
+     - +8.52
+     - \-
+     - 0 after routing the changed nets
+     - \-
+   * - route_closure (final, sign-off)
+     - final database and GDS, whole ``signoff run``
+     - +3.06
+     - 0
+     - +8.52
+     - \-
+     - sign-off DRC passes; IR drop open
+     - 7,539
