@@ -80,9 +80,9 @@ Insertion delay from ``clk`` to the registers, on the base revision's extracted 
      - Earliest
      - Latest
    * - SS
-     - FIGURE_SS_MEAN
-     - FIGURE_SS_MIN
-     - FIGURE_SS_MAX
+     - 242.8 ps
+     - 218.9 ps
+     - 270.0 ps
    * - FF
      - FIGURE_FF_MEAN
      - FIGURE_FF_MIN
@@ -107,7 +107,7 @@ Scan
 ----
 
 Every flip-flop is a scan flop (``SDFHx1``).
-They form 16 chains of 374 or 375 flops, 5,973 in all, from ``scan_in[n]`` to ``scan_out[n]``.
+They form 16 chains of 374 or 375 flops, 5,989 in all, from ``scan_in[n]`` to ``scan_out[n]``.
 To shift, hold ``scan_en`` at 1, which also opens every clock gate, and clock ``clk`` at 10 ns.
 The scan flops give their output inverted, so each chain inverts the data at every flop it passes.
 ``scan_out[n]`` shows the bit shifted in 374 or 375 clocks earlier, inverted when the chain holds an odd number of flops.
@@ -137,11 +137,13 @@ Each macro is counted at 1.2 mW.
      - Static IR drop, VDD
      - Static IR drop, VSS
    * - Base
-     - FIGURE_POWER_BASE
-     - FIGURE_IR_VDD_BASE
-     - FIGURE_IR_VSS_BASE
+     - 70.9 mW
+     - 3.16% (22.1 mV)
+     - 4.26% (29.8 mV)
 
-The limit on static IR drop is 2.5% of the supply on each rail.
+The limit on static IR drop is 2.5% of the supply on each rail, so the base revision misses it, worst at the macro columns.
+The grid needs more straps or vias over the macros before hand-off, which is open.
+The production revision has not been measured.
 
 Revisions
 ---------
@@ -159,7 +161,11 @@ What is proved against what:
 What was run
 ------------
 
-FIGURE_RUNS
+On each revision: the whole ``signoff run`` of its configuration (``signoff/lugger_iq.toml`` for the base, ``signoff/lugger_iq_eco.toml`` for production), which covers the testbench on the RTL and the netlist, equivalence, crossings, setup and hold in both modes at SS and FF on extracted parasitics, transitions, power, IR drop, DRC and LVS, and the project's own checks: utilization, SLVT share, hold-buffer area, clock insertion and skew at SS, TT and FF, hold at 10 ps and transitions over 180 ps in both modes at SS and FF, the four-state reset simulation and the shift through every chain.
+The production revision also gets the frozen-cell check against the base.
+The figures and verdicts are in the README and in ``runs/``.
+
+Not run: DRC on the whole die (the command checks a sample of windows), LVS of the devices (the kit has no LVS deck, so LVS traces the cells' pins), and any timing with the chip's own clock tree or bumps.
 
 Estimates
 ---------

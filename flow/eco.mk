@@ -40,6 +40,7 @@ $(PROD_STAMPS)/eco.done: $(PROD_STAMPS)/eco.hash $(STAMPS)/final.done $(PROD_SPE
 		LQ_ROUTE_THREADS=$(ECO_ROUTE_CORES) \
 		$(ORFS_PROD) run RUN_SCRIPT=$(CURDIR)/eco/prod.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(PROD_RESULTS)/6_1_fill.odb
+	cp $(WORK_HOME)/reports/asap7/lugger_iq/$(PROD_VARIANT)/6_0_eco_cells.txt eco/prod_changes.txt
 	cp $(PROD_RESULTS)/6_1_fill.sdc $(PROD_RESULTS)/6_final.sdc
 	$(ORFS_PROD) do-6_report
 	test -f $(PROD_ODB)
