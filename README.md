@@ -9,72 +9,85 @@ Peak throughput is four issues and eight operands per cycle.
 
 ![Layout of the base revision](doc/layout.png)
 
-The picture shows the routed final database of run route_slvt_tree: the dispatch pins on the north edge, load tags, configuration and reset on the west, the execution-pipe pins on the east, and the clock and scan pins on the south. The eight macros stand in two mirrored columns with bank 0 at the south, and the queue logic fills the west part. It is made by `make picture`.
+The picture shows the final database of run route_closure, after the closure stage: the dispatch pins on the north edge, load tags, configuration and reset on the west, the execution-pipe pins on the east, and the clock and scan pins on the south. The eight macros stand in two mirrored columns with bank 0 at the south, and the queue logic fills the west part. It is made by `make picture`.
 
 The block is described in the Lugger-IQ specification, its ports and registers in the Lugger-IQ interface specification, and the findings of the plan's review in the Lugger-IQ design review, all in `doc/`.
 
 ## Targets
 
-Setup is judged at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 35 ps of uncertainty, and hold at SS, TT and FF with 5 ps.
+Setup is judged at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 35 ps of uncertainty, and hold at SS, TT and FF with 5 ps in the base revision and 10 ps in the production revision.
 The macro has a typical view only, so every figure that passes through it is an estimate.
-Figures marked `signoff` come from the whole `signoff run` of run route_slvt_tree on its final database, the others from the project's own checks on that database with the SPEF of the hand-off views.
+Base figures marked `signoff` come from the whole `signoff run signoff/lugger_iq.toml --record` on the final database of run route_closure (flow files of commit d216ac2), the others from the project's own checks on that database with the SPEF of the hand-off views (`make signoff-steps`).
+The production column comes from the ECO on that database, as far as it ran (see Status).
 
-| Target (specification) | Limit | Measured | Run |
+| Target (specification) | Limit | Base revision | Production revision |
 |---|---|---|---|
-| Period, setup at SS | 1,176 ps, WNS 0 | **WNS -17.6 ps**, 128 endpoints, TNS -1,006 ps (`signoff`) | route_slvt_tree |
-| Hold, 5 ps uncertainty, every mode and corner | slack 0 | +0.11 ps at FF (`signoff`) | route_slvt_tree |
-| Hold at 10 ps, production revision (DR-5) | no failing endpoint, 3% of instances | none fails at SS or FF in either mode | route_slvt_tree |
-| Port budgets (765, 530, 590 and 470 ps) | no easier than specified | sdc and clocks checks pass (`signoff`) | route_slvt_tree |
-| Data transition | 250 ps (180 ps production) | worst 232.6 ps at SS (`signoff`); 95 nets over 180 ps at SS, 8 at FF | route_slvt_tree |
-| Clock transition | 120 ps | electrical and clocks checks pass (`signoff`) | route_slvt_tree |
-| SLVT share of cells | 35% at most | 16.50% | route_slvt_tree |
-| Utilization | 47% (held within 2 points) | 45.25% placed, 46.71% final | route_slvt_tree |
-| Static IR drop per rail | 2.5% | **not measured** by `signoff` (see Status); the flow's own analysis with stock sources reads 2.32% | route_slvt_tree |
-| Hold-buffer area | under 8% of cell area | 1.72% | route_slvt_tree |
-| Placed cells | about 48,000 | 49,793 placed, 52,429 final | route_slvt_tree |
-| Clock insertion and skew (own limits) | 300 ps, 58.8 ps | 270.6 ps and 53.9 ps at SS | route_slvt_tree |
-| Issues per cycle, sustained | 3.96 | 4.00 (`signoff`) | bench run `test=workload` |
-| Operands per cycle, sustained | 7.92 | 8.00 (`signoff`) | bench run `test=workload` |
-| Routing layers | signals M2 to M7, supply M8 and M9 | as set; routing and DRC pass (`signoff`) | route_slvt_tree |
+| Period, setup at SS | 1,176 ps, WNS 0 | WNS +3.06 ps, TNS 0 (`signoff`) | no setup miss after the ECO's changes, before its routing (ECO's own count) |
+| Hold, every mode and corner | slack 0 at 5 ps (base) and 10 ps (production) uncertainty | +8.52 ps at FF, +17.3 ps at SS (`signoff`) | no endpoint fails at 10 ps at SS or FF on the base's SPEF, before and after the ECO's changes (ECO's own count, before its routing) |
+| Hold margin (DR-5) | 5 ps beyond the 5 ps uncertainty at SS and FF, both modes | @B_DR5@ | \- |
+| Port budgets (765, 530, 590 and 470 ps) | no easier than specified | sdc and clocks checks pass (`signoff`) | not measured |
+| Data transition | 250 ps base, 180 ps production | electrical check passes (`signoff`); 93 nets over 180 ps, as the ECO counted them | none over 180 ps after the ECO's changes, before its routing (ECO's own count) |
+| Clock transition | 120 ps | electrical and clocks checks pass (`signoff`) | clock tree unchanged |
+| SLVT share of cells | 35% at most | 17.15% | not measured |
+| Utilization | 47% (held within 2 points) | 46.84% final | not measured |
+| Die area (locked) | 21,400 to 21,600 um<sup>2</sup> | 21,573.7 um<sup>2</sup> (117.504 x 183.6 um) | the same |
+| Static IR drop per rail | 2.5% | **3.16% VDD, 4.26% VSS** (`signoff`, open) | not measured |
+| Hold-buffer area | under 8% of cell area | 1.75% (1,809 cells named `hold*`) | not measured |
+| Instances changed by the ECO | 3% at most | \- | 271 of 52,671 (0.51%): 248 added, 23 resized (`eco/prod_changes.txt`) |
+| Placed cells | about 48,000 | 52,663 standard cells final | not measured |
+| Clock insertion and skew (own limits) | 300 ps, 58.8 ps | 270.7 ps and 51.8 ps at SS | clock tree unchanged |
+| Issues per cycle, sustained | 3.96 | 4.00 (`signoff`, bench run `test=workload`) | the same RTL |
+| Operands per cycle, sustained | 7.92 | 8.00 (`signoff`, bench run `test=workload`) | the same RTL |
+| Routing layers | signals M2 to M7, supply M8 and M9 | as set; routing and DRC pass (`signoff`) | not measured |
 
 ## Status
 
 The block is **not signed off**.
-The whole `signoff run signoff/lugger_iq.toml` on the first routed database (run route_slvt_tree, flow files of commit 5fdc6dd) ended in SIGNOFF FAIL: 24 checks passed and four failed, as `signoff/pending` lists with their causes.
-Its figures are in `runs/signoff.csv`, written by `signoff run --record`.
+
+The base revision's whole `signoff run signoff/lugger_iq.toml --record` on the final database of run route_closure passed 24 checks, and every item of parasitics, slack and power passed.
+Those three still reported a failure because `signoff/pending` held rows for them that the run found nothing under, and the rows were then removed.
+One item is open: static IR drop at the bump-site sources is 3.16% on VDD and 4.26% on VSS against 2.5%, worst at the macro columns, as `signoff/pending` says.
+So the verdict with the present pending file is SIGNOFF OPEN, not PASS. A whole run with that file has not been made.
+The figures are in `runs/signoff.csv` and the run is recorded in `runs/route_closure.rst`.
+
+The production revision's ECO (`make prod`) ran on that database: it changed 271 of 52,671 instances (0.51%, allowance 1,580), 265 for transitions and 6 for hold, and left no endpoint failing hold at 10 ps, no setup miss and no data net over 180 ps on the base's SPEF with the changed nets estimated.
+Its detailed routing of the changed nets was still running when these figures were written, so the production revision has no routed database, views or sign-off run yet, and release 1.0 is not named. Production figures marked "not measured" wait for that run.
+
+The results come from one checkout whose build started with the synthesis results of the previous pass (their inputs hash the same) and ran `make close`, `make final`, `make views`, `make signoff-steps` and `make prod` in turn. `make signoff` has not been run as one command from a clean checkout.
 
 RTL freeze is declared at commit f31b464: `rtl/` has not changed since.
-At that RTL, with `QUEUE_DEPTH` 48, synthesis gives 49,349 cells (8,516 um<sup>2</sup> with the macros), and placement on the final outline gives 49,793 standard cells of 7,216.7 um<sup>2</sup>, 3,156 taps of 92.0 um<sup>2</sup> and eight macros of 1,872.6 um<sup>2</sup>.
-The final database holds 52,429 standard cells of 7,513.6 um<sup>2</sup>.
+At that RTL, with `QUEUE_DEPTH` 48, synthesis gives 49,349 cells, and the final database holds 52,663 standard cells of 7,539.5 um<sup>2</sup> and eight macros.
 
 Closed:
 
 - The specification, the interface specification and the cycle-level reference model, with 23 model tests.
 - The full-size RTL and its self-checking testbench of twelve runs. In the whole run `signoff` passes design, bench (4.00 issues and 8.00 operands per cycle in the sustained workload), gate simulation, coverage (100% of lines and branches) and mutants. The mutants that survive are equivalent, as listed below.
-- The designed floorplan, the clock tree with the macros on the register tree and SLVT buffers, the scan chains reordered by clock leaf, global routing with no overflow and detailed routing with no violation, the final database and the GDS, all from `make final`.
-- In the whole run: lock, size, structure, equivalence, comparison with the RTL, crossings, placement, macros, grid, routing, DRC (on 46 of 228 windows that the command draws), LVS (on the cells' pins, since the kit has no LVS deck), corners, electrical, clocks, constraints, exceptions and goals.
-- The project's own checks on the final database (`make signoff-steps`): utilization, SLVT share, hold-buffer area, floorplan and scan structure, clock insertion and skew at SS, TT and FF, the DR-5 hold and transition report, the four-state reset simulation on the RTL and the netlist, and the shift through all 16 chains.
-- Finding DR-10 (a load tag in its own D1 cycle), with bench run `test=d1_tag`.
+- Setup and hold at every corner in both modes, on extracted parasitics: +3.06 ps setup at SS and +8.52 ps hold at FF. Useful skew after the tree, a repair after global routing against constraints read again and layer RC fitted to the extraction (run rc_fit), and the closure stage on the extracted routed database (runs close_probe and route_closure) took setup from -17.6 ps to +3.06 ps.
+- The closure stage converges and is part of `make final`: 69 cells added and 3 resized, and detailed routing of the changed nets went from 447 violations to 0 in four iterations.
+- Parasitics for every loaded net, power (70.9 mW at TT in the sustained workload), lock (with the die area as a locked goal), size, structure, equivalence, comparison with the RTL, crossings, placement, macros, grid, routing, DRC (on the windows that the command draws), LVS (on the cells' pins, since the kit has no LVS deck), corners, electrical, clocks, constraints, exceptions and goals, in the whole run.
+- The project's own checks on the final database: utilization, SLVT share and hold-buffer area pass; the clock, hold-margin, reset and scan checks are listed with their results in `runs/route_closure.rst`.
+- The cause of the hold-buffer count (run hold_buffers): input ports and macro write pins, not the SLVT tree; counted the same way, the SLVT tree took fewer than the LVT tree.
 
 Open:
 
-- Setup misses by 17.6 ps at SS on issue-loop paths, 16 ps worse on extracted parasitics than at global route. A repair stage on extracted parasitics (`make close`, `flow/close.tcl`) reaches +5.0 ps setup and +10.0 ps hold before routing, changing 108 cells, but its detailed routing of the changed nets diverged (939,056 violations at half of its first iteration) and was stopped. A routing probe without repair ran normally, so the cause lies in the repair session. The stage writes beside the routed database and is not part of `make final`.
-- The 32 scan port buffers carry their ports' names with brackets, and the sign-off timer finds neither them nor their 64 nets in the SPEF. That fails the parasitics check and stops the power and IR checks. `flow/scan_insert.tcl` now names them without brackets, which takes effect when the flow runs again from the floorplan, so the committed flow no longer rebuilds the exact database of run route_slvt_tree.
-- Power and static IR drop have not been measured by `signoff`.
-- `make signoff` has not been run from a clean checkout. The results here come from `make final`, `make views` and `make signoff-steps` in one checkout, with the sign-off command run apart with `--record`.
-- The production revision (`make prod`, `make signoff-prod`, `eco/prod.tcl`) has run only as a trial on the global-route database. It has not run on the routed base.
+- Static IR drop (above). The grid in `flow/pdn.tcl` needs more straps or vias over the macro columns, and the flow must then run again from the floorplan.
+- A whole `signoff run` with the present pending file, and `make signoff` as one command from a clean checkout.
+- The production revision: the routing of its ECO, its views (`make views-prod`), its sign-off with `signoff/lugger_iq_eco.toml`, the frozen-cell check on it, and the release run.
+- CI takes 31 to 42 minutes, above its 20-minute aim, although the RTL sign-off now runs beside synthesis and placement.
+
 
 Weaknesses seen and not yet removed:
 
 - Mutants that no test can kill, each worked through by hand: an inverted clock at an entry's clock gate or at a macro's write clock, which moves a load half a cycle without changing any value seen outside; lane writes into entries above 8 plus the lane number, which flow control never allows after reset; a macro read enable stuck at 1; a valid bit stuck on for an absent source; and the reset value of a payload bit that is not specified while `pay_valid` is 0.
-- Hold margin at the input ports is thinner than the flow reports. The flow repaired hold to +10 ps at global route, but read again on the final database the worst hold slack is +0.11 ps at FF (`scan_in` into the first flop of a chain, whose nets had no parasitics in that run) and under 1 ps at 10 ps uncertainty. One likely cause, not yet checked, is that the flow repairs against the constraints written at the clock stage, whose port delays follow the tree's mean arrival at that time.
-- The SLVT clock tree needed 1,647 hold buffers after the tree, against 333 with LVT buffers on the same placement. The cause was not looked into.
-- The 300 ps insertion limit and the 58.8 ps skew limit of the clock check are the project's own choices. The specification gives neither.
+- Setup at SS has 3.06 ps of margin, and the worst paths still launch from a late entry leaf and end at an early free leaf (about 50 ps of skew). The useful skew takes only registers whose hold and launch paths can give up a buffer's delay.
+- The global-route estimate with the fitted layer RC was still 6.5 ps optimistic at the worst endpoint. The fit uses one scale for every layer.
+- The layer fit was made on the first routed pass and has not been made again on this one.
+- The 300 ps insertion limit and the 58.8 ps skew limit of the clock check are the project's own choices. The specification gives neither. The register skew at SS is 51.1 ps.
 - Every figure that passes through the macro rests on its typical view, with a 10% derate at every corner, and is an estimate.
-- DRC ran on a sample of the die's windows, drawn by the command.
+- DRC ran on a sample of the die's windows, drawn by the command, and LVS traces the cells' pins only.
 - `cfg_out_valid` may fall in the first cycle of reset with a response pending, as the interface specification allows.
-- The placement leaves the north-west and south-west corners of the west part nearly empty (see the picture).
 - The power sources stand where a bump array is assumed to fall on the block's M9 straps, which the chip level decides.
+- The placement leaves the north-west and south-west corners of the west part light. The congestion picture and the issue-loop paths gave no reason to spread the queue logic into them (run route_closure).
 
 ## What you need
 
