@@ -84,9 +84,9 @@ Insertion delay from ``clk`` to the registers, on the base revision's extracted 
      - 218.9 ps
      - 270.0 ps
    * - FF
-     - FIGURE_FF_MEAN
-     - FIGURE_FF_MIN
-     - FIGURE_FF_MAX
+     - 157.3 ps
+     - 138.6 ps
+     - 179.2 ps
 
 Because the port budgets count from the mean arrival, you must balance the chip's clock to the block's pin against that mean.
 The SDC of each mode names the reference register that stands for it.

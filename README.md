@@ -24,7 +24,7 @@ The production column comes from the ECO on that database, as far as it ran (see
 |---|---|---|---|
 | Period, setup at SS | 1,176 ps, WNS 0 | WNS +3.06 ps, TNS 0 (`signoff`) | no setup miss after the ECO's changes, before its routing (ECO's own count) |
 | Hold, every mode and corner | slack 0 at 5 ps (base) and 10 ps (production) uncertainty | +8.52 ps at FF, +17.3 ps at SS (`signoff`) | no endpoint fails at 10 ps at SS or FF on the base's SPEF, before and after the ECO's changes (ECO's own count, before its routing) |
-| Hold margin (DR-5) | 5 ps beyond the 5 ps uncertainty at SS and FF, both modes | @B_DR5@ | \- |
+| Hold margin (DR-5) | 5 ps beyond the 5 ps uncertainty at SS and FF, both modes | +8.52 ps at FF and +17.3 ps at SS in both modes (`signoff`) | \- |
 | Port budgets (765, 530, 590 and 470 ps) | no easier than specified | sdc and clocks checks pass (`signoff`) | not measured |
 | Data transition | 250 ps base, 180 ps production | electrical check passes (`signoff`); 93 nets over 180 ps, as the ECO counted them | none over 180 ps after the ECO's changes, before its routing (ECO's own count) |
 | Clock transition | 120 ps | electrical and clocks checks pass (`signoff`) | clock tree unchanged |
