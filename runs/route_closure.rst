@@ -221,6 +221,31 @@ SIGNOFF OPEN; a whole run with the new pending file was not made in this pass.
      - 540,061 um
      - 541,485 um
 
+The rows were then removed and ``signoff run --only lock,parasitics,slack,ir`` read the new
+pending file: lock, parasitics and slack passed, and ir stayed open.
+
+Own checks
+----------
+
+``make signoff-steps`` ran the project's own checks on the final database with the views' SPEF.
+Every one passed; the target reported only the sign-off run's verdict as failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Utilization, SLVT share, hold-buffer area
+     - 46.84%, 17.15%, 1.75% (1,809 cells named ``hold*``): pass
+   * - Floorplan and scan structure
+     - pass; 5,989 flops on 16 chains of 374 or 375
+   * - Clock insertion and skew with the macros (300 ps, 58.8 ps)
+     - SS 270.7 and 51.8 ps, TT 213.7 and 47.0 ps, FF 184.8 and 46.2 ps: pass
+   * - Hold at 10 ps (DR-5), SS and FF, both modes
+     - no endpoint fails; 92 nets over 180 ps at SS, 2 at FF
+   * - Reset and scan shift simulations
+     - reset on the RTL and on the netlist: pass; 16 chains shift 5,989 flops: pass
+
 Placement
 ---------
 

@@ -65,7 +65,7 @@ Closed:
 - Setup and hold at every corner in both modes, on extracted parasitics: +3.06 ps setup at SS and +8.52 ps hold at FF. Useful skew after the tree, a repair after global routing against constraints read again and layer RC fitted to the extraction (run rc_fit), and the closure stage on the extracted routed database (runs close_probe and route_closure) took setup from -17.6 ps to +3.06 ps.
 - The closure stage converges and is part of `make final`: 69 cells added and 3 resized, and detailed routing of the changed nets went from 447 violations to 0 in four iterations.
 - Parasitics for every loaded net, power (70.9 mW at TT in the sustained workload), lock (with the die area as a locked goal), size, structure, equivalence, comparison with the RTL, crossings, placement, macros, grid, routing, DRC (on the windows that the command draws), LVS (on the cells' pins, since the kit has no LVS deck), corners, electrical, clocks, constraints, exceptions and goals, in the whole run.
-- The project's own checks on the final database: utilization, SLVT share and hold-buffer area pass; the clock, hold-margin, reset and scan checks are listed with their results in `runs/route_closure.rst`.
+- The project's own checks on the final database (`make signoff-steps`), every one passed: utilization 46.84%, SLVT share 17.15%, hold-buffer area 1.75%, floorplan and scan structure, clock insertion and skew at SS, TT and FF (270.7 ps and 51.8 ps at SS), the DR-5 report (no endpoint fails hold at 10 ps at SS or FF in either mode), the four-state reset simulation on the RTL and the netlist, and the shift through all 16 chains.
 - The cause of the hold-buffer count (run hold_buffers): input ports and macro write pins, not the SLVT tree; counted the same way, the SLVT tree took fewer than the LVT tree.
 
 Open:
