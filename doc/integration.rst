@@ -143,10 +143,13 @@ Each macro is counted at 1.2 mW.
      - 70.9 mW
      - 2.23% (15.6 mV)
      - 2.34% (16.4 mV)
+   * - Production
+     - 70.9 mW
+     - 2.23% (15.6 mV)
+     - 2.34% (16.4 mV)
 
 The limit on static IR drop is 2.5% of the supply on each rail.
 The worst drops stand at cells beside the bank 0 macros (VDD at x = 66.3 um, y = 30.5 um, and VSS at the macro clock buffer at x = 98.2 um, y = 36.2 um), 18 and 24 um from the nearest bump column of their rail.
-The production revision read the same drop in its sign-off run.
 
 Revisions
 ---------
@@ -167,7 +170,8 @@ What was run
 On each revision: the whole ``signoff run`` of its configuration (``signoff/lugger_iq.toml`` for the base, ``signoff/lugger_iq_eco.toml`` for production), which covers the testbench on the RTL and the netlist, equivalence, crossings, setup and hold in both modes at SS and FF on extracted parasitics, transitions, power, IR drop, DRC and LVS, and the project's own checks: utilization, SLVT share, hold-buffer area, clock insertion and skew at SS, TT and FF, hold at 10 ps and transitions over 180 ps in both modes at SS and FF, the four-state reset simulation and the shift through every chain.
 The production revision also gets the frozen-cell check against the base.
 The figures and verdicts are in the README and in ``runs/``.
-The base revision gave SIGNOFF PASS. The production revision's first run failed routing, DRC and LVS because its database was written after an extraction that dropped the router's patches, and it must be built again before you take its views.
+Both revisions gave SIGNOFF PASS, the base in run route_mesh and the production revision in run prod_eco_rerun, and every own check passed on each.
+The first production run (prod_eco) failed routing, DRC and LVS because its database was written after an extraction that dropped the router's patches. Take no view from that run.
 
 Not run: DRC on the whole die (the command checks a sample of windows), LVS of the devices (the kit has no LVS deck, so LVS traces the cells' pins), and any timing with the chip's own clock tree or bumps.
 

@@ -83,3 +83,52 @@ simulation and the shift through all 16 chains. Their parasitics come from the p
 which were extracted from the database that fails routing. The production views were first
 stopped by their timing-model SDC, which sourced the base constraints from a folder where they
 are not; ``flow/handoff.mk`` now copies them in.
+
+Run prod_eco_rerun: the database written before extraction
+------------------------------------------------------------
+
+``make prod`` ran again with the script that writes the routed database before extraction, on
+the same final base database and with the same 14 routing threads. It made the same 273
+changes (``eco/prod_changes.txt`` came out unchanged), and detailed routing went through the
+same 3,174, 249, 176 and 0 violations. The production DEF now holds 122,428 RECT statements,
+against the base's 122,427.
+
+The whole ``signoff run signoff/lugger_iq_eco.toml --record`` on this database gave SIGNOFF PASS
+with 29 checks passed (``runs/excerpts/prod_eco_rerun_signoff.txt``). Routing, drc and lvs pass
+now, and the three rows left ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Base (run route_mesh)
+     - Production, first run
+     - Production, second run
+   * - Setup WNS at SS
+     - +6.51 ps
+     - passes
+     - +5.31 ps
+   * - Hold WNS, worst corner
+     - +8.47 ps at 5 ps
+     - passes at 10 ps
+     - +1.53 ps at 10 ps (FF)
+   * - Routing violations
+     - 0
+     - 7,558
+     - 0
+   * - Wires missing from the GDS
+     - 0
+     - 3
+     - 0
+   * - Worst data transition
+     - under 250 ps
+     - under 180 ps
+     - 175.5 ps at SS
+   * - Static IR drop, VDD and VSS
+     - 2.23%, 2.34%
+     - 2.23%, 2.34%
+     - 2.23%, 2.34%
+
+Sign-off reads setup 3.3 ps below the script's own figure on OpenRCX parasitics (+8.63 ps).
+That difference was not traced further. The project's own checks of ``make signoff-prod-steps`` all passed
+on the views of this database (``runs/excerpts/prod_eco_rerun_own_checks.txt``).

@@ -6,7 +6,8 @@ stage named, with ideal clocks before the clock tree. Figures rest on the macro'
 and are estimates. A dash marks a figure that the stage does not give. The final rows of
 runs route_slvt_tree, route_closure and route_mesh come from their whole sign-off runs;
 ``signoff run --record`` wrote the last one's figures to ``runs/signoff.csv``. Runs rc_fit, close_probe and
-hold_buffers built no database and have records only. Run prod_eco is the production revision.
+hold_buffers built no database and have records only. Runs prod_eco and prod_eco_rerun are the
+production revision, and the second one's figures come from its whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -219,3 +220,11 @@ hold_buffers built no database and have records only. Run prod_eco is the produc
      - \-
      - 0 after routing; sign-off fails lvs, drc and routing (database written after extraction)
      - \-
+   * - prod_eco_rerun (production, routed, sign-off)
+     - the same ECO with the database written before extraction, whole ``signoff run``
+     - +5.31
+     - 0
+     - +1.53 at 10 ps
+     - \-
+     - sign-off routing, DRC and LVS pass
+     - 7,573

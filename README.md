@@ -18,16 +18,16 @@ The block is described in the Lugger-IQ specification, its ports and registers i
 Setup is judged at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 35 ps of uncertainty, and hold at SS, TT and FF with 5 ps in the base revision and 10 ps in the production revision.
 The macro has a typical view only, so every figure that passes through it is an estimate.
 Base figures marked `signoff` come from the whole `signoff run signoff/lugger_iq.toml --record` on the final database of run route_mesh (flow files of commit b55b1c7), which gave SIGNOFF PASS. The others come from the project's own checks on that database with the SPEF of the hand-off views (`make signoff-steps`).
-The production column comes from the ECO on that database (run prod_eco) and its whole `signoff run signoff/lugger_iq_eco.toml --record`, which failed on three items (see Status).
+The production column comes from the ECO on that database (run prod_eco_rerun) and its whole `signoff run signoff/lugger_iq_eco.toml --record`, which gave SIGNOFF PASS, and from the own checks of `make signoff-prod-steps` on it.
 
 | Target (specification) | Limit | Base revision | Production revision |
 |---|---|---|---|
-| Period, setup at SS | 1,176 ps, WNS 0 | WNS +6.51 ps, TNS 0 (`signoff`) | slack check passes (`signoff`); +8.63 ps on the ECO's own extraction |
-| Hold, every mode and corner | slack 0 at 5 ps (base) and 10 ps (production) uncertainty | +8.47 ps at FF, +17.3 ps at SS (`signoff`) | slack check passes at 10 ps (`signoff`); +1.53 ps on the ECO's own extraction |
+| Period, setup at SS | 1,176 ps, WNS 0 | WNS +6.51 ps, TNS 0 (`signoff`) | WNS +5.31 ps, TNS 0 (`signoff`) |
+| Hold, every mode and corner | slack 0 at 5 ps (base) and 10 ps (production) uncertainty | +8.47 ps at FF, +17.3 ps at SS (`signoff`) | +1.53 ps at FF, +12.7 ps at SS, with 10 ps (`signoff`) |
 | Hold margin (DR-5) | 5 ps beyond the 5 ps uncertainty at SS and FF, both modes | no endpoint fails at 10 ps at SS or FF in either mode | no endpoint fails at 10 ps at SS or FF in either mode, no net over 180 ps |
 | Port budgets (765, 530, 590 and 470 ps) | no easier than specified | sdc and clocks checks pass (`signoff`) | sdc and clocks checks pass (`signoff`) |
-| Data transition | 250 ps base, 180 ps production | electrical check passes (`signoff`); 93 nets over 180 ps at SS, 2 at FF | electrical check passes at 180 ps (`signoff`) |
-| Clock transition | 120 ps | electrical and clocks checks pass (`signoff`) | clock tree unchanged |
+| Data transition | 250 ps base, 180 ps production | electrical check passes (`signoff`); 93 nets over 180 ps at SS, 2 at FF | worst 175.5 ps at SS, electrical check passes at 180 ps (`signoff`) |
+| Clock transition | 120 ps | electrical and clocks checks pass (`signoff`) | electrical and clocks checks pass (`signoff`), clock tree unchanged |
 | SLVT share of cells | 35% at most | 17.15% | 17.14% |
 | Utilization | 47% (held within 2 points) | 46.84% final | 47.00% |
 | Die area (locked) | 21,400 to 21,600 um<sup>2</sup> | 21,573.7 um<sup>2</sup> (117.504 x 183.6 um) | the same |
@@ -35,25 +35,26 @@ The production column comes from the ECO on that database (run prod_eco) and its
 | Hold-buffer area | under 8% of cell area | 1.75% (1,810 cells named `hold*`) | 1.75% (1,816 cells) |
 | Instances changed by the ECO | 3% at most | \- | 273 of 52,672 (0.52%): 250 added, 23 resized (`eco/prod_changes.txt`) |
 | Placed cells | about 48,000 | 52,664 standard cells final | 52,914 standard cells |
-| Clock insertion and skew (own limits) | 300 ps, 58.8 ps | 271.7 ps and 51.8 ps at SS | 270.8 ps and 51.4 ps at SS, clock tree unchanged |
+| Clock insertion and skew (own limits) | 300 ps, 58.8 ps | 271.7 ps and 51.8 ps at SS | 270.8 ps and 51.4 ps at SS |
 | Issues per cycle, sustained | 3.96 | 4.00 (`signoff`, bench run `test=workload`) | the same RTL |
 | Operands per cycle, sustained | 7.92 | 8.00 (`signoff`, bench run `test=workload`) | the same RTL |
-| Routing layers | signals M2 to M7, supply M8 and M9 | as set; routing and DRC pass (`signoff`) | **routing, DRC and LVS fail** (`signoff`, open, see Status) |
+| Routing layers | signals M2 to M7, supply M8 and M9 | as set; routing, DRC and LVS pass (`signoff`) | as set; routing, DRC and LVS pass (`signoff`) |
 
 ## Status
 
-The base revision is **signed off**: the whole `signoff run signoff/lugger_iq.toml --record` on the final database of run route_mesh gave SIGNOFF PASS (28 checks passed, the rest not applicable with their reasons), and every own check of `make signoff-steps` passed.
-A run of `signoff run signoff/lugger_iq.toml --release` on the same database also gave SIGNOFF PASS (29 checks passed, the record among them).
-`signoff/pending` holds no base row. The figures are in `runs/signoff.csv` and the runs are recorded in `runs/route_mesh.rst`.
-Static IR drop, the last open item, was closed by a wider M8 and M9 mesh that the closure stage draws on the routed database (`flow/pdn_mesh.tcl`). Signals never use those layers, and the stage stops if any supply shape below M8 changes.
+Both revisions are **signed off**.
+The whole `signoff run signoff/lugger_iq.toml --record` on the final base database of run route_mesh gave SIGNOFF PASS (28 checks passed, the rest not applicable with their reasons), and every own check of `make signoff-steps` passed.
+The whole `signoff run signoff/lugger_iq_eco.toml --record` on the production database of run prod_eco_rerun gave SIGNOFF PASS (29 checks passed), and every own check of `make signoff-prod-steps` passed, the frozen-cell check among them.
+`signoff/pending` is empty. The figures are in `runs/signoff.csv`, and the runs are recorded in `runs/route_mesh.rst` and `runs/prod_eco.rst`.
 
-The production revision is **not signed off**. Its ECO (`make prod`, run prod_eco) changes 273 of 52,672 instances (0.52%, allowance 1,580), routes the changed nets to no violation and leaves, on its own extraction, +8.63 ps of setup and +1.53 ps of hold at 10 ps with no data net over 180 ps.
-Its whole `signoff run signoff/lugger_iq_eco.toml --record` passed equivalence with the synthesized base netlist, the frozen table, slack, electrical, parasitics and the rest, and failed lvs, drc and routing.
-The project's own checks on it (`make signoff-prod-steps`, run step by step beside the whole run) passed the frozen-cell check, utilization, SLVT and hold-buffer shares, clock insertion and skew at SS, TT and FF, hold at 10 ps with no net over 180 ps at SS and FF in both modes, the four-state reset simulation and the shift through all 16 chains; their parasitics come from that same database.
-The script had written the database after extracting it in the same session, and a probe showed that the extraction drops the router's patches across the design (run prod_eco).
-`eco/prod.tcl` now writes the database before extraction, but the ECO has not been run again, so the three items stand in `signoff/pending` and release 1.0 is not named.
+The release runs of both configurations gave SIGNOFF PASS, with the record's comparison among the checks: `signoff run signoff/lugger_iq.toml --release` on the base database (29 checks passed, run route_mesh) and `signoff run signoff/lugger_iq_eco.toml --release` on the production database (30 passed, run prod_eco_rerun).
 
-The results come from one checkout whose build kept the stages up to detailed routing from run route_closure (their inputs hash the same) and ran `make final` (the closure stage and the final steps), `make signoff-steps`, a second whole run of the base with the emptied pending list, `make prod`, `make views-prod`, the production whole run and own checks, and the base's release run. `make signoff` has not been run as one command from a clean checkout. It takes about seven hours here, longer than one working session.
+The production ECO (`make prod`) changes 273 of the base's 52,672 instances (0.52%, allowance 1,580): 250 cells added and 23 resized, 267 of them for the 180 ps transition limit and 6 for hold at 10 ps.
+Its first run (prod_eco) failed routing, DRC and LVS in sign-off because the script wrote the database after an in-session extraction, which drops the router's patches. The script now writes the database first, and the second run (prod_eco_rerun) made the same changes and passed.
+
+The results come from one checkout whose build kept the stages up to detailed routing from run route_closure (their inputs hash the same) and ran `make final` (the closure stage and the final steps), `make signoff-steps`, `make prod`, `make views-prod`, `make signoff-prod-steps` and the release runs.
+`make signoff` has not finished as one command from a clean checkout. The stage times of these runs add up to about eight and a half hours, longer than one working session.
+A `make signoff` started from a clean clone of commit a9ecde5, with an empty build folder, rebuilt each stage into the same database as the one signed off, as far as it ran in this session (run clean_rebuild, see `runs/clean_rebuild.rst`).
 
 RTL freeze is declared at commit f31b464: `rtl/` has not changed since.
 At that RTL, with `QUEUE_DEPTH` 48, synthesis gives 49,349 cells, and the final database holds 52,664 standard cells of 7,539.6 um<sup>2</sup> and eight macros.
@@ -66,20 +67,22 @@ Closed:
 - The closure stage converges and is part of `make final`: 70 cells added and 3 resized, and detailed routing of the changed nets went from 435 violations to 0 in four iterations.
 - Static IR drop at the bump-site sources: 2.23% on VDD and 2.34% on VSS against 2.5%, from 3.16% and 4.26% (run route_mesh).
 - The base revision's release run (`signoff run signoff/lugger_iq.toml --release`): SIGNOFF PASS.
+- The production revision by ECO (run prod_eco_rerun): 273 of 52,672 instances changed, registers, macros, clock gates and the clock tree held, whole sign-off run with 10 ps of hold uncertainty and 180 ps on data nets, and its release run, each SIGNOFF PASS. Every own check passed on it: frozen cells, utilization 47.00%, SLVT share 17.14%, hold-buffer area 1.75%, clock insertion and skew at SS, TT and FF (270.8 ps and 51.4 ps at SS), hold at 10 ps with no net over 180 ps at SS and FF in both modes, the four-state reset simulation on its netlist and the shift through all 16 chains.
+- Hand-off views of both revisions (`make views`, `make views-prod`) and the integration notes in `doc/integration.rst`.
 - Parasitics for every loaded net, power (70.9 mW at TT in the sustained workload), lock (with the die area as a locked goal), size, structure, equivalence, comparison with the RTL, crossings, placement, macros, grid, routing, DRC (on the windows that the command draws), LVS (on the cells' pins, since the kit has no LVS deck), corners, electrical, clocks, constraints, exceptions and goals, in the whole run.
 - The project's own checks on the final database (`make signoff-steps`), every one passed: utilization 46.84%, SLVT share 17.15%, hold-buffer area 1.75%, floorplan and scan structure, clock insertion and skew at SS, TT and FF (271.7 ps and 51.8 ps at SS), the DR-5 report (no endpoint fails hold at 10 ps at SS or FF in either mode), the four-state reset simulation on the RTL and the netlist, and the shift through all 16 chains.
 - The cause of the hold-buffer count (run hold_buffers): input ports and macro write pins, not the SLVT tree; counted the same way, the SLVT tree took fewer than the LVT tree.
 
 Open:
 
-- `make signoff` as one command from a clean checkout.
-- The production revision: the ECO run again with the database written before extraction, then its views, its whole sign-off run and own checks, and the release run of both configurations. Release 1.0 waits for it.
-- CI takes about 27 minutes (1,600 s in its last landing), above its 20-minute aim. Synthesis and global placement take most of it.
+- `make signoff` as one command from a clean checkout, to its end. The clean rebuild of this session was stopped short of it (run clean_rebuild).
+- CI takes about 33 minutes (1,969 s in its last landing), above its 20-minute aim. On this machine synthesis takes 11 minutes on one thread, global placement 10, and `signoff run --early` on the placed database 3.5 minutes at 4 jobs, one after the other. Beside them runs the mutants check, which took 18 minutes in the base's whole sign-off run. Both paths stay above 20 minutes unless the frozen synthesis or placement settings change, so the aim is not met.
 
 Weaknesses seen and not yet removed:
 
 - Mutants that no test can kill, each worked through by hand: an inverted clock at an entry's clock gate or at a macro's write clock, which moves a load half a cycle without changing any value seen outside; lane writes into entries above 8 plus the lane number, which flow control never allows after reset; a macro read enable stuck at 1; a valid bit stuck on for an absent source; and the reset value of a payload bit that is not specified while `pay_valid` is 0.
-- Setup at SS has 6.51 ps of margin, and the worst paths still launch from a late entry leaf and end at an early free leaf. The useful skew takes only registers whose hold and launch paths can give up a buffer's delay.
+- Setup at SS has 6.51 ps of margin in the base and 5.31 ps in the production revision, and the worst paths still launch from a late entry leaf and end at an early free leaf. The useful skew takes only registers whose hold and launch paths can give up a buffer's delay.
+- In the production revision, hold at FF with 10 ps of uncertainty has 1.53 ps of margin, on the register path from `u_payload.r2_func[25]` to `u_payload.pay_func[25]`.
 - The M8 and M9 mesh is drawn by the closure stage, after routing, and not by `flow/pdn.tcl` at the floorplan, so that the placed and routed stages of run route_closure could be kept. The floorplan still draws the first, sparser mesh, which the stage replaces. The next full rebuild should move the mesh into `flow/pdn.tcl`.
 - The IR margin is 0.27 points on VDD and 0.16 on VSS. The worst drops stand at cells beside the bank 0 macros, which only more straps below M8 would help, and that means routing again.
 - The global-route estimate with the fitted layer RC was still 6.5 ps optimistic at the worst endpoint in run route_closure. The fit uses one scale for every layer and was made on the first routed pass.
@@ -106,7 +109,7 @@ make ci
 ```
 
 It runs the reference model's tests, then `signoff run signoff/lugger_iq.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement at full size, then the placement and constraint checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database and the floorplan and scan check.
-A clean run of `.ci/run` with an empty HOME on a clone of commit 0be2f5e took 36.7 minutes while the main flow's global-route repair and then its detailed routing on 14 threads shared the 15 cores. Synthesis and global placement took most of it. Earlier clean runs, with the RTL sign-off after the flow, took 31 to 42 minutes on shared cores. That is above the 20 minutes that CI aims at.
+A clean run of `.ci/run` with an empty HOME on a clone of commit 0be2f5e took 36.7 minutes while the main flow's global-route repair and then its detailed routing on 14 threads shared the 15 cores. Synthesis and global placement took most of it. Earlier clean runs, with the RTL sign-off after the flow, took 31 to 42 minutes on shared cores, and CI of the last landing took 1,969 s. That is above the 20 minutes that CI aims at.
 
 ## Building
 
