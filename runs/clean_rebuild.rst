@@ -27,14 +27,14 @@ prod_eco_rerun), whose stages had been built over several sessions.
      - database identical
    * - Global routing with repair
      - 37 min 24 s
-     - same log apart from run times, DEF and route guides identical; the database file differs
-       in bytes
+     - same log apart from run times, memory and the database's checksum; DEF and route guides
+       identical, the database file differs in bytes
    * - Detailed routing
      - killed after 68 min
      - iterations 0 and 1 left 20,949 and 4,009 violations, as in the signed-off build
 
 The database of global routing differs from the signed-off one as a file, but its DEF and its
-2.7 million route guides, written from both and compared, are equal, and so are the repair's
+697,200 route guides, written from both and compared, are equal, and so are the repair's
 figures (566 setup endpoints, 149 buffers inserted, 58 hold buffers, setup +6.09 ps and hold
 +9.66 ps). Detailed routing then began with the same violation counts.
 
