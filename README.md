@@ -49,7 +49,7 @@ The whole `signoff run signoff/lugger_iq_eco.toml --record` on the production da
 
 The release runs of both configurations gave SIGNOFF PASS, with the record's comparison among the checks: `signoff run signoff/lugger_iq.toml --release` on the base database (29 checks passed, run route_mesh) and `signoff run signoff/lugger_iq_eco.toml --release` on the production database (30 passed, run prod_eco_rerun).
 
-**Release 1.0** is commit 476917e. Its design, constraint, flow and sign-off files are the ones that both revisions' whole runs and release runs read.
+**Release 1.0** is commit 476917e. Its design, constraint and flow files built both revisions, and its sign-off configurations are the ones that their whole runs and release runs read. The base's release run came before the production rows left `signoff/pending`, and those rows named only the production configuration.
 
 The production ECO (`make prod`) changes 273 of the base's 52,672 instances (0.52%, allowance 1,580): 250 cells added and 23 resized, 267 of them for the 180 ps transition limit and 6 for hold at 10 ps.
 Its first run (prod_eco) failed routing, DRC and LVS in sign-off because the script wrote the database after an in-session extraction, which drops the router's patches. The script now writes the database first, and the second run (prod_eco_rerun) made the same changes and passed.
