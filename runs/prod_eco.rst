@@ -130,5 +130,9 @@ now, and the three rows left ``signoff/pending``.
      - 2.23%, 2.34%
 
 Sign-off reads setup 3.3 ps below the script's own figure on OpenRCX parasitics (+8.63 ps).
-That difference was not traced further. The project's own checks of ``make signoff-prod-steps`` all passed
+That difference was not traced further. The worst setup path at SS runs from input port ``ldt_tag[10]``, whose
+delay is counted from an entry's gated leaf, to ``g_port[1].u_port.right_ready[4]``. The worst hold
+path at FF joins two payload registers (``u_payload.r2_func[25]`` to ``u_payload.pay_func[25]``)
+whose capture leaf arrives 48 ps after the launch leaf. Both are in
+``runs/excerpts/prod_eco_rerun_paths.txt``. The project's own checks of ``make signoff-prod-steps`` all passed
 on the views of this database (``runs/excerpts/prod_eco_rerun_own_checks.txt``).

@@ -84,7 +84,7 @@ Weaknesses seen and not yet removed:
 
 - Mutants that no test can kill, each worked through by hand: an inverted clock at an entry's clock gate or at a macro's write clock, which moves a load half a cycle without changing any value seen outside; lane writes into entries above 8 plus the lane number, which flow control never allows after reset; a macro read enable stuck at 1; a valid bit stuck on for an absent source; and the reset value of a payload bit that is not specified while `pay_valid` is 0.
 - Setup at SS has 6.51 ps of margin in the base and 5.31 ps in the production revision, and the worst paths still launch from a late entry leaf and end at an early free leaf. The useful skew takes only registers whose hold and launch paths can give up a buffer's delay.
-- In the production revision, hold at FF with 10 ps of uncertainty has 1.53 ps of margin, on the register path from `u_payload.r2_func[25]` to `u_payload.pay_func[25]`.
+- In the production revision, hold at FF with 10 ps of uncertainty has 1.53 ps of margin, on the register path from `u_payload.r2_func[25]` to `u_payload.pay_func[25]`, whose capture leaf is 48 ps later than its launch leaf.
 - The M8 and M9 mesh is drawn by the closure stage, after routing, and not by `flow/pdn.tcl` at the floorplan, so that the placed and routed stages of run route_closure could be kept. The floorplan still draws the first, sparser mesh, which the stage replaces. The next full rebuild should move the mesh into `flow/pdn.tcl`.
 - The IR margin is 0.27 points on VDD and 0.16 on VSS. The worst drops stand at cells beside the bank 0 macros, which only more straps below M8 would help, and that means routing again.
 - The global-route estimate with the fitted layer RC was still 6.5 ps optimistic at the worst endpoint in run route_closure. The fit uses one scale for every layer and was made on the first routed pass.
