@@ -4,6 +4,7 @@ Lugger-IQ integration notes
 Lugger-IQ (``lugger_iq``) is a flat hardened block for the ASAP7 PDK with one clock, ``clk``, at 1,176 ps.
 It is 117.504 um wide and 183.6 um high, holds eight ``fakeregfile_64x64`` macros and about 58,000 standard cells, routes its signals on M2 to M7 and takes its supply on M8 and M9 straps.
 Two revisions exist, built from the same RTL: the base revision and the production revision, which is an ECO on the base's routed database.
+Release 1.0 (commit 476917e) holds both, and each is signed off.
 These notes give what you need to place, connect, time and supply the block at the chip level.
 The ports and their cycle behaviour are in the Lugger-IQ interface specification.
 
@@ -17,6 +18,7 @@ The macro has a typical view only.
 Every figure through a macro (its access and setup times, and the paths that start or end at it) rests on that view with a 10% derate at every corner, and is an estimate.
 The Liberty models of the block carry those paths, so they are estimates too.
 The timing models are written from the functional SDC without its driving cells, so that a model's arcs do not include the clock port's driver.
+Each corner's model is written in a session of its own, so that the FF model carries no SS delays.
 
 Pins
 ----
