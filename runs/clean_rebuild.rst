@@ -29,9 +29,13 @@ prod_eco_rerun), whose stages had been built over several sessions.
      - 37 min 24 s
      - same log apart from run times, memory and the database's checksum; DEF and route guides
        identical, the database file differs in bytes
-   * - Detailed routing
+   * - Detailed routing, first start
      - killed after 68 min
      - iterations 0 and 1 left 20,949 and 4,009 violations, as in the signed-off build
+   * - Detailed routing alone, and fill
+     - 1 h 30 min
+     - violations 20,949, 4,009, 3,247, 86, 4, 3, 3 and 0, as in the signed-off build; routed
+       and filled databases identical (SHA-256)
 
 The database of global routing differs from the signed-off one as a file, but its DEF and its
 697,200 route guides, written from both and compared, are equal, and so are the repair's
@@ -45,5 +49,11 @@ while the production revision's release run compiled its gate simulation beside 
     make: *** [flow/handoff.mk:77: signoff] Error 2
 
 The router and a whole sign-off run do not fit in the machine's 47 GB together. Detailed
-routing was started again alone (``make route`` in the same clone), and ``make signoff`` did not
-reach its verdicts in this session.
+routing was started again alone (``make route`` in the same clone) and gave a routed database
+identical to the signed-off one, so the difference in the global-route file carried no further.
+
+The clone stopped there, with the closure stage, the final steps, the views, both whole runs and
+the production ECO not run from it, because the session ended before they could finish. Those
+stages read only files that are equal in the two checkouts, and every stage so far gave the same
+result, but that is an inference, not a run. The clone's build folder is kept, so ``make
+signoff`` in it resumes at the closure stage, about six hours from both verdicts.

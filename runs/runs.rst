@@ -228,3 +228,11 @@ production revision, and the second one's figures come from its whole sign-off r
      - \-
      - sign-off routing, DRC and LVS pass
      - 7,573
+   * - clean_rebuild
+     - ``make signoff`` from a clean clone, to detailed routing and fill, then stopped
+     - +6.09 at global route
+     - 0
+     - +9.66 at global route
+     - \-
+     - 0 after detailed routing; database identical to route_closure's
+     - \-
