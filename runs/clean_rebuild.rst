@@ -5,7 +5,7 @@ Clean rebuild: make signoff from an empty build folder
 empty folder and an empty HOME, while the signed-off checkout ran the production ECO and its
 sign-off beside it. The aim was one uninterrupted run to both verdicts. Each stage's database
 was compared with the one of the checkout that was signed off (runs route_mesh and
-prod_eco_rerun), whose stages had been built over several sessions.
+prod_eco_rerun), whose stages had been built in several steps, as their inputs changed.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +53,7 @@ routing was started again alone (``make route`` in the same clone) and gave a ro
 identical to the signed-off one, so the difference in the global-route file carried no further.
 
 The clone stopped there, with the closure stage, the final steps, the views, both whole runs and
-the production ECO not run from it, because the session ended before they could finish. Those
+the production ECO not run from it, because they could not finish in the time left. Those
 stages read only files that are equal in the two checkouts, and every stage so far gave the same
 result, but that is an inference, not a run. The clone's build folder is kept, so ``make
-signoff`` in it resumes at the closure stage, about six hours from both verdicts.
+signoff`` in it resumes at the closure stage, about five and a half hours from both verdicts.

@@ -55,8 +55,8 @@ The production ECO (`make prod`) changes 273 of the base's 52,672 instances (0.5
 Its first run (prod_eco) failed routing, DRC and LVS in sign-off because the script wrote the database after an in-session extraction, which drops the router's patches. The script now writes the database first, and the second run (prod_eco_rerun) made the same changes and passed.
 
 The results come from one checkout whose build kept the stages up to detailed routing from run route_closure (their inputs hash the same) and ran `make final` (the closure stage and the final steps), `make signoff-steps`, `make prod`, `make views-prod`, `make signoff-prod-steps` and the release runs.
-`make signoff` has not finished as one command from a clean checkout. The stage times of these runs add up to about eight and a half hours, longer than one working session.
-A `make signoff` started from a clean clone of commit a9ecde5, with an empty build folder, rebuilt synthesis through detailed routing and fill into the same databases as the ones signed off, byte for byte at the routed database, and stopped there at the session's end (run clean_rebuild, see `runs/clean_rebuild.rst`).
+`make signoff` has not finished as one command from a clean checkout. The stage times of these runs add up to about eight and a half hours, longer than the machine was available for in one stretch.
+A `make signoff` started from a clean clone of commit a9ecde5, with an empty build folder, rebuilt synthesis through detailed routing and fill into the same databases as the ones signed off, byte for byte at the routed database, and was stopped there (run clean_rebuild, see `runs/clean_rebuild.rst`).
 
 RTL freeze is declared at commit f31b464: `rtl/` has not changed since.
 At that RTL, with `QUEUE_DEPTH` 48, synthesis gives 49,349 cells, and the final database holds 52,664 standard cells of 7,539.6 um<sup>2</sup> and eight macros.
@@ -77,7 +77,7 @@ Closed:
 
 Open:
 
-- `make signoff` as one command from a clean checkout, to its end. The clean rebuild (run clean_rebuild) matched the signed-off databases through detailed routing and stopped before the closure stage. The whole command takes about eight and a half hours here, longer than a session.
+- `make signoff` as one command from a clean checkout, to its end. The clean rebuild (run clean_rebuild) matched the signed-off databases through detailed routing and stopped before the closure stage. The whole command takes about eight and a half hours here, longer than the machine was available for in one stretch.
 - CI takes about 33 minutes (1,969 s in its last landing), above its 20-minute aim. On this machine synthesis takes 11 minutes on one thread, global placement 10, and `signoff run --early` on the placed database 3.5 minutes at 4 jobs, one after the other. Beside them runs the mutants check, which took 18 minutes in the base's whole sign-off run. Both paths stay above 20 minutes unless the frozen synthesis or placement settings change, so the aim is not met.
 
 Weaknesses seen and not yet removed:
