@@ -117,7 +117,7 @@ A clean run of `.ci/run` with an empty HOME on a clone of commit 0be2f5e took 36
 
 | Command | Result |
 |---|---|
-| `make synth`, `floorplan`, `place_gp`, `place`, `cts`, `grt`, `route` | The flow up to that stage, in `build/flow`. A stage runs again only when the content of its inputs changes. Detailed routing runs on 14 threads and took 1 hour 33 minutes (run route_closure). |
+| `make synth`, `floorplan`, `place_gp`, `place`, `cts`, `grt`, `route` | The flow up to that stage, in `build/flow`. A stage runs again only when the content of its inputs changes. Detailed routing runs on 14 threads and took 1 hour 33 minutes (run route_closure) and 26 GB of memory, so nothing large should run beside it. |
 | `make close` | The closure stage on the routed database: the final M8 and M9 mesh, extraction, setup and hold repair on it, routing of the changed nets and extraction again, each in a session of its own. The closed database becomes the routed database that the final steps read. |
 | `make final` | The final database and GDS, after the closure stage. |
 | `make views`, `make views-prod` | Hand-off views of the base revision in `build/views` and of the production revision in `build/views_prod`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode. |
