@@ -130,9 +130,58 @@ now, and the three rows left ``signoff/pending``.
      - 2.23%, 2.34%
 
 Sign-off reads setup 3.3 ps below the script's own figure on OpenRCX parasitics (+8.63 ps).
-That difference was not traced further. The worst setup path at SS runs from input port ``ldt_tag[10]``, whose
+Run prod_setup_trace, below, looked for the cause. The worst setup path at SS runs from input port ``ldt_tag[10]``, whose
 delay is counted from an entry's gated leaf, to ``g_port[1].u_port.right_ready[4]``. The worst hold
 path at FF joins two payload registers (``u_payload.r2_func[25]`` to ``u_payload.pay_func[25]``)
 whose capture leaf arrives 48 ps after the launch leaf. Both are in
 ``runs/excerpts/prod_eco_rerun_paths.txt``. The project's own checks of ``make signoff-prod-steps`` all passed
 on the views of this database (``runs/excerpts/prod_eco_rerun_own_checks.txt``).
+
+Run prod_setup_trace: the 3.3 ps between the ECO's setup figure and sign-off's
+-------------------------------------------------------------------------------
+
+The probe ``runs/probes/prod_setup_trace.tcl`` timed the production database of run
+prod_eco_rerun in fresh OpenROAD sessions, on the SPEF of the sign-off command's parasitics
+check (``parasitics/SS.spef``) and the production functional SDC, and reported the sign-off
+command's worst setup path, from ``ldt_tag[10]`` to ``g_port[1].u_port.right_ready[4]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Reference pin of the port delays (``at_mean_arrival``)
+     - Slack of the path
+     - Worst setup slack
+   * - SS alone, as the sign-off command times it
+     - ``g_port[0].u_port.entry_payload[567]``
+     - +5.31 ps
+     - +5.31 ps
+   * - SS and FF, as the ECO script times it
+     - ``g_port[0].u_port.entry_payload[374]``
+     - +5.24 ps
+     - +5.24 ps
+   * - SS and FF, parasitics estimated from placement before the SPEF is read again
+     - ``g_port[0].u_port.entry_payload[374]``
+     - +5.24 ps
+     - +5.24 ps (+0.03 ps on the estimate)
+   * - The ECO script's own session, after its edits, routing and extraction (run prod_eco_rerun)
+     - not printed
+     - not printed
+     - +8.63 ps
+
+What this rules out:
+
+- The parasitics. The SPEF that the ECO script wrote after its extraction and the sign-off
+  command's ``SS.spef`` differ only in the ``*DATE`` line (113,931,928 bytes each, compared
+  with ``diff``).
+- The second corner. With FF loaded, ``at_mean_arrival`` takes another register as the
+  reference pin, since it ranks the registers by their distance from the mean at both corners,
+  and the path's launch moves by 0.08 ps.
+- Estimates left over from before the SPEF. A SPEF read after ``estimate_parasitics`` replaces
+  them on the unchanged database.
+
+What is left is the state of the ECO script's own session after it has edited the netlist,
+routed it and read the new SPEF, which a fresh session does not reproduce. That was not traced
+further. No decision of the ECO rests on the post-route figure: the script repairs before
+routing, and the sign-off command's figure is the one in the README. The ECO script's
+post-route setup figure should be read as 3 ps optimistic until the cause is found.
