@@ -40,7 +40,7 @@ The last column names that test or run and its outcome at this revision.
      - Base hold repair stops near 0 ps of slack at 5 ps uncertainty. At 10 ps every repaired endpoint fails again, the 624 macro inputs among them, which alone nearly fills the 1,440 instances (3%) that the production script may touch.
      - Serious
      - The base flow repairs hold with at least 5 ps of margin at SS and FF in both modes, and data transition with margin below 250 ps.
-     - ``scripts/hold_margin_report.tcl``, counting endpoints that fail at 10 ps and nets over 180 ps, run by ``make signoff`` on the routed base database. The base flow repairs hold with a 10 ps margin in the clock stage, after global routing and in the closure stage on the extracted routed database. On the final database of run route_mesh, sign-off reads +8.47 ps of hold at FF and +17.3 ps at SS with 5 ps of uncertainty in both modes, the report finds no endpoint failing at 10 ps at SS or FF in either mode, and the production ECO's own count on that database's SPEF finds 94 data nets over 180 ps, against an allowance of 1,580 instances. On the production database of run prod_eco_rerun, after its 273 changes, the report finds no endpoint failing at 10 ps and no net over 180 ps at SS or FF in either mode, and sign-off reads +1.53 ps of hold at FF with 10 ps of uncertainty. On run route_slvt_tree the worst hold slack at 10 ps had been under 1 ps, on paths from input ports.
+     - ``scripts/hold_margin_report.tcl``, counting endpoints that fail at 10 ps and nets over 180 ps, run by ``make signoff`` on the routed base database. The base flow repairs hold with a 10 ps margin in the clock stage, after global routing and in the closure stage on the extracted routed database. On the final database of run route_mesh, sign-off reads +8.47 ps of hold at FF and +17.3 ps at SS with 5 ps of uncertainty in both modes, the report finds no endpoint failing at 10 ps at SS or FF in either mode, and the production ECO's own count on that database's SPEF finds 94 data nets over 180 ps, against an allowance of 1,580 instances. On the production database of run prod_eco_rerun, after its 273 changes, the report finds no endpoint failing at 10 ps and no net over 180 ps at SS or FF in either mode, and sign-off reads +1.53 ps of hold at FF with 10 ps of uncertainty. On run route_slvt_tree the worst hold slack at 10 ps had been under 1 ps, on paths from input ports. Run clean_signoff rebuilt the base from a clean clone into the same final database, and its ``make signoff`` ran the report again at SS and FF in both modes with the same result.
    * - DR-6
      - The production script upsizes a flop to fix a 180 ps transition, and legalization moves its neighbours. The frozen-logic check allows size changes, and the frozen-placement check can't be used because 3% of cells may move.
      - Moderate

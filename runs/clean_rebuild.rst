@@ -57,3 +57,51 @@ the production ECO not run from it, because they could not finish in the time le
 stages read only files that are equal in the two checkouts, and every stage so far gave the same
 result, but that is an inference, not a run. The clone's build folder is kept, so ``make
 signoff`` in it resumes at the closure stage, about five and a half hours from both verdicts.
+
+Run clean_signoff: the base revision to its verdict
+---------------------------------------------------
+
+The clone of run clean_rebuild was moved to commit a4557aa (only documents and run records
+changed since a9ecde5) and ``make signoff SIGNOFF_FLAGS=--record`` was started in it again,
+with the cores to itself. Every stage up to detailed routing and fill found its inputs'
+content unchanged and was not run again, so the command began at the closure stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - Closure stage
+     - 67 min
+     - the figures of run route_mesh: setup -3.43 ps and hold +5.47 ps on the routed
+       extraction, +5.80 ps and +10.08 ps after repair; 70 cells added and 3 resized; detailed
+       routing of the changed nets 435, 226, 225 and 0 violations; database identical (SHA-256)
+   * - Final steps
+     - 8 min
+     - final database, DEF and netlist identical (SHA-256); GDS equal to the signed-off one in
+       every record but the dates (``runs/probes/gds_digest.py``, 9,805,972 records)
+   * - Views
+     - 18 min
+     - LEF, netlist, Liberty at SS, TT and FF and both SDCs identical; the SPEFs differ only in
+       their ``*DATE`` line
+   * - Whole ``signoff run --record``
+     - 35 min
+     - SIGNOFF PASS, 27 checks passed; ``lock`` not applicable, because the clone has no locked
+       files beside it. ``signoff run --only lock`` in the checkout that has them passed 2 of 2.
+       Every figure and ``runs/signoff.csv`` equal to those of run route_mesh.
+   * - Own checks
+     - 27 min
+     - every step passed: utilization 46.84%, SLVT share 17.15%, hold-buffer area 1.75%,
+       floorplan and scan structure, clock insertion 271.7 ps and skew 51.8 ps at SS, the DR-5
+       report at SS and FF in both modes, reset on the RTL and the netlist, shift through the
+       16 chains
+   * - Production ECO and its sign-off
+     - cut off
+     - the machine was shut down about 20 minutes into the ECO, and its build folder was lost
+       with it
+
+So the base revision went from a clean checkout to SIGNOFF PASS and every own check, in two
+sittings of one clone: synthesis to fill in run clean_rebuild, the rest here. The production
+revision has not been built from a clean checkout. The logs of this run were on the machine
+that was shut down; the figures above are those read from them during the run.

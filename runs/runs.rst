@@ -6,7 +6,10 @@ stage named, with ideal clocks before the clock tree. Figures rest on the macro'
 and are estimates. A dash marks a figure that the stage does not give. The final rows of
 runs route_slvt_tree, route_closure and route_mesh come from their whole sign-off runs;
 ``signoff run --record`` wrote the last one's figures to ``runs/signoff.csv``. Runs rc_fit, close_probe and
-hold_buffers built no database and have records only. Runs prod_eco and prod_eco_rerun are the
+hold_buffers built no database and have records only, and run prod_setup_trace is a probe
+that timed a finished database (its record is in ``runs/prod_eco.rst``). Runs clean_rebuild
+and clean_signoff rebuilt the base from a clean clone (``runs/clean_rebuild.rst``); the
+row of clean_signoff gives its whole sign-off run's figures. Runs prod_eco and prod_eco_rerun are the
 production revision, and the second one's figures come from its whole sign-off run.
 
 .. list-table::
@@ -235,4 +238,22 @@ production revision, and the second one's figures come from its whole sign-off r
      - +9.66 at global route
      - \-
      - 0 after detailed routing; database identical to route_closure's
+     - \-
+   * - clean_signoff
+     - the clone of clean_rebuild resumed: closure stage, final steps, views, whole ``signoff
+       run --record`` and own checks of the base; the production ECO cut off by a shutdown
+     - +6.51
+     - 0
+     - +8.47
+     - \-
+     - routing, DRC and LVS pass; databases identical to route_mesh's
+     - 7,540
+   * - prod_setup_trace
+     - probe on the production database of prod_eco_rerun: its worst setup path timed as
+       sign-off and as the ECO time it
+     - +5.31 (SS alone), +5.24 (SS and FF)
+     - \-
+     - \-
+     - \-
+     - \-
      - \-

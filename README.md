@@ -56,7 +56,8 @@ Its first run (prod_eco) failed routing, DRC and LVS in sign-off because the scr
 
 The results come from one checkout whose build kept the stages up to detailed routing from run route_closure (their inputs hash the same) and ran `make final` (the closure stage and the final steps), `make signoff-steps`, `make prod`, `make views-prod`, `make signoff-prod-steps` and the release runs.
 `make signoff` has not finished as one command from a clean checkout. The stage times of these runs add up to about eight and a half hours, longer than the machine was available for in one stretch.
-A `make signoff` started from a clean clone of commit a9ecde5, with an empty build folder, rebuilt synthesis through detailed routing and fill into the same databases as the ones signed off, byte for byte at the routed database, and was stopped there (run clean_rebuild, see `runs/clean_rebuild.rst`).
+A `make signoff` started from a clean clone of commit a9ecde5, with an empty build folder, rebuilt synthesis through detailed routing and fill into the same databases as the ones signed off, byte for byte at the routed database, and was stopped there (run clean_rebuild).
+The same clone, moved to commit a4557aa (documents only since a9ecde5), then ran `make signoff SIGNOFF_FLAGS=--record` from the closure stage on: the closed and final databases came out identical to the signed-off ones, the whole base run gave SIGNOFF PASS with the same figures, and every own check passed (run clean_signoff). The machine was shut down during the production ECO that followed, and the clone's build folder was lost with it. Both runs are recorded in `runs/clean_rebuild.rst`.
 
 RTL freeze is declared at commit f31b464: `rtl/` has not changed since.
 At that RTL, with `QUEUE_DEPTH` 48, synthesis gives 49,349 cells, and the final database holds 52,664 standard cells of 7,539.6 um<sup>2</sup> and eight macros.
@@ -77,8 +78,8 @@ Closed:
 
 Open:
 
-- `make signoff` as one command from a clean checkout, to its end. The clean rebuild (run clean_rebuild) matched the signed-off databases through detailed routing and stopped before the closure stage. The whole command takes about eight and a half hours here, longer than the machine was available for in one stretch.
-- CI takes about 33 minutes (1,969 s in its last landing), above its 20-minute aim. On this machine synthesis takes 11 minutes on one thread, global placement 10, and `signoff run --early` on the placed database 3.5 minutes at 4 jobs, one after the other. Beside them runs the mutants check, which took 18 minutes in the base's whole sign-off run. Both paths stay above 20 minutes unless the frozen synthesis or placement settings change, so the aim is not met.
+- `make signoff` as one command from a clean checkout, to its end. The base revision has reached SIGNOFF PASS and every own check from a clean clone, in two sittings (runs clean_rebuild and clean_signoff); the production revision has not been built from a clean checkout. The whole command takes about eight and a half hours here, longer than the machine was available for in one stretch.
+- CI takes about 24 minutes (1,454 s in its last landing, 1,969 s in the one before), above its 20-minute aim. On this machine synthesis takes 11 minutes on one thread, global placement 10, and `signoff run --early` on the placed database 3.5 minutes at 4 jobs, one after the other. Beside them runs the mutants check, which took 18 minutes in the base's whole sign-off run. Both paths stay above 20 minutes unless the frozen synthesis or placement settings change, so the aim is not met.
 
 Weaknesses seen and not yet removed:
 
@@ -87,6 +88,7 @@ Weaknesses seen and not yet removed:
 - In the production revision, hold at FF with 10 ps of uncertainty has 1.53 ps of margin, on the register path from `u_payload.r2_func[25]` to `u_payload.pay_func[25]`, whose capture leaf is 48 ps later than its launch leaf.
 - The M8 and M9 mesh is drawn by the closure stage, after routing, and not by `flow/pdn.tcl` at the floorplan, so that the placed and routed stages of run route_closure could be kept. The floorplan still draws the first, sparser mesh, which the stage replaces. The next full rebuild should move the mesh into `flow/pdn.tcl`.
 - The IR margin is 0.27 points on VDD and 0.16 on VSS. The worst drops stand at cells beside the bank 0 macros, which only more straps below M8 would help, and that means routing again.
+- The production ECO's own setup figure after its routing and extraction (+8.63 ps) is about 3.3 ps above the sign-off command's (+5.31 ps) on the same SPEF. Run prod_setup_trace ruled out the SPEF, the second corner and left-over estimates, and found no cause in a fresh session; the rest lies in the state of the ECO's session after its edits, which was not traced further. The ECO's figure is therefore read as about 3 ps optimistic.
 - The global-route estimate with the fitted layer RC was still 6.5 ps optimistic at the worst endpoint in run route_closure. The fit uses one scale for every layer and was made on the first routed pass.
 - The 300 ps insertion limit and the 58.8 ps skew limit of the clock check are the project's own choices. The specification gives neither. The register skew at SS is 50.9 ps.
 - Every figure that passes through the macro rests on its typical view, with a 10% derate at every corner, and is an estimate.
@@ -111,7 +113,7 @@ make ci
 ```
 
 It runs the reference model's tests, then `signoff run signoff/lugger_iq.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement at full size, then the placement and constraint checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database and the floorplan and scan check.
-A clean run of `.ci/run` with an empty HOME on a clone of commit 0be2f5e took 36.7 minutes while the main flow's global-route repair and then its detailed routing on 14 threads shared the 15 cores. Synthesis and global placement took most of it. Earlier clean runs, with the RTL sign-off after the flow, took 31 to 42 minutes on shared cores, and CI of the last landing took 1,969 s. That is above the 20 minutes that CI aims at.
+A clean run of `.ci/run` with an empty HOME on a clone of commit 0be2f5e took 36.7 minutes while the main flow's global-route repair and then its detailed routing on 14 threads shared the 15 cores. Synthesis and global placement took most of it. Earlier clean runs, with the RTL sign-off after the flow, took 31 to 42 minutes on shared cores, and CI of the last landing took 1,454 s. That is above the 20 minutes that CI aims at.
 
 ## Building
 
@@ -140,5 +142,5 @@ Runs are recorded in `runs/runs.rst`, with a short record of each run that decid
 | `scripts/` | The project's own checks of what `signoff` does not measure |
 | `signoff/` | Sign-off configuration, the locked limits and the list of open items |
 | `doc/` | Specification, interface specification, design review, integration notes, and the layout and congestion pictures |
-| `runs/` | Table and records of the runs |
+| `runs/` | Table and records of the runs, path excerpts (`runs/excerpts/`) and the probe scripts that some records name (`runs/probes/`) |
 | `tests/cases/` | Test inputs written for the project |
