@@ -5,16 +5,29 @@ PLACE_GP_DB = $(WORK_HOME)/results/asap7/lugger_iq/$(FLOW_VARIANT)/3_3_place_gp.
 # A checkout without the locked files next to it gets lock as not applicable, and the
 # other checks still decide the verdict. The placement checks skip cell legality on the
 # global placement, because its cells are legalized only by detailed placement.
-.PHONY: ci ci-rtl ci-layout
+.PHONY: ci ci-model ci-rtl ci-layout ci-check-place ci-early ci-floorplan
 ci:
+	@echo "ci: reference model and RTL sign-off beside synthesis, floorplan and global placement"
+	$(MAKE) --no-print-directory -j 3 --output-sync=line ci-model ci-rtl ci-layout
+	@echo "ci: placement checks, early sign-off and floorplan check on the global placement"
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-check-place ci-early ci-floorplan
+
+ci-model:
 	@echo "ci: reference model"
 	python3 -m pytest -q model/test_model.py
-	@echo "ci: RTL sign-off beside synthesis, floorplan and global placement"
-	$(MAKE) --no-print-directory -j 2 --output-sync=line ci-rtl ci-layout
+
+# Check macros, supplies and constraints on the global placement
+ci-check-place:
 	@echo "ci: macro, supply and constraint checks on the global placement"
 	LQ_PLACE_DB=3_3_place_gp.odb $(ORFS) check-place
+
+# Run the early sign-off on the global placement
+ci-early:
 	@echo "ci: early sign-off on the global placement"
 	signoff run signoff/lugger_iq.toml --early $(PLACE_GP_DB) -j $(NUM_CORES) --out build/signoff/ci_early
+
+# Check the floorplan and scan targets
+ci-floorplan:
 	@echo "ci: floorplan and scan targets"
 	python3 scripts/check_floorplan.py $(PLACE_GP_DB)
 
