@@ -113,7 +113,7 @@ make ci
 ```
 
 It runs the reference model's tests and `signoff run signoff/lugger_iq.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement at full size. Then three checks of the placed database run side by side: the placement and constraint checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early`, and the floorplan and scan check.
-On the global placement of run clean_s8 these three took 78 s, 100 s and 10 s one after the other, and 132 s side by side beside the flow's placement.
+On the global placement of run clean_full these three took 78 s, 100 s and 10 s one after the other, and 132 s side by side beside the flow's placement.
 A clean run of `.ci/run` with an empty HOME on a clone of commit 0be2f5e took 36.7 minutes while the main flow's global-route repair and then its detailed routing on 14 threads shared the 15 cores. Synthesis and global placement took most of it. Earlier clean runs, with the RTL sign-off after the flow, took 31 to 42 minutes on shared cores, and CI of the last landing took 1,454 s. That is above the 20 minutes that CI aims at.
 
 ## Building
