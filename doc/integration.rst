@@ -93,6 +93,8 @@ Insertion delay from ``clk`` to the registers, on the base revision's extracted 
 Because the port budgets count from the mean arrival, you must balance the chip's clock to the block's pin against that mean.
 The SDC of each mode names the reference register that stands for it.
 Uncertainty is 35 ps for setup, and 5 ps for hold in the base revision and 10 ps in the production revision.
+The production revision's hold margin at FF with 10 ps of uncertainty is 1.53 ps, on a path between two payload registers.
+Hold inside a block can read a few picoseconds worse in flat timing with the chip's own tree than in the block alone, so time the block flat before you take that margin as met.
 The clock pin's transition must stay under 120 ps.
 
 Reset
