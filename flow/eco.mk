@@ -54,7 +54,7 @@ $(PROD_STAMPS)/gds.done: $(PROD_STAMPS)/eco.done
 
 # Hand-off views of the production revision, from its own constraints
 views-prod: $(PROD_STAMPS)/gds.done
-	$(MAKE) --no-print-directory views FLOW_VARIANT=$(PROD_VARIANT) VIEWS_DIR=build/views_prod \
+	$(MAKE) --no-print-directory -j $(VIEW_JOBS) views FLOW_VARIANT=$(PROD_VARIANT) VIEWS_DIR=build/views_prod \
 		VIEWS_WORK=build/views_prod_work VIEWS_SDC_PREFIX=prod_
 
 # Production sign-off
@@ -76,34 +76,9 @@ signoff-prod-steps:
 	grep '^SIGNOFF ' $(CHECK_DIR)/signoff_run.log | tail -n 1 | grep -q '^SIGNOFF PASS' \
 		|| echo signoff_run >> $(CHECK_DIR)/failed
 
-# Check registers and macros against the base, and the share of changed cells
-	$(call check_step,frozen_cells,$(OPENROAD_SCRIPT) -python scripts/check_frozen_cells.py \
-		$(BASE_RESULTS)/6_final.odb $(PROD_ODB))
-
-# Check utilization, SLVT and hold-buffer shares
-	$(call check_step,targets,$(OPENROAD_SCRIPT) -python scripts/check_targets.py $(PROD_ODB))
-
-# Check clock skew and insertion at each corner
-	$(call check_step,clock_ss,LQ_CORNER=ss LQ_ODB=$(PROD_ODB) LQ_SPEF=$(PROD_VIEWS)/lugger_iq_ss.spef \
-		$(OPENROAD_SCRIPT) scripts/check_clock.tcl)
-	$(call check_step,clock_tt,LQ_CORNER=tt LQ_ODB=$(PROD_ODB) LQ_SPEF=$(PROD_VIEWS)/lugger_iq_tt.spef \
-		$(OPENROAD_SCRIPT) scripts/check_clock.tcl)
-	$(call check_step,clock_ff,LQ_CORNER=ff LQ_ODB=$(PROD_ODB) LQ_SPEF=$(PROD_VIEWS)/lugger_iq_ff.spef \
-		$(OPENROAD_SCRIPT) scripts/check_clock.tcl)
-
-# Report hold at 10 ps and data transitions over 180 ps
-	$(call check_step,hold_ss_func,LQ_CORNER=ss LQ_MODE=func LQ_ODB=$(PROD_ODB) LQ_WORK=$(CHECK_DIR)/hold_ss_func \
-		LQ_SPEF=$(PROD_VIEWS)/lugger_iq_ss.spef $(OPENROAD_SCRIPT) scripts/hold_margin_report.tcl)
-	$(call check_step,hold_ss_shift,LQ_CORNER=ss LQ_MODE=shift LQ_ODB=$(PROD_ODB) LQ_WORK=$(CHECK_DIR)/hold_ss_shift \
-		LQ_SPEF=$(PROD_VIEWS)/lugger_iq_ss.spef $(OPENROAD_SCRIPT) scripts/hold_margin_report.tcl)
-	$(call check_step,hold_ff_func,LQ_CORNER=ff LQ_MODE=func LQ_ODB=$(PROD_ODB) LQ_WORK=$(CHECK_DIR)/hold_ff_func \
-		LQ_SPEF=$(PROD_VIEWS)/lugger_iq_ff.spef $(OPENROAD_SCRIPT) scripts/hold_margin_report.tcl)
-	$(call check_step,hold_ff_shift,LQ_CORNER=ff LQ_MODE=shift LQ_ODB=$(PROD_ODB) LQ_WORK=$(CHECK_DIR)/hold_ff_shift \
-		LQ_SPEF=$(PROD_VIEWS)/lugger_iq_ff.spef $(OPENROAD_SCRIPT) scripts/hold_margin_report.tcl)
-
-# Simulate reset in four states and shift through every scan chain on the production netlist
-	$(call check_step,reset_netlist,scripts/reset_sim.sh --work $(CHECK_DIR)/reset_netlist $(PROD_VIEWS)/lugger_iq.v)
-	$(call check_step,scan_shift,python3 scripts/scan_shift_sim.py --work $(CHECK_DIR)/scan_shift $(PROD_VIEWS)/lugger_iq.v)
+# Run the own checks side by side
+	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) --output-sync=target CHECK_DIR=$(CHECK_DIR) \
+		$(addprefix prod-check-,$(PROD_CHECKS))
 
 # Report the failed steps
 	@if [ -s $(CHECK_DIR)/failed ]; then \
@@ -111,3 +86,33 @@ signoff-prod-steps:
 		exit 1; \
 	fi
 	@echo "signoff: every step passed"
+
+# Own checks of the production revision
+PROD_CHECKS = reset_netlist scan_shift hold_ss_func hold_ss_shift hold_ff_func hold_ff_shift \
+	clock_ss clock_tt clock_ff frozen_cells targets
+
+# Registers and macros against the base, and the share of changed cells
+PROD_CHECK_frozen_cells = $(OPENROAD_SCRIPT) -python scripts/check_frozen_cells.py \
+	$(BASE_RESULTS)/6_final.odb $(PROD_ODB)
+
+# Utilization, SLVT and hold-buffer shares
+PROD_CHECK_targets = $(OPENROAD_SCRIPT) -python scripts/check_targets.py $(PROD_ODB)
+
+# Clock skew and insertion at each corner
+PROD_CHECK_clock_ss = $(call clock_check,ss,$(PROD_ODB),$(PROD_VIEWS))
+PROD_CHECK_clock_tt = $(call clock_check,tt,$(PROD_ODB),$(PROD_VIEWS))
+PROD_CHECK_clock_ff = $(call clock_check,ff,$(PROD_ODB),$(PROD_VIEWS))
+
+# Hold at 10 ps and data transitions over 180 ps
+PROD_CHECK_hold_ss_func = $(call hold_check,ss,func,$(PROD_ODB),$(PROD_VIEWS))
+PROD_CHECK_hold_ss_shift = $(call hold_check,ss,shift,$(PROD_ODB),$(PROD_VIEWS))
+PROD_CHECK_hold_ff_func = $(call hold_check,ff,func,$(PROD_ODB),$(PROD_VIEWS))
+PROD_CHECK_hold_ff_shift = $(call hold_check,ff,shift,$(PROD_ODB),$(PROD_VIEWS))
+
+# Reset in four states and the shift through every scan chain on the production netlist
+PROD_CHECK_reset_netlist = scripts/reset_sim.sh --work $(CHECK_DIR)/reset_netlist $(PROD_VIEWS)/lugger_iq.v
+PROD_CHECK_scan_shift = python3 scripts/scan_shift_sim.py --work $(CHECK_DIR)/scan_shift $(PROD_VIEWS)/lugger_iq.v
+
+prod-check-%: SHELL = /bin/bash
+prod-check-%:
+	$(call check_step,$*,$(PROD_CHECK_$*))

@@ -90,7 +90,7 @@ signoff-steps: SHELL = /bin/bash
 signoff-steps:
 	rm -rf $(CHECK_DIR)
 	mkdir -p $(CHECK_DIR)
-	$(call check_step,views,$(MAKE) -k views)
+	$(call check_step,views,$(MAKE) -k -j $(VIEW_JOBS) views)
 
 # Run the sign-off command, which passes only with SIGNOFF PASS
 # SIGNOFF OPEN also exits 0, but leaves the design not signed off.
@@ -98,32 +98,9 @@ signoff-steps:
 	grep '^SIGNOFF ' $(CHECK_DIR)/signoff_run.log | tail -n 1 | grep -q '^SIGNOFF PASS' \
 		|| echo signoff_run >> $(CHECK_DIR)/failed
 
-# Check utilization, SLVT and hold-buffer shares, floorplan and scan structure
-	$(call check_step,targets,$(OPENROAD_SCRIPT) -python scripts/check_targets.py $(VIEWS_ODB))
-	$(call check_step,floorplan,$(OPENROAD_SCRIPT) -python scripts/check_floorplan.py $(VIEWS_ODB))
-
-# Check clock skew and insertion at each corner
-	$(call check_step,clock_ss,LQ_CORNER=ss LQ_ODB=$(VIEWS_ODB) LQ_SPEF=$(VIEWS_DIR)/lugger_iq_ss.spef \
-		$(OPENROAD_SCRIPT) scripts/check_clock.tcl)
-	$(call check_step,clock_tt,LQ_CORNER=tt LQ_ODB=$(VIEWS_ODB) LQ_SPEF=$(VIEWS_DIR)/lugger_iq_tt.spef \
-		$(OPENROAD_SCRIPT) scripts/check_clock.tcl)
-	$(call check_step,clock_ff,LQ_CORNER=ff LQ_ODB=$(VIEWS_ODB) LQ_SPEF=$(VIEWS_DIR)/lugger_iq_ff.spef \
-		$(OPENROAD_SCRIPT) scripts/check_clock.tcl)
-
-# Check the hold and transition margin that the production revision needs
-	$(call check_step,hold_ss_func,LQ_CORNER=ss LQ_MODE=func LQ_ODB=$(VIEWS_ODB) LQ_WORK=$(CHECK_DIR)/hold_ss_func \
-		LQ_SPEF=$(VIEWS_DIR)/lugger_iq_ss.spef $(OPENROAD_SCRIPT) scripts/hold_margin_report.tcl)
-	$(call check_step,hold_ss_shift,LQ_CORNER=ss LQ_MODE=shift LQ_ODB=$(VIEWS_ODB) LQ_WORK=$(CHECK_DIR)/hold_ss_shift \
-		LQ_SPEF=$(VIEWS_DIR)/lugger_iq_ss.spef $(OPENROAD_SCRIPT) scripts/hold_margin_report.tcl)
-	$(call check_step,hold_ff_func,LQ_CORNER=ff LQ_MODE=func LQ_ODB=$(VIEWS_ODB) LQ_WORK=$(CHECK_DIR)/hold_ff_func \
-		LQ_SPEF=$(VIEWS_DIR)/lugger_iq_ff.spef $(OPENROAD_SCRIPT) scripts/hold_margin_report.tcl)
-	$(call check_step,hold_ff_shift,LQ_CORNER=ff LQ_MODE=shift LQ_ODB=$(VIEWS_ODB) LQ_WORK=$(CHECK_DIR)/hold_ff_shift \
-		LQ_SPEF=$(VIEWS_DIR)/lugger_iq_ff.spef $(OPENROAD_SCRIPT) scripts/hold_margin_report.tcl)
-
-# Simulate reset in four states and shift through every scan chain
-	$(call check_step,reset_rtl,scripts/reset_sim.sh --work $(CHECK_DIR)/reset_rtl rtl)
-	$(call check_step,reset_netlist,scripts/reset_sim.sh --work $(CHECK_DIR)/reset_netlist $(VIEWS_DIR)/lugger_iq.v)
-	$(call check_step,scan_shift,python3 scripts/scan_shift_sim.py --work $(CHECK_DIR)/scan_shift $(VIEWS_DIR)/lugger_iq.v)
+# Run the own checks side by side
+	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) --output-sync=target CHECK_DIR=$(CHECK_DIR) \
+		$(addprefix base-check-,$(BASE_CHECKS))
 
 # Report the failed steps
 	@if [ -s $(CHECK_DIR)/failed ]; then \
@@ -131,3 +108,39 @@ signoff-steps:
 		exit 1; \
 	fi
 	@echo "signoff: every step passed"
+
+# Own checks
+# Each check is a target of its own, so that CHECK_JOBS of them run at once. A check that
+# fails is listed in CHECK_DIR/failed and the others still run. The simulations come first,
+# because they take longest.
+VIEW_JOBS = 4
+CHECK_JOBS = 4
+BASE_CHECKS = reset_netlist scan_shift reset_rtl hold_ss_func hold_ss_shift hold_ff_func hold_ff_shift \
+	clock_ss clock_tt clock_ff targets floorplan
+clock_check = LQ_CORNER=$(1) LQ_ODB=$(2) LQ_SPEF=$(3)/lugger_iq_$(1).spef $(OPENROAD_SCRIPT) scripts/check_clock.tcl
+hold_check = LQ_CORNER=$(1) LQ_MODE=$(2) LQ_ODB=$(3) LQ_WORK=$(CHECK_DIR)/hold_$(1)_$(2) \
+	LQ_SPEF=$(4)/lugger_iq_$(1).spef $(OPENROAD_SCRIPT) scripts/hold_margin_report.tcl
+
+# Utilization, SLVT and hold-buffer shares, floorplan and scan structure
+BASE_CHECK_targets = $(OPENROAD_SCRIPT) -python scripts/check_targets.py $(VIEWS_ODB)
+BASE_CHECK_floorplan = $(OPENROAD_SCRIPT) -python scripts/check_floorplan.py $(VIEWS_ODB)
+
+# Clock skew and insertion at each corner
+BASE_CHECK_clock_ss = $(call clock_check,ss,$(VIEWS_ODB),$(VIEWS_DIR))
+BASE_CHECK_clock_tt = $(call clock_check,tt,$(VIEWS_ODB),$(VIEWS_DIR))
+BASE_CHECK_clock_ff = $(call clock_check,ff,$(VIEWS_ODB),$(VIEWS_DIR))
+
+# Hold and transition margin that the production revision needs
+BASE_CHECK_hold_ss_func = $(call hold_check,ss,func,$(VIEWS_ODB),$(VIEWS_DIR))
+BASE_CHECK_hold_ss_shift = $(call hold_check,ss,shift,$(VIEWS_ODB),$(VIEWS_DIR))
+BASE_CHECK_hold_ff_func = $(call hold_check,ff,func,$(VIEWS_ODB),$(VIEWS_DIR))
+BASE_CHECK_hold_ff_shift = $(call hold_check,ff,shift,$(VIEWS_ODB),$(VIEWS_DIR))
+
+# Reset in four states and the shift through every scan chain
+BASE_CHECK_reset_rtl = scripts/reset_sim.sh --work $(CHECK_DIR)/reset_rtl rtl
+BASE_CHECK_reset_netlist = scripts/reset_sim.sh --work $(CHECK_DIR)/reset_netlist $(VIEWS_DIR)/lugger_iq.v
+BASE_CHECK_scan_shift = python3 scripts/scan_shift_sim.py --work $(CHECK_DIR)/scan_shift $(VIEWS_DIR)/lugger_iq.v
+
+base-check-%: SHELL = /bin/bash
+base-check-%:
+	$(call check_step,$*,$(BASE_CHECK_$*))
