@@ -126,7 +126,7 @@ A clean run of `.ci/run` with an empty HOME on a clone of commit 0be2f5e took 36
 | `make views`, `make views-prod` | Hand-off views of the base revision in `build/views` and of the production revision in `build/views_prod`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode. |
 | `make picture`, `make congestion` | `doc/layout.png` from the final database, and `doc/congestion.png`, the placer's congestion estimate on the global-route database. Both pictures are generated; do not edit them. |
 | `make prod` | The production revision: the ECO script `eco/prod.tcl` on the routed base database, and its GDS. |
-| `make signoff` | Both revisions from a clean checkout to GDS, their views, the whole `signoff run` of each configuration and the project's own checks on each, with one verdict line per revision. It takes hours and runs outside CI. `make signoff-steps` and `make signoff-prod-steps` run the part after each revision's GDS; `SIGNOFF_FLAGS=--record` records the figures. |
+| `make signoff` | Both revisions from a clean checkout to GDS, their views, the whole `signoff run` of each configuration and the project's own checks on each, with one verdict line per revision. It takes hours and runs outside CI. `make signoff-steps` and `make signoff-prod-steps` run the part after each revision's GDS, with the views and then the own checks four at a time (`VIEW_JOBS`, `CHECK_JOBS`); `SIGNOFF_FLAGS=--record` records the figures. |
 `build/` can be a link to a folder outside the checkout.
 Runs are recorded in `runs/runs.rst`, with a short record of each run that decided something.
 
