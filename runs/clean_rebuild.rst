@@ -105,3 +105,77 @@ So the base revision went from a clean checkout to SIGNOFF PASS and every own ch
 sittings of one clone: synthesis to fill in run clean_rebuild, the rest here. The production
 revision has not been built from a clean checkout. The logs of this run were on the machine
 that was shut down; the figures above are those read from them during the run.
+
+Run clean_full: one command from an empty build folder
+------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` was started on a fresh clone of commit 56d697d, on a
+new machine, with ``build/`` a link to an empty folder, an empty HOME and the cores to itself.
+Before its sign-off steps began, the clone was moved to commit 8388b4a, which runs the views
+and the own checks four at a time and changes no file that a stage's hash reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Synthesis
+     - 9 min 35 s
+     - 49,349 cells
+   * - Floorplan
+     - 2 min 11 s
+     - \-
+   * - Global placement
+     - 10 min 16 s (9 min 23 s for ``global_placement``)
+     - \-
+   * - Detailed placement and checks
+     - 5 min 44 s
+     - placement and constraint checks pass
+   * - Clock tree
+     - 16 min 20 s
+     - \-
+   * - Global routing with repair
+     - 38 min 4 s
+     - 149 buffers and 58 hold buffers inserted, setup +6.09 ps, hold +9.66 ps, as in run
+       clean_rebuild
+   * - Detailed routing and fill
+     - 1 h 51 min 56 s
+     - violations 20,949, 4,009, 3,247, 86, 4, 3, 3 and 0, as in runs route_mesh and
+       clean_rebuild; peak memory 24.7 GB
+   * - Closure stage
+     - 1 h 43 min
+     - setup -3.43 ps and hold +5.47 ps on the routed extraction, +5.80 ps and +10.08 ps after
+       repair; 70 cells added and 3 resized; violations 435, 226, 225 and 0; database of the
+       same SHA-256 as in run clean_signoff (afa6e530c2d41d1e)
+   * - Final steps and GDS
+     - 9 min
+     - final database of the same SHA-256 as in run clean_signoff; GDS digest
+       ``4c7ff15ad5e094db`` over 9,805,972 records (``runs/probes/gds_digest.py``), as in run
+       clean_signoff
+   * - Views, four at a time
+     - 8 min
+     - GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, and both SDCs (18 min one at a
+       time in run clean_signoff)
+   * - Whole ``signoff run --record``
+     - 34 min
+     - SIGNOFF PASS, 27 checks passed; ``lock`` not applicable in a clone without the locked
+       files. Figures and ``runs/signoff.csv`` unchanged: setup +6.511 ps, hold +8.468 ps,
+       power 70.877 mW.
+   * - Own checks, four at a time
+     - 5 min 21 s
+     - every step passed (27 min one at a time in run clean_signoff): utilization 46.84%, SLVT
+       share 17.15%, hold-buffer area 1.75%, clock insertion 271.7 ps and skew 51.8 ps at SS,
+       the DR-5 report at SS and FF in both modes, reset on the RTL and the netlist, shift
+       through the 16 chains
+   * - Production ECO and its sign-off
+     - stopped
+     - started at 16:13 and stopped minutes later, when the work was handed in
+
+So one ``make signoff`` took the base revision from an empty build folder to SIGNOFF PASS and
+every own check in 5 h 56 min, without a stop, and every database it compared came out
+identical to the signed-off ones. On this machine detailed routing and the closure stage ran
+about a quarter slower than in runs clean_rebuild and clean_signoff. The production revision
+has still not been built from a clean checkout. The clone's build folder lies outside the
+checkout, so ``make signoff-prod SIGNOFF_FLAGS=--record`` in it can go on from the base's
+final database, about 2 h 40 min on the earlier machine.

@@ -7,8 +7,8 @@ and are estimates. A dash marks a figure that the stage does not give. The final
 runs route_slvt_tree, route_closure and route_mesh come from their whole sign-off runs;
 ``signoff run --record`` wrote the last one's figures to ``runs/signoff.csv``. Runs rc_fit, close_probe and
 hold_buffers built no database and have records only, and run prod_setup_trace is a probe
-that timed a finished database (its record is in ``runs/prod_eco.rst``). Runs clean_rebuild
-and clean_signoff rebuilt the base from a clean clone (``runs/clean_rebuild.rst``); the
+that timed a finished database (its record is in ``runs/prod_eco.rst``). Runs clean_rebuild,
+clean_signoff and clean_full rebuilt the base from a clean clone (``runs/clean_rebuild.rst``); the
 row of clean_signoff gives its whole sign-off run's figures. Runs prod_eco and prod_eco_rerun are the
 production revision, and the second one's figures come from its whole sign-off run.
 
@@ -257,3 +257,12 @@ production revision, and the second one's figures come from its whole sign-off r
      - \-
      - \-
      - \-
+   * - clean_full
+     - ``make signoff`` from an empty build folder on a new machine: the base to its whole
+       ``signoff run --record`` and own checks, stopped at the production ECO
+     - +6.51
+     - 0
+     - +8.47
+     - \-
+     - routing, DRC and LVS pass; databases identical to route_mesh's
+     - 7,540

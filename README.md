@@ -58,6 +58,7 @@ The results come from one checkout whose build kept the stages up to detailed ro
 `make signoff` has not finished as one command from a clean checkout. The stage times of these runs add up to about eight and a half hours, longer than the machine was available for in one stretch.
 A `make signoff` started from a clean clone of commit a9ecde5, with an empty build folder, rebuilt synthesis through detailed routing and fill into the same databases as the ones signed off, byte for byte at the routed database, and was stopped there (run clean_rebuild).
 The same clone, moved to commit a4557aa (documents only since a9ecde5), then ran `make signoff SIGNOFF_FLAGS=--record` from the closure stage on: the closed and final databases came out identical to the signed-off ones, the whole base run gave SIGNOFF PASS with the same figures, and every own check passed (run clean_signoff). The machine was shut down during the production ECO that followed, and the clone's build folder was lost with it. Both runs are recorded in `runs/clean_rebuild.rst`.
+On a new machine, one `make signoff SIGNOFF_FLAGS=--record` from an empty build folder (run clean_full, stages from commit 56d697d and sign-off steps from 8388b4a, which changes no stage's input) rebuilt the base from synthesis into the same closed and final databases and the same GDS, gave SIGNOFF PASS with the same figures, and passed every own check, in 5 h 56 min without a stop. It was stopped at the production ECO that follows.
 
 RTL freeze is declared at commit f31b464: `rtl/` has not changed since.
 At that RTL, with `QUEUE_DEPTH` 48, synthesis gives 49,349 cells, and the final database holds 52,664 standard cells of 7,539.6 um<sup>2</sup> and eight macros.
@@ -78,7 +79,7 @@ Closed:
 
 Open:
 
-- `make signoff` as one command from a clean checkout, to its end. The base revision has reached SIGNOFF PASS and every own check from a clean clone, in two sittings (runs clean_rebuild and clean_signoff); the production revision has not been built from a clean checkout. The whole command takes about eight and a half hours here, longer than the machine was available for in one stretch.
+- `make signoff` as one command from a clean checkout, to its end. Its base half has run without a stop from an empty build folder to SIGNOFF PASS and every own check (run clean_full); the production revision has not been built from a clean checkout. The whole command takes about eight and a half hours, longer than the machine was available for in one stretch.
 - CI takes about 24 minutes (1,454 s in its last landing, 1,969 s in the one before), above its 20-minute aim. On this machine synthesis takes 11 minutes on one thread, global placement 10, and `signoff run --early` on the placed database 3.5 minutes at 4 jobs, one after the other. Beside them runs the mutants check, which took 18 minutes in the base's whole sign-off run. Both paths stay above 20 minutes unless the frozen synthesis or placement settings change, so the aim is not met.
 
 Weaknesses seen and not yet removed:
