@@ -2,7 +2,7 @@ Lugger-IQ integration notes
 ===========================
 
 Lugger-IQ (``lugger_iq``) is a flat hardened block for the ASAP7 PDK with one clock, ``clk``, at 1,176 ps.
-It is 117.504 um wide and 183.6 um high, holds eight ``fakeregfile_64x64`` macros and about 58,000 standard cells, routes its signals on M2 to M7 and takes its supply on M8 and M9 straps.
+It is 117.504 um wide and 183.6 um high, holds eight ``fakeregfile_64x64`` macros, 52,664 standard cells and 3,156 taps (base revision, final database of run clean_full; the production revision adds 250 cells), routes its signals on M2 to M7 and takes its supply on M8 and M9 straps.
 Two revisions exist, built from the same RTL: the base revision and the production revision, which is an ECO on the base's routed database.
 Release 1.0 (commit 476917e) holds both, and each is signed off.
 These notes give what you need to place, connect, time and supply the block at the chip level.

@@ -170,12 +170,64 @@ and the own checks four at a time and changes no file that a stage's hash reads.
        through the 16 chains
    * - Production ECO and its sign-off
      - stopped
-     - started at 16:13 and stopped minutes later, when the work was handed in
+     - started at 16:13 and stopped minutes later, when the work was handed in; run clean_prod
+       below built it in the same build folder
 
 So one ``make signoff`` took the base revision from an empty build folder to SIGNOFF PASS and
 every own check in 5 h 56 min, without a stop, and every database it compared came out
 identical to the signed-off ones. On this machine detailed routing and the closure stage ran
 about a quarter slower than in runs clean_rebuild and clean_signoff. The production revision
-has still not been built from a clean checkout. The clone's build folder lies outside the
-checkout, so ``make signoff-prod SIGNOFF_FLAGS=--record`` in it can go on from the base's
-final database, about 2 h 40 min on the earlier machine.
+was not built in this run. The clone's build folder lies outside the checkout and was kept,
+so run clean_prod went on from the base's final database.
+
+Run clean_prod: the production revision in the same build folder
+----------------------------------------------------------------
+
+The clone of run clean_full was moved to commit 893b149 (records and README only since
+8388b4a), and ``make signoff-prod SIGNOFF_FLAGS=--record`` was started in it with an empty HOME
+and the cores to itself. Every base stage's hash was unchanged, so it began at the ECO on the
+base's final database of run clean_full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - ECO script (``eco/prod.tcl``)
+     - 1 h 12 min
+     - base: 0 hold and 0 setup endpoints failing, 94 data nets over their limit; 250 cells
+       added and 23 resized, 273 of 52,672 (0.52%, allowance 1,580); wires of 202 nets removed;
+       detailed routing on 14 threads in 61 min 31 s with 3,174, 249, 176 and 0 violations,
+       peak memory 30.6 GB; after routing and extraction 0 hold and 0 setup endpoints failing
+       and no net over its limit, setup +8.63 ps and hold +1.53 ps in the ECO's own session
+   * - Change list
+     - \-
+     - ``eco/prod_changes.txt`` written again, identical to the committed one of run
+       prod_eco_rerun
+   * - Final reports and GDS
+     - 7 min
+     - production database SHA-256 ``40d7ba8fc6bcdda0``; GDS digest ``d8f20ee3db4f6f9a`` over
+       9,865,327 records (``runs/probes/gds_digest.py``); run prod_eco_rerun's database was on
+       the machine that was replaced, so these are first figures for later comparison
+   * - Views, four at a time
+     - 6 min
+     - GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, and both SDCs
+   * - Whole ``signoff run signoff/lugger_iq_eco.toml --record``
+     - 26 min
+     - SIGNOFF PASS, 28 checks passed (frozen and equivalence among them); ``lock`` not
+       applicable in a clone without the locked files. Figures and ``runs/signoff.csv``
+       unchanged: setup +5.312 ps, hold +1.525 ps at 10 ps, power 70.905 mW.
+   * - Own checks, four at a time
+     - 4 min 28 s
+     - every step passed: frozen cells (5,989 registers and 8 macros kept, 273 cells changed),
+       utilization 47.00%, SLVT share 17.14%, hold-buffer area 1.75% (1,816 cells), clock insertion 270.8 ps and skew 51.4 ps at
+       SS, hold at 10 ps with no net over 180 ps at SS and FF in both modes, reset on the
+       netlist, shift through the 16 chains
+
+The whole command took 1 h 55 min. With run clean_full, both revisions have now been built
+from an empty build folder and signed off, in two commands on one build folder: the base's
+``make signoff`` was stopped at the ECO, and ``make signoff-prod`` built the rest. The
+production ECO made the same changes as in run prod_eco_rerun and came to the same sign-off
+figures. The ECO's own setup figure is again about 3.3 ps above the sign-off command's (see
+run prod_setup_trace).

@@ -8,8 +8,9 @@ runs route_slvt_tree, route_closure and route_mesh come from their whole sign-of
 ``signoff run --record`` wrote the last one's figures to ``runs/signoff.csv``. Runs rc_fit, close_probe and
 hold_buffers built no database and have records only, and run prod_setup_trace is a probe
 that timed a finished database (its record is in ``runs/prod_eco.rst``). Runs clean_rebuild,
-clean_signoff and clean_full rebuilt the base from a clean clone (``runs/clean_rebuild.rst``); the
-row of clean_signoff gives its whole sign-off run's figures. Runs prod_eco and prod_eco_rerun are the
+clean_signoff and clean_full rebuilt the base from a clean clone, and run clean_prod the
+production revision in clean_full's build folder (``runs/clean_rebuild.rst``); the rows of
+clean_signoff, clean_full and clean_prod give their whole sign-off runs' figures. Runs prod_eco and prod_eco_rerun are the
 production revision, and the second one's figures come from its whole sign-off run.
 
 .. list-table::
@@ -266,3 +267,12 @@ production revision, and the second one's figures come from its whole sign-off r
      - \-
      - routing, DRC and LVS pass; databases identical to route_mesh's
      - 7,540
+   * - clean_prod (production, routed, sign-off)
+     - ``make signoff-prod`` in the build folder of clean_full: ECO, GDS, views, whole
+       ``signoff run --record`` and own checks of the production revision
+     - +5.31
+     - 0
+     - +1.53 at 10 ps
+     - \-
+     - 0 after the ECO's routing; sign-off routing, DRC and LVS pass
+     - 7,573
