@@ -231,3 +231,60 @@ from an empty build folder and signed off, in two commands on one build folder: 
 production ECO made the same changes as in run prod_eco_rerun and came to the same sign-off
 figures. The ECO's own setup figure is again about 3.3 ps above the sign-off command's (see
 run prod_setup_trace).
+
+Run clean_both: make signoff again in the same build folder
+-----------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` was then run once more in the same clone and build
+folder, with an empty HOME, to see the one command end with both verdicts. ``make final`` found
+every stage's hash unchanged and did nothing, and the views of both revisions were up to date,
+so the command ran the two sign-offs only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - Base: whole ``signoff run --record`` and own checks
+     - 28 min
+     - SIGNOFF PASS, 27 checks passed, the same figures; every own check passed
+   * - Production: whole ``signoff run --record`` and own checks
+     - 31 min
+     - SIGNOFF PASS, 28 checks passed, the same figures; every own check passed
+
+It ended, in 59 min, with::
+
+    signoff: base revision: SIGNOFF PASS and every own check passed
+    signoff: prod revision: SIGNOFF PASS and every own check passed
+
+and exit status 0, and left ``runs/signoff.csv`` and ``eco/prod_changes.txt`` unchanged. From an
+empty build folder the whole command therefore takes about 7 h 50 min on this machine: 5 h 56 min
+for the base (run clean_full) and 1 h 55 min for the production revision (run clean_prod).
+
+Run clean_release: release runs on the clean-built databases
+------------------------------------------------------------
+
+``signoff run signoff/lugger_iq.toml --release`` and ``signoff run
+signoff/lugger_iq_eco.toml --release`` were then run side by side in the project's checkout at
+commit c3d0c48, where the locked limits are present, with ``build/`` linked to the build
+folder of runs clean_full and clean_prod and each run given an output folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Time
+     - Result
+   * - ``signoff/lugger_iq.toml``
+     - 35 min 28 s
+     - SIGNOFF PASS, 29 checks passed, lock (2 items) and record (16 figures against
+       ``runs/signoff.csv``) among them; frozen, antenna, rebuilt, levels and faults not
+       applicable
+   * - ``signoff/lugger_iq_eco.toml``
+     - 35 min 59 s
+     - SIGNOFF PASS, 30 checks passed, lock, frozen and record among them; antenna, rebuilt,
+       levels and faults not applicable
+
+Both release runs pass on the databases built from an empty build folder, as they did on those
+of runs route_mesh and prod_eco_rerun (``runs/excerpts/clean_release.txt``).

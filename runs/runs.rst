@@ -9,8 +9,9 @@ runs route_slvt_tree, route_closure and route_mesh come from their whole sign-of
 hold_buffers built no database and have records only, and run prod_setup_trace is a probe
 that timed a finished database (its record is in ``runs/prod_eco.rst``). Runs clean_rebuild,
 clean_signoff and clean_full rebuilt the base from a clean clone, and run clean_prod the
-production revision in clean_full's build folder (``runs/clean_rebuild.rst``); the rows of
-clean_signoff, clean_full and clean_prod give their whole sign-off runs' figures. Runs prod_eco and prod_eco_rerun are the
+production revision in clean_full's build folder, where run clean_both ran ``make signoff`` once
+more (``runs/clean_rebuild.rst``); the rows of clean_signoff, clean_full, clean_prod and
+clean_both give their whole sign-off runs' figures. Runs prod_eco and prod_eco_rerun are the
 production revision, and the second one's figures come from its whole sign-off run.
 
 .. list-table::
@@ -276,3 +277,21 @@ production revision, and the second one's figures come from its whole sign-off r
      - \-
      - 0 after the ECO's routing; sign-off routing, DRC and LVS pass
      - 7,573
+   * - clean_both (both revisions, sign-off)
+     - ``make signoff`` again in the build folder of clean_full and clean_prod: every stage up
+       to date, both whole ``signoff run --record`` and own checks, two verdict lines
+     - +6.51 base, +5.31 production
+     - 0
+     - +8.47 base, +1.53 production at 10 ps
+     - \-
+     - routing, DRC and LVS pass in both
+     - 7,540 and 7,573
+   * - clean_release (both revisions, release)
+     - ``signoff run --release`` of both configurations on the databases of clean_full and
+       clean_prod, with the locked limits and the record compared
+     - +6.51 base, +5.31 production
+     - 0
+     - +8.47 base, +1.53 production at 10 ps
+     - \-
+     - routing, DRC and LVS pass in both
+     - 7,540 and 7,573

@@ -17,8 +17,9 @@ The block is described in the Lugger-IQ specification, its ports and registers i
 
 Setup is judged at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 35 ps of uncertainty, and hold at SS, TT and FF with 5 ps in the base revision and 10 ps in the production revision.
 The macro has a typical view only, so every figure that passes through it is an estimate.
-Base figures marked `signoff` come from the whole `signoff run signoff/lugger_iq.toml --record` on the final database of run route_mesh (flow files of commit b55b1c7), which gave SIGNOFF PASS. The others come from the project's own checks on that database with the SPEF of the hand-off views (`make signoff-steps`).
-The production column comes from the ECO on that database (run prod_eco_rerun) and its whole `signoff run signoff/lugger_iq_eco.toml --record`, which gave SIGNOFF PASS, and from the own checks of `make signoff-prod-steps` on it.
+Base figures marked `signoff` come from the whole `signoff run signoff/lugger_iq.toml --record` that `make signoff` ran after building the base from an empty build folder (run clean_full: stages from commit 56d697d, sign-off steps from 8388b4a), which gave SIGNOFF PASS. The others come from the project's own checks on that final database with the SPEF of the hand-off views.
+The production column comes from the ECO that `make signoff-prod` then ran on that database in the same build folder, its whole `signoff run signoff/lugger_iq_eco.toml --record`, which gave SIGNOFF PASS, and its own checks (run clean_prod, commit 893b149).
+Each figure is the same as in runs route_mesh and prod_eco_rerun, on whose databases release 1.0 was signed off.
 
 | Target (specification) | Limit | Base revision | Production revision |
 |---|---|---|---|
@@ -42,23 +43,25 @@ The production column comes from the ECO on that database (run prod_eco_rerun) a
 
 ## Status
 
-Both revisions are **signed off**.
-The whole `signoff run signoff/lugger_iq.toml --record` on the final base database of run route_mesh gave SIGNOFF PASS (28 checks passed, the rest not applicable with their reasons), and every own check of `make signoff-steps` passed.
-The whole `signoff run signoff/lugger_iq_eco.toml --record` on the production database of run prod_eco_rerun gave SIGNOFF PASS (29 checks passed), and every own check of `make signoff-prod-steps` passed, the frozen-cell check among them.
-`signoff/pending` is empty. The figures are in `runs/signoff.csv`, and the runs are recorded in `runs/route_mesh.rst` and `runs/prod_eco.rst`.
+Both revisions are **signed off**, and both have been built and signed off from an empty build folder.
+On this machine `make signoff SIGNOFF_FLAGS=--record`, started on a clean clone with an empty build folder, built the base from synthesis to GDS, gave SIGNOFF PASS (27 checks passed; lock not applicable in a clone without the locked files) and passed every own check in 5 h 56 min, and was then stopped at the production ECO (run clean_full).
+`make signoff-prod SIGNOFF_FLAGS=--record` in the same build folder ran the ECO on the base's final database, its GDS and views, its whole sign-off run (SIGNOFF PASS, 28 checks passed, the frozen and equivalence checks among them) and its own checks, all passed, in 1 h 55 min (run clean_prod).
+A second `make signoff` in that build folder found every stage up to date, ran both sign-offs again and ended in 59 min with `signoff: base revision: SIGNOFF PASS and every own check passed` and the same line for the production revision (run clean_both, `runs/excerpts/clean_both_signoff.txt`).
+The whole command from an empty build folder therefore takes about 7 h 50 min here.
+`signoff/pending` is empty. The figures are in `runs/signoff.csv`, and the runs are recorded in `runs/clean_rebuild.rst`, `runs/route_mesh.rst` and `runs/prod_eco.rst`.
 
-The release runs of both configurations gave SIGNOFF PASS, with the record's comparison among the checks: `signoff run signoff/lugger_iq.toml --release` on the base database (29 checks passed, run route_mesh) and `signoff run signoff/lugger_iq_eco.toml --release` on the production database (30 passed, run prod_eco_rerun).
+The release runs of both configurations gave SIGNOFF PASS, with the lock and the record's comparison among the checks: `signoff run signoff/lugger_iq.toml --release` on the base database (29 checks passed, run route_mesh) and `signoff run signoff/lugger_iq_eco.toml --release` on the production database (30 passed, run prod_eco_rerun).
+Run again on the databases built from an empty build folder (runs clean_full and clean_prod), they gave SIGNOFF PASS with the same counts (run clean_release, `runs/excerpts/clean_release.txt`).
 
 **Release 1.0** is commit 476917e. Its design, constraint and flow files built both revisions, and its sign-off configurations are the ones that their whole runs and release runs read. The base's release run came before the production rows left `signoff/pending`, and those rows named only the production configuration.
 
 The production ECO (`make prod`) changes 273 of the base's 52,672 instances (0.52%, allowance 1,580): 250 cells added and 23 resized, 267 of them for the 180 ps transition limit and 6 for hold at 10 ps.
 Its first run (prod_eco) failed routing, DRC and LVS in sign-off because the script wrote the database after an in-session extraction, which drops the router's patches. The script now writes the database first, and the second run (prod_eco_rerun) made the same changes and passed.
 
-The results come from one checkout whose build kept the stages up to detailed routing from run route_closure (their inputs hash the same) and ran `make final` (the closure stage and the final steps), `make signoff-steps`, `make prod`, `make views-prod`, `make signoff-prod-steps` and the release runs.
-`make signoff` has not finished as one command from a clean checkout. The stage times of these runs add up to about eight and a half hours, longer than the machine was available for in one stretch.
-A `make signoff` started from a clean clone of commit a9ecde5, with an empty build folder, rebuilt synthesis through detailed routing and fill into the same databases as the ones signed off, byte for byte at the routed database, and was stopped there (run clean_rebuild).
+Release 1.0 was first signed off on one checkout whose build kept the stages up to detailed routing from run route_closure (their inputs hash the same) and ran `make final` (the closure stage and the final steps), `make signoff-steps`, `make prod`, `make views-prod`, `make signoff-prod-steps` and the release runs (runs route_mesh and prod_eco_rerun).
+On an earlier machine, a `make signoff` started from a clean clone of commit a9ecde5, with an empty build folder, rebuilt synthesis through detailed routing and fill into the same databases as the ones signed off, byte for byte at the routed database, and was stopped there (run clean_rebuild).
 The same clone, moved to commit a4557aa (documents only since a9ecde5), then ran `make signoff SIGNOFF_FLAGS=--record` from the closure stage on: the closed and final databases came out identical to the signed-off ones, the whole base run gave SIGNOFF PASS with the same figures, and every own check passed (run clean_signoff). The machine was shut down during the production ECO that followed, and the clone's build folder was lost with it. Both runs are recorded in `runs/clean_rebuild.rst`.
-On a new machine, one `make signoff SIGNOFF_FLAGS=--record` from an empty build folder (run clean_full, stages from commit 56d697d and sign-off steps from 8388b4a, which changes no stage's input) rebuilt the base from synthesis into the same closed and final databases and the same GDS, gave SIGNOFF PASS with the same figures, and passed every own check, in 5 h 56 min without a stop. It was stopped at the production ECO that follows.
+On a new machine, one `make signoff SIGNOFF_FLAGS=--record` from an empty build folder (run clean_full, stages from commit 56d697d and sign-off steps from 8388b4a, which changes no stage's input) rebuilt the base from synthesis into the same closed and final databases and the same GDS, gave SIGNOFF PASS with the same figures, and passed every own check, in 5 h 56 min without a stop. It was stopped at the production ECO that follows, which run clean_prod built in the same build folder with the same 273 changes (`eco/prod_changes.txt` came out unchanged) and the same sign-off figures.
 
 RTL freeze is declared at commit f31b464: `rtl/` has not changed since.
 At that RTL, with `QUEUE_DEPTH` 48, synthesis gives 49,349 cells, and the final database holds 52,664 standard cells of 7,539.6 um<sup>2</sup> and eight macros.
@@ -71,7 +74,7 @@ Closed:
 - The closure stage converges and is part of `make final`: 70 cells added and 3 resized, and detailed routing of the changed nets went from 435 violations to 0 in four iterations.
 - Static IR drop at the bump-site sources: 2.23% on VDD and 2.34% on VSS against 2.5%, from 3.16% and 4.26% (run route_mesh).
 - The base revision's release run (`signoff run signoff/lugger_iq.toml --release`): SIGNOFF PASS.
-- The production revision by ECO (run prod_eco_rerun): 273 of 52,672 instances changed, registers, macros, clock gates and the clock tree held, whole sign-off run with 10 ps of hold uncertainty and 180 ps on data nets, and its release run, each SIGNOFF PASS. Every own check passed on it: frozen cells, utilization 47.00%, SLVT share 17.14%, hold-buffer area 1.75%, clock insertion and skew at SS, TT and FF (270.8 ps and 51.4 ps at SS), hold at 10 ps with no net over 180 ps at SS and FF in both modes, the four-state reset simulation on its netlist and the shift through all 16 chains.
+- The production revision by ECO (run prod_eco_rerun, and again from the base built in an empty build folder in run clean_prod): 273 of 52,672 instances changed, registers, macros, clock gates and the clock tree held, whole sign-off run with 10 ps of hold uncertainty and 180 ps on data nets, and its release run, each SIGNOFF PASS. Every own check passed on it: frozen cells, utilization 47.00%, SLVT share 17.14%, hold-buffer area 1.75%, clock insertion and skew at SS, TT and FF (270.8 ps and 51.4 ps at SS), hold at 10 ps with no net over 180 ps at SS and FF in both modes, the four-state reset simulation on its netlist and the shift through all 16 chains.
 - Hand-off views of both revisions (`make views`, `make views-prod`) and the integration notes in `doc/integration.rst`.
 - Parasitics for every loaded net, power (70.9 mW at TT in the sustained workload), lock (with the die area as a locked goal), size, structure, equivalence, comparison with the RTL, crossings, placement, macros, grid, routing, DRC (on the windows that the command draws), LVS (on the cells' pins, since the kit has no LVS deck), corners, electrical, clocks, constraints, exceptions and goals, in the whole run.
 - The project's own checks on the final database (`make signoff-steps`), every one passed: utilization 46.84%, SLVT share 17.15%, hold-buffer area 1.75%, floorplan and scan structure, clock insertion and skew at SS, TT and FF (271.7 ps and 51.8 ps at SS), the DR-5 report (no endpoint fails hold at 10 ps at SS or FF in either mode), the four-state reset simulation on the RTL and the netlist, and the shift through all 16 chains.
@@ -79,8 +82,8 @@ Closed:
 
 Open:
 
-- `make signoff` as one command from a clean checkout, to its end. Its base half has run without a stop from an empty build folder to SIGNOFF PASS and every own check (run clean_full); the production revision has not been built from a clean checkout. The whole command takes about eight and a half hours, longer than the machine was available for in one stretch.
-- CI takes about 24 minutes (1,454 s in its last landing, 1,969 s in the one before), above its 20-minute aim. On this machine synthesis takes 11 minutes on one thread, global placement 10, and `signoff run --early` on the placed database 3.5 minutes at 4 jobs, one after the other. Beside them runs the mutants check, which took 18 minutes in the base's whole sign-off run. Both paths stay above 20 minutes unless the frozen synthesis or placement settings change, so the aim is not met.
+- `make signoff` has not run as one uninterrupted command from an empty build folder to both verdicts. It ran in two parts on one build folder (runs clean_full and clean_prod), and then as one command on that folder (run clean_both); the whole takes about 7 h 50 min here.
+- CI takes about 25 minutes (1,552 s in its last landing, 1,454 s in the one before), above its 20-minute aim. On this machine synthesis takes 11 minutes on one thread, global placement 10, and `signoff run --early` on the placed database 3.5 minutes at 4 jobs, one after the other. Beside them runs the mutants check, which took 18 minutes in the base's whole sign-off run. Both paths stay above 20 minutes unless the frozen synthesis or placement settings change, so the aim is not met.
 
 Weaknesses seen and not yet removed:
 
@@ -115,7 +118,7 @@ make ci
 
 It runs the reference model's tests and `signoff run signoff/lugger_iq.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement at full size. Then three checks of the placed database run side by side: the placement and constraint checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early`, and the floorplan and scan check.
 On the global placement of run clean_full these three took 78 s, 100 s and 10 s one after the other, and 132 s side by side beside the flow's placement.
-A clean run of `.ci/run` with an empty HOME on a clone of commit 0be2f5e took 36.7 minutes while the main flow's global-route repair and then its detailed routing on 14 threads shared the 15 cores. Synthesis and global placement took most of it. Earlier clean runs, with the RTL sign-off after the flow, took 31 to 42 minutes on shared cores, and CI of the last landing took 1,454 s. That is above the 20 minutes that CI aims at.
+A clean run of `.ci/run` with an empty HOME on a clone of commit 0be2f5e took 36.7 minutes while the main flow's global-route repair and then its detailed routing on 14 threads shared the 15 cores. Synthesis and global placement took most of it. Earlier clean runs, with the RTL sign-off after the flow, took 31 to 42 minutes on shared cores, and CI of the last landing took 1,552 s. That is above the 20 minutes that CI aims at.
 
 ## Building
 
@@ -127,7 +130,7 @@ A clean run of `.ci/run` with an empty HOME on a clone of commit 0be2f5e took 36
 | `make views`, `make views-prod` | Hand-off views of the base revision in `build/views` and of the production revision in `build/views_prod`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode. |
 | `make picture`, `make congestion` | `doc/layout.png` from the final database, and `doc/congestion.png`, the placer's congestion estimate on the global-route database. Both pictures are generated; do not edit them. |
 | `make prod` | The production revision: the ECO script `eco/prod.tcl` on the routed base database, and its GDS. |
-| `make signoff` | Both revisions from a clean checkout to GDS, their views, the whole `signoff run` of each configuration and the project's own checks on each, with one verdict line per revision. It takes hours and runs outside CI. `make signoff-steps` and `make signoff-prod-steps` run the part after each revision's GDS, with the views and then the own checks four at a time (`VIEW_JOBS`, `CHECK_JOBS`); `SIGNOFF_FLAGS=--record` records the figures. |
+| `make signoff` | Both revisions from a clean checkout to GDS, their views, the whole `signoff run` of each configuration and the project's own checks on each, with one verdict line per revision. From an empty build folder it takes about 7 h 50 min on 15 cores (5 h 56 min for the base, 1 h 55 min for the production revision, runs clean_full and clean_prod) and runs outside CI. `make signoff-steps` and `make signoff-prod-steps` run the part after each revision's GDS, with the views and then the own checks four at a time (`VIEW_JOBS`, `CHECK_JOBS`); `SIGNOFF_FLAGS=--record` records the figures. |
 `build/` can be a link to a folder outside the checkout.
 Runs are recorded in `runs/runs.rst`, with a short record of each run that decided something.
 
