@@ -83,11 +83,11 @@ Closed:
 Open:
 
 - `make signoff` has not run as one uninterrupted command from an empty build folder to both verdicts. It ran in two parts on one build folder (runs clean_full and clean_prod), and then as one command on that folder (run clean_both); the whole takes about 7 h 50 min here.
-- CI takes about 25 minutes (1,552 s in its last landing, 1,454 s in the one before), above its 20-minute aim. On this machine synthesis takes 11 minutes on one thread, global placement 10, and `signoff run --early` on the placed database 3.5 minutes at 4 jobs, one after the other. Beside them runs the mutants check, which took 18 minutes in the base's whole sign-off run. Both paths stay above 20 minutes unless the frozen synthesis or placement settings change, so the aim is not met.
+- CI is not reliably within its 20-minute aim. The landing of commit da43648 took 1,194 s, just under it, and the two before took 1,552 s and 1,454 s with the same CI steps, so the time follows the load on the CI machine. On this machine synthesis takes 11 minutes on one thread, global placement 10, and `signoff run --early` on the placed database 3.5 minutes at 4 jobs, one after the other. Beside them runs the mutants check, which took 18 minutes in the base's whole sign-off run. Both paths stay near 20 minutes unless the frozen synthesis or placement settings change.
 
 Weaknesses seen and not yet removed:
 
-- Mutants that no test can kill, each worked through by hand: an inverted clock at an entry's clock gate or at a macro's write clock, which moves a load half a cycle without changing any value seen outside; lane writes into entries above 8 plus the lane number, which flow control never allows after reset; a macro read enable stuck at 1; a valid bit stuck on for an absent source; and the reset value of a payload bit that is not specified while `pay_valid` is 0.
+- Mutants that no test can kill, each worked through by hand: an inverted clock at an entry's clock gate or at a macro's write clock, which moves a load half a cycle without changing any value seen outside; lane writes into entries above 8 plus the lane number, which flow control never allows after reset (mutant 98 of the whole runs clean_full and clean_prod is one: in the mutated netlist its `stage_valid[2]` term decodes lane 2's write into entry 11 of port 0); a macro read enable stuck at 1; a valid bit stuck on for an absent source; and the reset value of a payload bit that is not specified while `pay_valid` is 0.
 - Setup at SS has 6.51 ps of margin in the base and 5.31 ps in the production revision, and the worst paths still launch from a late entry leaf and end at an early free leaf. The useful skew takes only registers whose hold and launch paths can give up a buffer's delay.
 - In the production revision, hold at FF with 10 ps of uncertainty has 1.53 ps of margin, on the register path from `u_payload.r2_func[25]` to `u_payload.pay_func[25]`, whose capture leaf is 48 ps later than its launch leaf.
 - The M8 and M9 mesh is drawn by the closure stage, after routing, and not by `flow/pdn.tcl` at the floorplan, so that the placed and routed stages of run route_closure could be kept. The floorplan still draws the first, sparser mesh, which the stage replaces. The next full rebuild should move the mesh into `flow/pdn.tcl`.
@@ -118,7 +118,7 @@ make ci
 
 It runs the reference model's tests and `signoff run signoff/lugger_iq.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement at full size. Then three checks of the placed database run side by side: the placement and constraint checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early`, and the floorplan and scan check.
 On the global placement of run clean_full these three took 78 s, 100 s and 10 s one after the other, and 132 s side by side beside the flow's placement.
-A clean run of `.ci/run` with an empty HOME on a clone of commit 0be2f5e took 36.7 minutes while the main flow's global-route repair and then its detailed routing on 14 threads shared the 15 cores. Synthesis and global placement took most of it. Earlier clean runs, with the RTL sign-off after the flow, took 31 to 42 minutes on shared cores, and CI of the last landing took 1,552 s. That is above the 20 minutes that CI aims at.
+A clean run of `.ci/run` with an empty HOME on a clone of commit 0be2f5e took 36.7 minutes while the main flow's global-route repair and then its detailed routing on 14 threads shared the 15 cores. Synthesis and global placement took most of it. Earlier clean runs, with the RTL sign-off after the flow, took 31 to 42 minutes on shared cores. CI of the landing of commit da43648 took 1,194 s, under the 20 minutes that CI aims at, and the two landings before it took 1,552 s and 1,454 s with the same steps.
 
 ## Building
 
