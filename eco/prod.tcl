@@ -408,20 +408,16 @@ check_placement
 global_connect
 report_changes "routed"
 
-# Write the routed database before extraction
+# Write the routed database
 # The first production run wrote it after OpenRCX in this session, and its GDS then missed three
 # M2 pieces and broke corner spacing and via enclosure across the design, with most of the
 # router's patches gone. The file gets its name once every step has passed.
+# Extraction and timing of the routed database run in a session of their own (flow/extract.tcl),
+# as in the closure stage. This session, timed on its own extraction after the edits and the
+# routing, read setup at SS 3.3 ps above a fresh session and the sign-off command on the same
+# parasitics (run prod_setup_trace).
 set results $::env(RESULTS_DIR)
 write_db $results/6_1_fill_routed.odb
-
-# Report timing on extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/6_0_eco.spef
-read_spef -corner ss $results/6_0_eco.spef
-read_spef -corner ff $results/6_0_eco.spef
-report_limits "routed, extracted"
 
 # Name the production database and write its constraints
 write_sdc -no_timestamp $results/6_1_fill.sdc

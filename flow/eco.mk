@@ -19,7 +19,8 @@ ORFS_PROD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
 
 # Hash the ECO's inputs, chained to the base's final stage
-ECO_INPUTS = flow/eco.mk eco/prod.tcl constraints/prod_func.sdc constraints/func.sdc flow/setup.tcl
+ECO_INPUTS = flow/eco.mk eco/prod.tcl flow/extract.tcl constraints/prod_func.sdc constraints/func.sdc \
+	flow/setup.tcl
 ECO_HASH := $(call digest,$(ECO_INPUTS),$(FINAL_HASH) $(ECO_ROUTE_CORES))
 
 $(PROD_STAMPS)/eco.hash: FORCE
@@ -30,7 +31,9 @@ $(PROD_STAMPS)/eco.hash: FORCE
 
 # ECO, production database and final reports
 # The script writes the database last, so the ECO is judged by that file as well as by its
-# exit status.
+# exit status. The routed database is then extracted and timed in a session of its own, on
+# the production constraints, which are passed on make's command line because the flow's
+# settings export the base's.
 prod-database: $(PROD_STAMPS)/eco.done
 $(PROD_STAMPS)/eco.done: $(PROD_STAMPS)/eco.hash $(STAMPS)/final.done $(PROD_SPEFS)
 	@mkdir -p $(PROD_RESULTS)
@@ -40,6 +43,10 @@ $(PROD_STAMPS)/eco.done: $(PROD_STAMPS)/eco.hash $(STAMPS)/final.done $(PROD_SPE
 		LQ_ROUTE_THREADS=$(ECO_ROUTE_CORES) \
 		$(ORFS_PROD) run RUN_SCRIPT=$(CURDIR)/eco/prod.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(PROD_RESULTS)/6_1_fill.odb
+	LQ_EXTRACT_ODB=$(abspath $(PROD_RESULTS)/6_1_fill.odb) LQ_EXTRACT_SPEF=$(abspath $(PROD_RESULTS)/6_1_fill.spef) \
+		LQ_EXTRACT_REPORT=production $(ORFS_PROD) LQ_SDC_FILE=$(CURDIR)/constraints/prod_func.sdc \
+		run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=6_0_eco_report
+	test -s $(PROD_RESULTS)/6_1_fill.spef
 	cp $(WORK_HOME)/reports/asap7/lugger_iq/$(PROD_VARIANT)/6_0_eco_cells.txt eco/prod_changes.txt
 	cp $(PROD_RESULTS)/6_1_fill.sdc $(PROD_RESULTS)/6_final.sdc
 	$(ORFS_PROD) do-6_report
