@@ -176,6 +176,7 @@ The production revision also gets the frozen-cell check against the base.
 The figures and verdicts are in the README and in ``runs/``.
 Both revisions gave SIGNOFF PASS, the base in run route_mesh and the production revision in run prod_eco_rerun, and every own check passed on each.
 Both were built again from an empty build folder with ``make signoff`` and ``make signoff-prod`` (runs clean_full and clean_prod): the base's final database and GDS came out identical, the ECO made the same 273 changes, and both sign-off runs, their release runs and every own check passed with the same figures.
+The production revision was built once more after its stage came to time the routed database in a session of its own (run prod_report_session): the same database, GDS and timing views, and the same sign-off figures.
 The first production run (prod_eco) failed routing, DRC and LVS because its database was written after an extraction that dropped the router's patches. Take no view from that run.
 
 Not run: DRC on the whole die (the command checks a sample of windows), LVS of the devices (the kit has no LVS deck, so LVS traces the cells' pins), and any timing with the chip's own clock tree or bumps.

@@ -184,4 +184,69 @@ What is left is the state of the ECO script's own session after it has edited th
 routed it and read the new SPEF, which a fresh session does not reproduce. That was not traced
 further. No decision of the ECO rests on the post-route figure: the script repairs before
 routing, and the sign-off command's figure is the one in the README. The ECO script's
-post-route setup figure should be read as 3 ps optimistic until the cause is found.
+post-route setup figure should be read as 3 ps optimistic until the cause is found. Run prod_report_session,
+below, moved that timing out of the ECO's session.
+
+Run prod_report_session: the routed production database timed in a session of its own
+---------------------------------------------------------------------------------------
+
+The cause of the 3.3 ps was looked for once more, and then taken out of the stage.
+
+The probe ``runs/probes/prod_setup_source.tcl`` timed the production database of run
+clean_prod at SS and FF on the sign-off command's ``SS.spef``, as the ECO script does, then
+set the parasitics source to placement (``est::set_parasitics_src placement``, which the script
+sets before ``repair_design``) and read the SPEF again. Each of the three steps read the same
+worst setup slack, +5.24 ps, on the same path. The source setting alone does not move the
+SPEF's timing, so the cause lies in what the edits and the routing leave in the ECO's session.
+It was not traced further.
+
+In the closure stage, a session that repaired, routed and extracted diverged, and extraction
+with timing moved to sessions of their own (``flow/extract.tcl``). The ECO stage now does the
+same (commit 6d6f6d6): ``eco/prod.tcl`` writes the routed database and its constraints and
+stops, and ``flow/eco.mk`` runs ``flow/extract.tcl`` on that database with the production
+constraints. Those constraints go on make's command line, since the flow's settings export the
+base's: a first trial of the session with them in the environment read the base's 5 ps of hold
+uncertainty.
+
+``make signoff-prod SIGNOFF_FLAGS=--record`` then ran in the clean clone's build folder of runs
+clean_full and clean_prod, moved to commit 6d6f6d6. The base stages were up to date, and the
+new ECO hash ran the production stages again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - ECO script (``eco/prod.tcl``)
+     - 69 min
+     - the same 250 cells added and 23 resized (``eco/prod_changes.txt`` unchanged); detailed
+       routing on 14 threads in 61 min 19 s with 3,174, 249, 176 and 0 violations, peak memory
+       29.8 GB; routed database and SDC byte for byte as in run clean_prod (SHA-256
+       ``40d7ba8fc6bcdda0``)
+   * - Extraction and timing in a session of their own (``flow/extract.tcl``)
+     - 3.5 min
+     - setup +5.24 ps at SS, hold +1.53 ps with 10 ps of uncertainty, 0 setup and 0 hold
+       endpoints failing, 0 pins over their transition limit
+   * - Final reports and GDS
+     - 6 min
+     - final database SHA-256 ``40d7ba8fc6bcdda0`` and GDS digest ``d8f20ee3db4f6f9a``
+       (9,865,327 records), as in run clean_prod
+   * - Views, four at a time
+     - 6 min
+     - Liberty at SS, TT and FF, LEF, netlist and both SDCs byte for byte as in run clean_prod
+   * - Whole ``signoff run signoff/lugger_iq_eco.toml --record``
+     - 31 min
+     - SIGNOFF PASS, 28 checks passed; ``lock`` not applicable in a clone without the locked
+       files; setup +5.312 ps, hold +1.525 ps at 10 ps, power 70.905 mW; ``runs/signoff.csv``
+       unchanged
+   * - Own checks, four at a time
+     - 6 min
+     - every step passed, with the figures of run clean_prod: 273 cells changed (0.52%),
+       clock insertion 270.8 ps and skew 51.4 ps at SS, hold at 10 ps with no net over 180 ps
+       at SS and FF in both modes, reset on the netlist, shift through the 16 chains
+
+The whole command took 2 h 01 min. The stage's own figures now agree with the sign-off
+command's: +5.24 ps against +5.31 ps of setup, the 0.07 ps that the second corner's reference
+pin gives (run prod_setup_trace), and +1.53 ps of hold in both.
+The stage's and the sign-off's lines are in ``runs/excerpts/prod_report_session.txt``.

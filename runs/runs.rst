@@ -12,7 +12,9 @@ clean_signoff and clean_full rebuilt the base from a clean clone, and run clean_
 production revision in clean_full's build folder, where run clean_both ran ``make signoff`` once
 more (``runs/clean_rebuild.rst``); the rows of clean_signoff, clean_full, clean_prod and
 clean_both give their whole sign-off runs' figures. Runs prod_eco and prod_eco_rerun are the
-production revision, and the second one's figures come from its whole sign-off run.
+production revision, and the second one's figures come from its whole sign-off run. Run
+prod_report_session built it again with the ECO's timing in a session of its own, and its
+row gives the stage's figure and the sign-off's (``runs/prod_eco.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -286,6 +288,17 @@ production revision, and the second one's figures come from its whole sign-off r
      - \-
      - routing, DRC and LVS pass in both
      - 7,540 and 7,573
+   * - prod_report_session (production, routed, sign-off)
+     - ``make signoff-prod`` at commit 6d6f6d6 in the build folder of clean_prod: the ECO again,
+       its extraction and timing in a session of their own, GDS, views, whole
+       ``signoff run --record`` and own checks
+     - +5.24 (stage), +5.31 (sign-off)
+     - 0
+     - +1.53 at 10 ps
+     - \-
+     - 0 after the ECO's routing; sign-off routing, DRC and LVS pass; databases identical to
+       clean_prod's
+     - 7,573
    * - clean_release (both revisions, release)
      - ``signoff run --release`` of both configurations on the databases of clean_full and
        clean_prod, with the locked limits and the record compared

@@ -18,7 +18,7 @@ The block is described in the Lugger-IQ specification, its ports and registers i
 Setup is judged at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 35 ps of uncertainty, and hold at SS, TT and FF with 5 ps in the base revision and 10 ps in the production revision.
 The macro has a typical view only, so every figure that passes through it is an estimate.
 Base figures marked `signoff` come from the whole `signoff run signoff/lugger_iq.toml --record` that `make signoff` ran after building the base from an empty build folder (run clean_full: stages from commit 56d697d, sign-off steps from 8388b4a), which gave SIGNOFF PASS. The others come from the project's own checks on that final database with the SPEF of the hand-off views.
-The production column comes from the ECO that `make signoff-prod` then ran on that database in the same build folder, its whole `signoff run signoff/lugger_iq_eco.toml --record`, which gave SIGNOFF PASS, and its own checks (run clean_prod, commit 893b149).
+The production column comes from the ECO that `make signoff-prod` then ran on that database in the same build folder, its whole `signoff run signoff/lugger_iq_eco.toml --record`, which gave SIGNOFF PASS, and its own checks (run clean_prod, commit 893b149). Run prod_report_session built it again at commit 6d6f6d6, which times the ECO's routed database in a session of its own, with the same database, GDS and figures.
 Each figure is the same as in runs route_mesh and prod_eco_rerun, on whose databases release 1.0 was signed off.
 
 | Target (specification) | Limit | Base revision | Production revision |
@@ -53,7 +53,7 @@ The whole command from an empty build folder therefore takes about 7 h 50 min he
 The release runs of both configurations gave SIGNOFF PASS, with the lock and the record's comparison among the checks: `signoff run signoff/lugger_iq.toml --release` on the base database (29 checks passed, run route_mesh) and `signoff run signoff/lugger_iq_eco.toml --release` on the production database (30 passed, run prod_eco_rerun).
 Run again on the databases built from an empty build folder (runs clean_full and clean_prod), they gave SIGNOFF PASS with the same counts (run clean_release, `runs/excerpts/clean_release.txt`).
 
-**Release 1.0** is commit 476917e. Its design, constraint and flow files built both revisions, and its sign-off configurations are the ones that their whole runs and release runs read. The base's release run came before the production rows left `signoff/pending`, and those rows named only the production configuration.
+**Release 1.0** is commit 476917e. Its design, constraint and flow files built both revisions, and its sign-off configurations are the ones that their whole runs and release runs read. Since then only the production stage's timing report has moved to a session of its own (commit 6d6f6d6), which builds the same production database. The base's release run came before the production rows left `signoff/pending`, and those rows named only the production configuration.
 
 The production ECO (`make prod`) changes 273 of the base's 52,672 instances (0.52%, allowance 1,580): 250 cells added and 23 resized, 267 of them for the 180 ps transition limit and 6 for hold at 10 ps.
 Its first run (prod_eco) failed routing, DRC and LVS in sign-off because the script wrote the database after an in-session extraction, which drops the router's patches. The script now writes the database first, and the second run (prod_eco_rerun) made the same changes and passed.
@@ -92,7 +92,7 @@ Weaknesses seen and not yet removed:
 - In the production revision, hold at FF with 10 ps of uncertainty has 1.53 ps of margin, on the register path from `u_payload.r2_func[25]` to `u_payload.pay_func[25]`, whose capture leaf is 48 ps later than its launch leaf.
 - The M8 and M9 mesh is drawn by the closure stage, after routing, and not by `flow/pdn.tcl` at the floorplan, so that the placed and routed stages of run route_closure could be kept. The floorplan still draws the first, sparser mesh, which the stage replaces. The next full rebuild should move the mesh into `flow/pdn.tcl`.
 - The IR margin is 0.27 points on VDD and 0.16 on VSS. The worst drops stand at cells beside the bank 0 macros, which only more straps below M8 would help, and that means routing again.
-- The production ECO's own setup figure after its routing and extraction (+8.63 ps) is about 3.3 ps above the sign-off command's (+5.31 ps) on the same SPEF. Run prod_setup_trace ruled out the SPEF, the second corner and left-over estimates, and found no cause in a fresh session; the rest lies in the state of the ECO's session after its edits, which was not traced further. The ECO's figure is therefore read as about 3 ps optimistic.
+- The production ECO's own session, after its edits and routing, read setup 3.3 ps above the sign-off command on the same SPEF (+8.63 against +5.31 ps). Runs prod_setup_trace and prod_report_session ruled out the SPEF, the second corner, left-over estimates and the parasitics source, and did not find the cause inside that session. Since commit 6d6f6d6 the stage times the routed database in a session of its own instead, which reads +5.24 ps of setup and +1.53 ps of hold, as sign-off does (run prod_report_session).
 - The global-route estimate with the fitted layer RC was still 6.5 ps optimistic at the worst endpoint in run route_closure. The fit uses one scale for every layer and was made on the first routed pass.
 - The 300 ps insertion limit and the 58.8 ps skew limit of the clock check are the project's own choices. The specification gives neither. The register skew at SS is 50.9 ps.
 - Every figure that passes through the macro rests on its typical view, with a 10% derate at every corner, and is an estimate.
@@ -129,7 +129,7 @@ A clean run of `.ci/run` with an empty HOME on a clone of commit 0be2f5e took 36
 | `make final` | The final database and GDS, after the closure stage. |
 | `make views`, `make views-prod` | Hand-off views of the base revision in `build/views` and of the production revision in `build/views_prod`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode. |
 | `make picture`, `make congestion` | `doc/layout.png` from the final database, and `doc/congestion.png`, the placer's congestion estimate on the global-route database. Both pictures are generated; do not edit them. |
-| `make prod` | The production revision: the ECO script `eco/prod.tcl` on the routed base database, and its GDS. |
+| `make prod` | The production revision: the ECO script `eco/prod.tcl` on the routed base database, its extraction and timing in a session of their own (`flow/extract.tcl`), and its GDS. |
 | `make signoff` | Both revisions from a clean checkout to GDS, their views, the whole `signoff run` of each configuration and the project's own checks on each, with one verdict line per revision. From an empty build folder it takes about 7 h 50 min on 15 cores (5 h 56 min for the base, 1 h 55 min for the production revision, runs clean_full and clean_prod) and runs outside CI. `make signoff-steps` and `make signoff-prod-steps` run the part after each revision's GDS, with the views and then the own checks four at a time (`VIEW_JOBS`, `CHECK_JOBS`); `SIGNOFF_FLAGS=--record` records the figures. |
 `build/` can be a link to a folder outside the checkout.
 Runs are recorded in `runs/runs.rst`, with a short record of each run that decided something.
