@@ -39,8 +39,9 @@ CLOSE_INPUTS = flow/pdn_mesh.tcl flow/close.tcl flow/extract.tcl flow/setup.tcl 
 FINAL_INPUTS =
 
 # Hash each stage's inputs by content, chained to the stage before.
-# A missing input hashes as missing, and its stage then fails in the flow.
-digest = $(shell (echo '$(2)'; sha256sum $(1) </dev/null 2>&1) | sha256sum | cut -c1-16)
+# A missing input hashes as missing, and its stage then fails in the flow. Paths are hashed
+# relative to the checkout, so that a checkout laid in another folder finds its stages up to date.
+digest = $(shell (echo '$(2)'; sha256sum $(1) </dev/null 2>&1 | sed 's|$(CURDIR)/||g') | sha256sum | cut -c1-16)
 SYNTH_HASH := $(call digest,$(SYNTH_INPUTS),$(FLOW_HOME) $(NUM_CORES) $(DONT_USE))
 FLOORPLAN_HASH := $(call digest,$(FLOORPLAN_INPUTS),$(SYNTH_HASH))
 PLACE_GP_HASH := $(call digest,$(PLACE_GP_INPUTS),$(FLOORPLAN_HASH))
