@@ -118,13 +118,13 @@ make ci
 
 It runs the reference model's tests and `signoff run signoff/lugger_iq.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement at full size. Then three checks of the placed database run side by side: the placement and constraint checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early`, and the floorplan and scan check.
 On the global placement of run clean_full these three took 78 s, 100 s and 10 s one after the other, and 132 s side by side beside the flow's placement.
-A clean run of `.ci/run` with an empty HOME on a clone of commit 0be2f5e took 36.7 minutes while the main flow's global-route repair and then its detailed routing on 14 threads shared the 15 cores. Synthesis and global placement took most of it. Earlier clean runs, with the RTL sign-off after the flow, took 31 to 42 minutes on shared cores. CI of the landing of commit da43648 took 1,194 s, under the 20 minutes that CI aims at, and the two landings before it took 1,552 s and 1,454 s with the same steps.
+A clean run of `.ci/run` with an empty HOME on a clone of commit 0be2f5e took 36.7 minutes while the main flow's global-route repair and then its detailed routing on 14 threads shared the 15 cores. Synthesis and global placement took most of it. Earlier clean runs, with the RTL sign-off after the flow, took 31 to 42 minutes on shared cores. CI of the landing of commit da43648 took 1,194 s, under the 20 minutes that CI aims at, and the two landings before it took 1,552 s and 1,454 s with the same steps. A clean run of `.ci/run` with an empty environment on a clone of commit 44e8097 passed in 1,391 s here, with the cores to itself.
 
 ## Building
 
 | Command | Result |
 |---|---|
-| `make synth`, `floorplan`, `place_gp`, `place`, `cts`, `grt`, `route` | The flow up to that stage, in `build/flow`. A stage runs again only when the content of its inputs changes. Detailed routing runs on 14 threads and took 1 hour 33 minutes (run route_closure) and 26 GB of memory, so nothing large should run beside it. |
+| `make synth`, `floorplan`, `place_gp`, `place`, `cts`, `grt`, `route` | The flow up to that stage, in `build/flow`. A stage runs again only when the content of its inputs changes, wherever the checkout lies (inputs are hashed by their paths inside the checkout since commit 44e8097; a build folder stamped before it runs every stage once more). Detailed routing runs on 14 threads and took 1 hour 33 minutes (run route_closure) and 26 GB of memory, so nothing large should run beside it. |
 | `make close` | The closure stage on the routed database: the final M8 and M9 mesh, extraction, setup and hold repair on it, routing of the changed nets and extraction again, each in a session of its own. The closed database becomes the routed database that the final steps read. |
 | `make final` | The final database and GDS, after the closure stage. |
 | `make views`, `make views-prod` | Hand-off views of the base revision in `build/views` and of the production revision in `build/views_prod`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode. |
