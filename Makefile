@@ -172,3 +172,6 @@ clean:
 include flow/ci.mk
 include flow/handoff.mk
 include flow/eco.mk
+
+# The 900 MHz grade
+include flow/g900.mk

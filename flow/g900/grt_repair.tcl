@@ -1,0 +1,58 @@
+# Repair after global routing for the 900 MHz grade
+#
+# The stock repair at this stage (skipped by SKIP_INCREMENTAL_REPAIR) times the constraints that
+# the clock stage wrote, whose port budgets count from the register that was nearest the mean
+# clock arrival on the placement estimate. Sign-off picks that register again on its own
+# parasitics. Here the constraints are read again with the tree built, so that the budgets
+# follow the global-route estimate, and setup is repaired with LQ_GRT_SETUP_MARGIN, which covers
+# the part of the extraction's error that the layer fit leaves (LQ_RC_FIT).
+
+foreach name {LQ_SDC_FILE LQ_RC_FIT LQ_GRT_SETUP_MARGIN HOLD_SLACK_MARGIN} {
+    if { ![info exists ::env($name)] || $::env($name) eq "" } {
+        error "grt repair: set $name"
+    }
+}
+
+proc lq_grt_report { step } {
+    report_worst_slack -max
+    report_tns
+    report_worst_slack -min
+    puts "grt repair: $step: [sta::endpoint_violation_count max] setup endpoints fail,\
+      [sta::endpoint_violation_count min] hold endpoints fail,\
+      [sta::max_slew_violation_count] pins over their transition limit"
+}
+
+proc lq_grt_legalize { step } {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_$step.rpt
+}
+
+# Fitted layer parasitics and the constraints, read again
+source $::env(LQ_RC_FIT)
+set ::clock_tree_built 1
+read_sdc $::env(LQ_SDC_FILE)
+set_propagated_clock [all_clocks]
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+estimate_parasitics -global_routing
+lq_grt_report "routed estimate"
+
+# Transitions and capacitance
+repair_design_helper
+lq_grt_legalize design
+
+# Setup with margin, then hold
+estimate_parasitics -global_routing
+set ::env(SETUP_SLACK_MARGIN) $::env(LQ_GRT_SETUP_MARGIN)
+repair_timing_helper
+lq_grt_legalize timing
+
+# Antennas on the rerouted nets
+repair_antennas -iterations 5
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_after_repair.log
+
+estimate_parasitics -global_routing
+lq_grt_report "repaired"
