@@ -5,16 +5,16 @@ PLACE_GP_DB = $(WORK_HOME)/results/asap7/lugger_iq/$(FLOW_VARIANT)/3_3_place_gp.
 # A checkout without the locked files next to it gets lock as not applicable, and the
 # other checks still decide the verdict. The placement checks skip cell legality on the
 # global placement, because its cells are legalized only by detailed placement.
-.PHONY: ci ci-model ci-rtl ci-layout ci-check-place ci-early ci-floorplan
+.PHONY: ci ci-model ci-rtl ci-layout ci-check-place ci-early ci-floorplan ci-g900
 ci:
 	@echo "ci: reference model and RTL sign-off beside synthesis, floorplan and global placement"
-	$(MAKE) --no-print-directory -j 3 --output-sync=line ci-model ci-rtl ci-layout
+	$(MAKE) --no-print-directory -j 4 --output-sync=line ci-model ci-rtl ci-layout ci-g900
 	@echo "ci: placement checks, early sign-off and floorplan check on the global placement"
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-check-place ci-early ci-floorplan
 
 ci-model:
 	@echo "ci: reference model"
-	python3 -m pytest -q model/test_model.py
+	python3 -m pytest -q model/test_model.py tests/test_check_pins.py tests/test_route_gate.py
 
 # Check macros, supplies and constraints on the global placement
 ci-check-place:
@@ -36,8 +36,16 @@ CI_RTL_JOBS ?= 6
 ci-rtl:
 	@echo "ci: sign-off on the RTL"
 	signoff run signoff/lugger_iq.toml --only lock,design,bench,coverage,mutants -j $(CI_RTL_JOBS) --out build/signoff/ci_rtl
+	signoff run signoff/lugger_iq_eco.toml --only lock --out build/signoff/ci_lock_eco
+	signoff run signoff/lugger_iq_900.toml --only lock --out build/signoff/ci_lock_900
 
 # The flow's own steps must run one at a time, so the layout part leaves the job server
 ci-layout:
 	@echo "ci: synthesis, floorplan and global placement"
 	$(MAKE) --no-print-directory -j 1 place_gp
+
+# Synthesize the 900 MHz grade and hold its constraints to its limits on that netlist
+ci-g900:
+	@echo "ci: 900 MHz grade synthesis and early sign-off on its netlist"
+	$(MAKE) --no-print-directory -j 1 g900-synth
+	signoff run signoff/lugger_iq_900.toml --early $(G9_RESULTS)/1_2_yosys.v -j 2 --out build/signoff/ci_g900_early

@@ -19,11 +19,11 @@ G9_FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/scan_insert.tcl \
 G9_PLACE_GP_INPUTS = flow/scan_insert.tcl
 G9_PLACE_INPUTS = flow/place.tcl flow/check_place.tcl flow/check_sdc.tcl \
 	flow/g900/report_paths.tcl constraints/g900_shift.sdc
-G9_CTS_INPUTS = flow/clock.mk flow/clock_prepare.tcl flow/clock.tcl flow/scan_reorder.tcl \
+G9_CTS_INPUTS = flow/clock.mk flow/g900/clock.mk flow/clock_prepare.tcl flow/clock.tcl flow/scan_reorder.tcl \
 	flow/useful_skew.tcl flow/hold_census.tcl
-G9_GRT_INPUTS = flow/route.mk flow/route_layers.tcl flow/g900/grt_repair.tcl flow/g900/rc_fit.tcl
+G9_GRT_INPUTS = flow/route.mk flow/g900/route.mk flow/route_layers.tcl flow/g900/grt_repair.tcl flow/g900/rc_fit.tcl
 G9_ROUTE_INPUTS = flow/route.mk
-G9_CLOSE_INPUTS = flow/g900/close.tcl flow/extract.tcl flow/setup.tcl
+G9_CLOSE_INPUTS = flow/g900/route.mk flow/g900/close.tcl flow/extract.tcl flow/setup.tcl
 G9_FINAL_INPUTS =
 
 # Hash each stage's inputs, chained to the stage before

@@ -6,7 +6,8 @@ set ::env(PLATFORM_DIR) $flow_home/platforms/asap7
 
 # An LVT tree with clock wires on M5 gave about 300 ps of insertion delay at 52,000 cells on
 # ASAP7 (signoff help closing). No skew is specified for the block, so every sink is held to
-# 5% of the 1,176 ps period.
+# 5% of the 1,176 ps period. A speed grade gives its own limits in LQ_INSERTION_LIMIT and
+# LQ_SKEW_LIMIT.
 set insertion_limit 300.0
 set skew_limit 58.8
 
@@ -14,6 +15,25 @@ proc fail_run {text} {
     puts "FAIL run: $text"
     puts "clock check: 0 passed, 1 failed (run)"
     exit 1
+}
+
+# Take the grade's limits
+foreach {name variable} {LQ_INSERTION_LIMIT insertion_limit LQ_SKEW_LIMIT skew_limit} {
+    if {![info exists ::env($name)]} {
+        continue
+    }
+    set value $::env($name)
+    if {![regexp {^[0-9]*\.?[0-9]+$} $value] || [scan $value %f number] != 1 || $number <= 0} {
+        fail_run "$name must be a positive number of ps, not \"$value\""
+    }
+    set $variable $number
+}
+
+# Find the grade's functional constraints
+set sdc_prefix [expr {[info exists ::env(LQ_SDC_PREFIX)] ? $::env(LQ_SDC_PREFIX) : ""}]
+set sdc $root/constraints/${sdc_prefix}func.sdc
+if {![file isfile $sdc]} {
+    fail_run "$sdc does not exist"
 }
 
 # Read the corner's libraries, one corner a session
@@ -61,7 +81,8 @@ if {$port_loads > 16} {
 # Read the functional constraints as sign-off does, with the tree built
 unset -nocomplain ::env(LQ_SCAN_EN_FREE)
 set ::clock_tree_built 1
-read_sdc $root/constraints/func.sdc
+puts "clock check: reading $sdc"
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # Annotate parasitics

@@ -2,7 +2,8 @@
 
 # Read the inputs
 # LQ_CORNER (ss, tt or ff) and LQ_ODB are needed, and LQ_SPEF is optional; without it the
-# parasitics are estimated from placement with the flow's wire settings.
+# parasitics are estimated from placement with the flow's wire settings. LQ_SDC_PREFIX picks
+# a speed grade's constraints (g900_ reads constraints/g900_func.sdc).
 set root [file dirname [file dirname [file normalize [info script]]]]
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set ::env(PLATFORM_DIR) $flow_home/platforms/asap7
@@ -10,6 +11,13 @@ set ::env(PLATFORM_DIR) $flow_home/platforms/asap7
 proc fail_run {text} {
     puts "FAIL run: $text"
     exit 1
+}
+
+# Find the grade's functional constraints
+set sdc_prefix [expr {[info exists ::env(LQ_SDC_PREFIX)] ? $::env(LQ_SDC_PREFIX) : ""}]
+set sdc $root/constraints/${sdc_prefix}func.sdc
+if {![file isfile $sdc]} {
+    fail_run "$sdc does not exist"
 }
 
 # Read the corner's libraries
@@ -42,7 +50,7 @@ set block [ord::get_db_block]
 # Functional constraints as sign-off reads them, with the tree built
 unset -nocomplain ::env(LQ_SCAN_EN_FREE)
 set ::clock_tree_built 1
-read_sdc $root/constraints/func.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 if {[info exists ::env(LQ_SPEF)] && $::env(LQ_SPEF) ne ""} {
     if {![file exists $::env(LQ_SPEF)]} {

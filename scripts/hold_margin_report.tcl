@@ -25,6 +25,14 @@ foreach {name values} {LQ_CORNER {ss ff} LQ_MODE {func shift}} {
 }
 set corner $::env(LQ_CORNER)
 set mode $::env(LQ_MODE)
+
+# Find the grade's constraints for the mode
+set sdc_prefix [expr {[info exists ::env(LQ_SDC_PREFIX)] ? $::env(LQ_SDC_PREFIX) : ""}]
+set sdc $root/constraints/${sdc_prefix}$mode.sdc
+if {![file isfile $sdc]} {
+    fail_run "$sdc does not exist"
+}
+
 set work [expr {[info exists ::env(LQ_WORK)] ? $::env(LQ_WORK) : "$root/build/hold_margin"}]
 file mkdir $work
 
@@ -83,7 +91,7 @@ if {!$tree} {
 # Read the mode's constraints, then tighten them to the production limits
 unset -nocomplain ::env(LQ_SCAN_EN_FREE)
 set ::clock_tree_built $tree
-read_sdc $root/constraints/$mode.sdc
+read_sdc $sdc
 if {$tree} {
     set_propagated_clock [all_clocks]
 }

@@ -41,7 +41,7 @@ names = ["cfg_out_data[9]", "cfg_out_data[10]", "cfg_out_data[11]"]
 reason = "no register answers in response bits 11:9 (PORT_ENABLE reads 0 above bit 3, WATERMARK above bit 4, ERROR above bit 8, IDENT is 0x1A7, an unknown address reads 0), so the specification makes them 0 in every response"
 
 [power]
-workload = "test=workload period_ns=1.111"
+workload = "+test=workload +period_ns=1.111"
 
 # Supply sources at the bumps
 # A server die takes its core supply through a flip-chip array of power and ground bumps over
