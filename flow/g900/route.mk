@@ -1,9 +1,12 @@
 # Global routing, repair and closure settings, 900 MHz grade
 
 # Repair after global routing, with the grade's own layer fit
+# With the layers fitted one by one to release 1.0's extraction, the global-route estimate of
+# setup slack at SS was still more than 16.3 ps above the extraction's at 1% of the endpoints
+# within 100 ps of failing (run g900_rc_fit), so setup is repaired with 17 ps of margin.
 export POST_GLOBAL_ROUTE_TCL = $(LQ_GRADE_DIR)/grt_repair.tcl
 export LQ_RC_FIT = $(LQ_GRADE_DIR)/rc_fit.tcl
-export LQ_GRT_SETUP_MARGIN = 10
+export LQ_GRT_SETUP_MARGIN = 17
 
 # Closure on the routed database
 export LQ_CLOSE_SETUP_MARGIN = 5
