@@ -6,7 +6,8 @@ G9_WORK = $(CURDIR)/build/g900/flow
 G9_CONFIG = $(CURDIR)/flow/g900/config.mk
 G9_RESULTS = $(G9_WORK)/results/asap7/lugger_iq/base
 G9_REPORTS = $(G9_WORK)/reports/asap7/lugger_iq/base
-G9_STAMPS = $(G9_WORK)/stamps/base
+# Stamps lie apart from the shared Makefile's, which sub-makes with this WORK_HOME also define
+G9_STAMPS = $(G9_WORK)/stamps/g900
 G9_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(G9_CONFIG) WORK_HOME=$(G9_WORK) FLOW_VARIANT=base \
 	NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
@@ -19,8 +20,8 @@ G9_FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/scan_insert.tcl \
 G9_PLACE_GP_INPUTS = flow/scan_insert.tcl
 G9_PLACE_INPUTS = flow/place.tcl flow/check_place.tcl flow/check_sdc.tcl \
 	flow/g900/report_paths.tcl constraints/g900_shift.sdc
-G9_CTS_INPUTS = flow/clock.mk flow/g900/clock.mk flow/clock_prepare.tcl flow/clock.tcl flow/scan_reorder.tcl \
-	flow/useful_skew.tcl flow/hold_census.tcl
+G9_CTS_INPUTS = flow/clock.mk flow/g900/clock.mk flow/clock_prepare.tcl flow/g900/clock.tcl flow/scan_reorder.tcl \
+	flow/g900/useful_skew.tcl flow/hold_census.tcl
 G9_GRT_INPUTS = flow/route.mk flow/g900/route.mk flow/route_layers.tcl flow/g900/grt_repair.tcl flow/g900/rc_fit.tcl
 G9_ROUTE_INPUTS = flow/route.mk
 G9_CLOSE_INPUTS = flow/g900/route.mk flow/g900/close.tcl flow/extract.tcl flow/setup.tcl

@@ -1,5 +1,8 @@
 # Clock tree and repair settings, 900 MHz grade
 
+# Clock tree completion with the grade's useful skew
+export POST_CTS_TCL = $(LQ_GRADE_DIR)/clock.tcl
+
 # Hold margin
 # The SDC holds 10 ps of hold uncertainty, so hold is repaired 5 ps beyond it, 15 ps in all as
 # in the 850 MHz part.
