@@ -12,9 +12,13 @@ ci:
 	@echo "ci: placement checks, early sign-off and floorplan check on the global placement"
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-check-place ci-early ci-floorplan
 
+# The production and 900 MHz configurations' locks are checked here with the design check,
+# since a run that judges nothing fails where the locked files are absent
 ci-model:
-	@echo "ci: reference model"
+	@echo "ci: reference model, script tests and the other configurations' locks"
 	python3 -m pytest -q model/test_model.py tests/test_check_pins.py tests/test_route_gate.py
+	signoff run signoff/lugger_iq_eco.toml --only lock,design --out build/signoff/ci_lock_eco
+	signoff run signoff/lugger_iq_900.toml --only lock,design --out build/signoff/ci_lock_900
 
 # Check macros, supplies and constraints on the global placement
 ci-check-place:
@@ -36,8 +40,6 @@ CI_RTL_JOBS ?= 6
 ci-rtl:
 	@echo "ci: sign-off on the RTL"
 	signoff run signoff/lugger_iq.toml --only lock,design,bench,coverage,mutants -j $(CI_RTL_JOBS) --out build/signoff/ci_rtl
-	signoff run signoff/lugger_iq_eco.toml --only lock --out build/signoff/ci_lock_eco
-	signoff run signoff/lugger_iq_900.toml --only lock --out build/signoff/ci_lock_900
 
 # The flow's own steps must run one at a time, so the layout part leaves the job server
 ci-layout:
