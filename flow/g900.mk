@@ -23,7 +23,7 @@ G9_PLACE_INPUTS = flow/place.tcl flow/check_place.tcl flow/check_sdc.tcl \
 G9_CTS_INPUTS = flow/clock.mk flow/g900/clock.mk flow/clock_prepare.tcl flow/g900/clock.tcl flow/scan_reorder.tcl \
 	flow/g900/useful_skew.tcl flow/hold_census.tcl
 G9_GRT_INPUTS = flow/route.mk flow/g900/route.mk flow/route_layers.tcl flow/g900/grt_repair.tcl flow/g900/rc_fit.tcl
-G9_ROUTE_INPUTS = flow/route.mk
+G9_ROUTE_INPUTS = flow/route.mk scripts/route_gate.py scripts/endpoint_groups.tcl
 G9_CLOSE_INPUTS = flow/g900/route.mk flow/g900/close.tcl flow/extract.tcl flow/setup.tcl
 G9_FINAL_INPUTS =
 
@@ -88,12 +88,17 @@ $(G9_STAMPS)/cts.done: $(G9_STAMPS)/cts.hash $(G9_STAMPS)/place.done
 	$(G9_ORFS) do-cts
 	touch $@
 
-# Global routing with repair on the fitted estimate, then the routing gate
+# Global routing with repair on the fitted estimate
+# The path report reads the constraints before the parasitics, so its port budgets count from
+# another reference register than sign-off's. The endpoint count reads them as sign-off does,
+# and the routing gate takes its slack from there.
 g900-grt: $(G9_STAMPS)/grt.done
 $(G9_STAMPS)/grt.done: $(G9_STAMPS)/grt.hash $(G9_STAMPS)/cts.done
 	$(G9_ORFS) do-5_1_grt
 	LQ_REPORT_DB=5_1_grt.odb $(G9_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/g900/report_paths.tcl \
 		RUN_LOG_NAME_STEM=5_1_grt_paths
+	LQ_ODB=$(G9_RESULTS)/5_1_grt.odb openroad -exit -no_init scripts/endpoint_groups.tcl \
+		> $(G9_REPORTS)/5_1_grt_endpoints.txt 2>&1
 	touch $@
 
 # Detailed routing and filler cells
@@ -101,7 +106,7 @@ $(G9_STAMPS)/grt.done: $(G9_STAMPS)/grt.hash $(G9_STAMPS)/cts.done
 g900-route: $(G9_STAMPS)/route.done
 $(G9_STAMPS)/route.done: $(G9_STAMPS)/route.hash $(G9_STAMPS)/grt.done
 	python3 scripts/route_gate.py $(G9_WORK)/logs/asap7/lugger_iq/base/5_1_grt.log \
-		$(G9_REPORTS)/5_1_grt_paths/summary.txt
+		$(G9_REPORTS)/5_1_grt_endpoints.txt
 	$(G9_ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 	$(G9_ORFS) do-5_3_fillcell
 	touch $@

@@ -37,22 +37,24 @@ foreach flavour {LVT RVT SLVT} {
 read_liberty $library_dir/fakeregfile_64x64.lib
 read_db $::env(LQ_ODB)
 
-# Read the constraints with the tree built, then the parasitics
+# Read the parasitics, then the constraints with the tree built, then the parasitics again
+# The SDC takes the mean clock arrival from the parasitics read before it, as sign-off does, and
+# times port loads only with parasitics read after it.
 unset -nocomplain ::env(LQ_SCAN_EN_FREE)
 set ::clock_tree_built 1
 source $root/flow/setup.tcl
 if {[info exists ::env(LQ_SPEF)] && $::env(LQ_SPEF) ne ""} {
-    read_spef $::env(LQ_SPEF)
-    read_sdc $::env(LQ_SDC)
-    read_spef $::env(LQ_SPEF)
     set parasitics "SPEF $::env(LQ_SPEF)"
+    set annotate [list read_spef $::env(LQ_SPEF)]
 } else {
     source $::env(LQ_RC_FIT)
-    read_sdc $::env(LQ_SDC)
-    estimate_parasitics -global_routing
     set parasitics "global routes with $::env(LQ_RC_FIT)"
+    set annotate [list estimate_parasitics -global_routing]
 }
+{*}$annotate
+read_sdc $::env(LQ_SDC)
 set_propagated_clock [all_clocks]
+{*}$annotate
 puts "endpoint groups: [file tail $::env(LQ_ODB)], parasitics from $parasitics"
 
 # Name the groups by their endpoints and start points
@@ -96,3 +98,4 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts [format "endpoint groups: %d of %d standard cells are SLVT, %.2f%%" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+puts [format "wns_ps %.1f tns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]

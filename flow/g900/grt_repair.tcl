@@ -39,6 +39,17 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
 estimate_parasitics -global_routing
 lq_grt_report "routed estimate"
 
+# Useful skew again, on the routed estimate
+# The clock stage chose its registers on the placement estimate. On the routed estimate the
+# load-tag paths into some ready bits missed by up to 10 ps, at registers clocked 10 to 20 ps
+# before the mean that the tool had kept off the skew buffers there (run g900_skew_scan). The
+# script reports its added latency on the placement estimate, before the new clock nets are
+# routed.
+source $::env(LQ_GRADE_DIR)/useful_skew.tcl
+lq_grt_legalize skew
+estimate_parasitics -global_routing
+lq_grt_report "useful skew"
+
 # Transitions and capacitance
 repair_design_helper
 lq_grt_legalize design
