@@ -2,6 +2,7 @@ Lugger-IQ design review
 =======================
 
 The plan of Lugger-IQ was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets.
+The plan of the 900 MHz grade was reviewed the same way, and its findings are DR-12 to DR-16.
 Each finding below has a failing case, and the plan and the specification were changed to fix it.
 
 A finding is closed when the test or run in its last column exists and passes.
@@ -71,6 +72,31 @@ The last column names that test or run and its outcome at this revision.
      - Serious
      - The slot's write data is captured in a pending-write register per bank beside the east edge, and both copies are written from it one cycle later. R2 forwards from the pending-write register for a read of a row whose write is pending (ALU k = 3, load k = 4), and from the last-write register for a read on the edge of the macro write (ALU k = 4, load k = 5). The ports see no change.
      - Bench runs ``test=random`` and ``test=loads``, each seen to fail with either forward removed. The placed timing report (run place_outline) gives +71.4 ps from the pin to the pending-write register and +762.7 ps (estimate) from there to the macro.
+   * - DR-12
+     - The 900 MHz grade's scripts could change an input of a 1.0 stage, so that ``make signoff`` would rebuild a different 1.0.
+     - Serious
+     - The grade has its own settings file, which includes the shared one, its own copies of every script it changes (``flow/g900/``), its own stage inputs, stamps, build folder and ``make`` targets (``flow/g900.mk``). No file in a 1.0 input list changes.
+     - ``make stage-hashes`` lists the input hash of every 850 MHz stage and of the production ECO. The hashes at commit 3a71dec, before the grade, and after the grade's changes are equal (``runs/excerpts/g900_stage_hashes.txt``). No shared stage script took a parameter, so 1.0 was not rebuilt. The own check scripts that read constraints by name took an optional prefix, and their output on release 1.0's databases is unchanged.
+   * - DR-13
+     - A pin check against the 1.0 abstract LEF could not run from a clean checkout, since that LEF is built.
+     - Moderate
+     - A table of release 1.0's pins and outline (``flow/g900/pins_1_0.txt``) is generated once from the 1.0 base's abstract LEF by ``scripts/pin_table.py`` and committed, and ``scripts/check_pins.py`` holds the grade's LEF to it, pin by pin.
+     - The check passes on the 1.0 LEF and failed on a copy with ``opd_left[0]`` moved by 0.144 um. ``tests/test_check_pins.py`` (17 cases, in CI) writes a LEF from the table and sees a moved shape, a renamed, dropped or added pin, a changed outline, layer or direction and a moved supply strap fail. Drawn on the 1.0 floorplan, the grade's grid gave the same 114 M9 supply pin shapes as the 1.0 final database. Not yet run on a grade LEF, since the grade has no final database.
+   * - DR-14
+     - A miss after three attempts must not stop the hand-off.
+     - Moderate
+     - A target that three attempts miss is listed in ``signoff/pending`` with its best figure, limiting paths, cause and the RTL change that would close it, and the views, own checks and integration notes go on from the best routed database.
+     - Open. No attempt has been routed yet, since no trial has passed the routing gate. The load-tag miss at global routing stands in ``signoff/pending`` with its figure, and the integration notes say that the grade is not signed off.
+   * - DR-15
+     - Routing at 5% of the period would end near -50 ps, since closure after routing recovered about 10 ps in 1.0.
+     - Serious
+     - Detailed routing starts only from a global route with no overflow and setup WNS at or above 0 on the fitted estimate, repaired with a margin (17 ps) sized from the fit's remaining error (run g900_rc_fit).
+     - ``scripts/route_gate.py`` runs ahead of detailed routing in ``make g900-route``, on a timing session that reads the constraints as sign-off does. ``tests/test_route_gate.py`` sees it fail on overflow, negative slack and missing reports. The trials of ``runs/g900_trials.rst`` stopped at the gate (-10.7 and -10.3 ps).
+   * - DR-16
+     - The grade's chain order differs from 1.0's, so 1.0 scan patterns fail on the grade.
+     - Moderate
+     - The shift check writes the traced chain map beside the grade's views, and the integration notes tell you to take patterns from the grade's netlist.
+     - ``scripts/scan_shift_sim.py --chain-map``, run by ``make signoff-900``. On release 1.0's netlist it traced 16 chains of 374 or 375 flops (5,989 in all) that agree with the simulated shift. Not yet run on a grade netlist.
 
 The review also worked through cases that held: the ALU bypass table at k = 1 to 4, the R1 tag comparison when a source found ready at D1 is granted at k = 2, dispatch racing a wakeup in either order, dependencies inside one group, read sharing, one write per bank per slot, east-edge pin capacity, crossbar tracks in the east band, the macro read path, and the hold-buffer area.
 The result net from its pin to the farthest bank (about 305 of 321 ps by hand estimate) is tight and is watched at placement.

@@ -181,6 +181,54 @@ The first production run (prod_eco) failed routing, DRC and LVS because its data
 
 Not run: DRC on the whole die (the command checks a sample of windows), LVS of the devices (the kit has no LVS deck, so LVS traces the cells' pins), and any timing with the chip's own clock tree or bumps.
 
+900 MHz grade
+-------------
+
+The 900 MHz grade, ``lugger_iq_900``, is the same block at 1,111 ps, built by its own flow settings (``flow/g900/``) from the same RTL, and judged against its own limits (``signoff/lugger_iq_900.toml``) at the production stepping's rules.
+It is meant to drop into the 850 MHz part's place.
+It has no routed database yet: its trials reach global routing, where setup still misses by about 10 ps on load-tag paths (``runs/g900_trials.rst``), so it is not signed off and has no views.
+What follows is what the grade keeps and changes by its construction.
+
+What is the same as the 850 MHz part:
+
+- The outline (117.504 x 183.6 um), every pin's name, layer, shape and place, and the M9 supply straps that are the supply pins. ``scripts/check_pins.py`` holds the grade's abstract LEF to a table of release 1.0's pins and outline (``flow/g900/pins_1_0.txt``).
+- The ports, the reset, the configuration registers, the modes (``func`` and ``shift`` at 10 ns), and 16 scan chains of 374 or 375 flops with the same inversion rule.
+- The function. The RTL is the one frozen at commit f31b464.
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 850 MHz part
+     - 900 MHz grade
+   * - Period at SS
+     - 1,176 ps
+     - 1,111 ps
+   * - Port budgets (results in, operands and payload out; dispatch; load tags; configuration, reset and scan)
+     - 765, 530, 590 and 470 ps
+     - 723, 501, 558 and 445 ps
+   * - Hold uncertainty and data transition
+     - 5 ps and 250 ps (base), 10 ps and 180 ps (production)
+     - 10 ps and 180 ps
+   * - Macro power assumed
+     - 1.2 mW each
+     - 1.28 mW each
+   * - Power grid below M8
+     - M5 straps every 10.8 um
+     - the same, with a pair of M5 straps more beside each macro column and in the east band
+   * - Clock tree, useful skew and chain order
+     - the part's own
+     - the grade's own
+   * - Macro places and placement
+     - the part's own
+     - the grade's own, from the same floorplan script
+
+Because the chain order is the grade's own, scan patterns made for the 850 MHz part fail on the grade.
+Take them from the grade's netlist, with the chain map that the shift check writes beside the grade's views (``lugger_iq_chains.txt``: chain, position, scan input and output, flop, and whether its output is inverted).
+The grade's insertion delay, clock skew, power, IR drop and hold margin come from its final database and are not known yet.
+
 Estimates
 ---------
 

@@ -1,0 +1,142 @@
+900 MHz grade: trials to global routing
+=======================================
+
+The grade was built up to global routing with its own settings (``make g900-grt``), and each
+trial was judged at the routing gate: no overflow and setup WNS at or above 0 on the fitted
+global-route estimate, which ``scripts/endpoint_groups.tcl`` reads in a session of its own with
+the constraints read after the parasitics, as sign-off reads them. No trial has passed the gate
+yet, so none has been routed, and no trial counts as one of the three attempts.
+
+All trials share synthesis, the floorplan and placement. Synthesis at 1,111 ps gave 49,357 cells
+and 8,478 um\ :sup:`2`, against 49,349 cells at 1,176 ps. Placement with ideal clocks read -2.3 ps
+(``ldt_tag[5]`` to a ready bit) and passed the placement and constraint checks in both modes.
+
+Each trial ran in a build folder of its own (``G9_WORK`` on make's command line) from the
+committed files named, with 8 threads.
+
+Trial g900_first_trial
+----------------------
+
+Commit 0b7f86b: the grade's grid, constraints and layer fit, useful skew after the tree with a
+60 ps threshold, setup repaired 10 ps beyond the placement estimate after the tree and 17 ps beyond
+the fitted estimate after global routing.
+
+The clock stage took 55 minutes, 51 of them in ``repair_timing``, which stalled near -16 ps on a
+wakeup count (``g_port[2].u_port.right_count[1][3]``) and then worked through the remaining
+endpoints. The useful skew script read::
+
+    Useful skew: 1527 registers below 60 ps of setup slack; 93 kept for their launch paths, 1129 for hold,
+      3 for the latency range; 302 taken
+
+Most of the 1,129 were kept for the hold of their scan input, the chain's path from the previous
+flop, which lies off every functional path.
+
+Trial g900_skew_scan
+--------------------
+
+Commit f119048: the useful skew script no longer keeps a register for its scan input's hold, which
+hold repair then buffers on the chain::
+
+    Useful skew: 1527 registers below 60 ps of setup slack; 93 kept for their launch paths, 17 for hold,
+      125 for the latency range; 1292 taken, 1112 of them with scan-input hold to repair
+
+The clock stage's setup repair took 35 minutes instead of 51 and ended better, and global routing
+started from fewer failing endpoints. After repair, both trials failed the gate on load-tag paths
+only. In g900_skew_scan, the worst path runs from ``ldt_tag[9]`` (558 ps after the mean clock
+arrival of 308.3 ps) through the input buffer, two repeaters, the tag comparison and the ready
+logic into ``g_port[2].u_port.left_ready[11]``, 435 ps inside the block. The capture register is
+clocked at 297.8 ps, before the mean, and is not behind a skew buffer, although on the routed
+estimate it launches with 45.7 ps to spare. Which of the script's rules kept it off on the
+placement estimate was not traced. The other failing load-tag endpoints were clocked 10 to 20 ps before the mean too, while
+those behind skew buffers (312 to 326 ps) passed.
+
+Figures
+-------
+
+Setup at SS in functional mode. "Routed estimate" is the repair session's figure before repair.
+"Gate" is the session of ``scripts/endpoint_groups.tcl`` on the global-route database.
+Utilization, SLVT share and hold-buffer area are from ``scripts/check_targets.py`` on the same
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - g900_first_trial
+     - g900_skew_scan
+   * - Clock stage: WNS / TNS after repair (placement estimate)
+     - -8.87 ps / -37.0 ps
+     - -5.89 ps / -17.4 ps
+   * - Clock stage: hold buffers, setup repair time
+     - 2,000, 3,078 s
+     - 2,223, 2,071 s
+   * - Global routing: overflow, usage
+     - 0, 35.50%
+     - 0, 35.56%
+   * - Routed estimate before repair: WNS / TNS / failing endpoints
+     - -26.90 ps / -1,492 ps / 192
+     - -26.65 ps / -624 ps / 120
+   * - Repair after global routing: time
+     - 2,694 s
+     - 1,587 s
+   * - Gate: WNS / TNS / failing endpoints
+     - -10.7 ps / -68.2 ps / 22
+     - -10.3 ps / -57.1 ps / 8
+   * - Failing endpoints: issue loop into ready bits, into wakeup counts
+     - 16, 6
+     - 6, 2
+   * - Failing endpoints: load tags, result to register file, result to operand registers,
+       crossbar to operand buses
+     - 22, 0, 0, 0
+     - 8, 0, 0, 0
+   * - Utilization, SLVT share, hold-buffer area
+     - 48.26%, 18.27%, 2.04%
+     - 48.31%, 17.81%, 2.17%
+
+The groups count endpoints and overlap. In both trials the count of all failing endpoints equals
+the count of those with a failing path from ``ldt_tag`` or ``ldt_valid``, so every failing
+endpoint has one. The result paths and the operand buses pass.
+
+Clock latency by group after the tree, on the placement estimate (``scripts/clock_groups.tcl``
+with the grade's constraints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - g900_first_trial, SS mean / spread
+     - g900_skew_scan, SS mean / spread
+     - g900_first_trial, FF mean / spread
+     - g900_skew_scan, FF mean / spread
+   * - Entry registers behind their clock gates
+     - 270.5 / 55.9 ps
+     - 273.6 / 74.3 ps
+     - 172.6 / 36.4 ps
+     - 174.3 / 43.6 ps
+   * - Operand registers behind their clock gates
+     - 273.9 / 25.7 ps
+     - 297.8 / 36.0 ps
+     - 176.9 / 15.2 ps
+     - 190.2 / 20.7 ps
+   * - Registers on the free tree
+     - 271.2 / 37.7 ps
+     - 273.1 / 44.0 ps
+     - 172.4 / 35.0 ps
+     - 173.5 / 35.0 ps
+   * - Macro clock pins
+     - 293.3 / 17.2 ps
+     - 293.3 / 17.2 ps
+     - 188.0 / 23.8 ps
+     - 188.0 / 23.8 ps
+
+The skew in g900_skew_scan is useful skew on purpose. The project's own limits for the grade are
+300 ps of insertion and 5% of the period (55.5 ps) of skew at every corner, judged on extracted
+parasitics of the final database. The placement estimate reads the tree slower than extraction
+(the 850 MHz part read 271.7 ps at SS extracted), so these figures are not judged against them.
+
+What follows
+------------
+
+The load-tag miss of about 10 ps is the one left at the gate. The next trial (g900_grt_skew,
+commit 4f0920f) runs the useful skew script again on the routed estimate, ahead of repair after
+global routing, from the clock stage of g900_skew_scan.
