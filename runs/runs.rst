@@ -14,7 +14,9 @@ more (``runs/clean_rebuild.rst``); the rows of clean_signoff, clean_full, clean_
 clean_both give their whole sign-off runs' figures. Runs prod_eco and prod_eco_rerun are the
 production revision, and the second one's figures come from its whole sign-off run. Run
 prod_report_session built it again with the ECO's timing in a session of its own, and its
-row gives the stage's figure and the sign-off's (``runs/prod_eco.rst``).
+row gives the stage's figure and the sign-off's (``runs/prod_eco.rst``). Rows g900_* belong to the 900 MHz
+grade. Run g900_baseline judged release 1.0's base database at the grade's limits, and the
+grade's trials give slack on the fitted global-route estimate as the routing gate reads it.
 
 .. list-table::
    :header-rows: 1
@@ -308,3 +310,36 @@ row gives the stage's figure and the sign-off's (``runs/prod_eco.rst``).
      - \-
      - routing, DRC and LVS pass in both
      - 7,540 and 7,573
+   * - g900_baseline (release 1.0 at the 900 MHz grade's limits)
+     - ``signoff run signoff/lugger_iq_900.toml`` on release 1.0's base database: slack,
+       electrical, clocks, power and IR drop (``runs/g900_baseline.rst``)
+     - -58.5
+     - -11,710
+     - passes at 10 ps
+     - \-
+     - \-
+     - 7,540
+   * - g900_rc_fit (layer fit, no database)
+     - per-layer RC fitted to release 1.0's extraction (``runs/g900_rc_fit.rst``)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - g900_first_trial (900 MHz grade)
+     - global routing; stopped at the routing gate (``runs/g900_trials.rst``)
+     - -10.7 (fitted estimate)
+     - -68.2
+     - +4.72 (estimate)
+     - 0
+     - \-
+     - 7,829
+   * - g900_skew_scan (900 MHz grade)
+     - global routing; stopped at the routing gate (``runs/g900_trials.rst``)
+     - -10.3 (fitted estimate)
+     - -57.1
+     - +5.00 (estimate)
+     - 0
+     - \-
+     - 7,838

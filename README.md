@@ -13,6 +13,8 @@ The picture shows the final database of run route_mesh, after the closure stage:
 
 The block is described in the Lugger-IQ specification, its ports and registers in the Lugger-IQ interface specification, and the findings of the plan's review in the Lugger-IQ design review, all in `doc/`.
 
+A 900 MHz speed grade, `lugger_iq_900`, is being built from the same RTL at 1,111 ps, pin for pin interchangeable with the 850 MHz part, with its own flow settings in `flow/g900/` and its own limits in `signoff/lugger_iq_900.limits.toml`. It is **not signed off**: its trials reach global routing and miss setup there by about 10 ps on load-tag paths (see its status below).
+
 ## Targets
 
 Setup is judged at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 35 ps of uncertainty, and hold at SS, TT and FF with 5 ps in the base revision and 10 ps in the production revision.
@@ -21,25 +23,25 @@ Base figures marked `signoff` come from the whole `signoff run signoff/lugger_iq
 The production column comes from the ECO that `make signoff-prod` then ran on that database in the same build folder, its whole `signoff run signoff/lugger_iq_eco.toml --record`, which gave SIGNOFF PASS, and its own checks (run clean_prod, commit 893b149). Run prod_report_session built it again at commit 6d6f6d6, which times the ECO's routed database in a session of its own, with the same database, GDS and figures.
 Each figure is the same as in runs route_mesh and prod_eco_rerun, on whose databases release 1.0 was signed off.
 
-| Target (specification) | Limit | Base revision | Production revision |
-|---|---|---|---|
-| Period, setup at SS | 1,176 ps, WNS 0 | WNS +6.51 ps, TNS 0 (`signoff`) | WNS +5.31 ps, TNS 0 (`signoff`) |
-| Hold, every mode and corner | slack 0 at 5 ps (base) and 10 ps (production) uncertainty | +8.47 ps at FF, +17.3 ps at SS (`signoff`) | +1.53 ps at FF, +12.7 ps at SS, with 10 ps (`signoff`) |
-| Hold margin (DR-5) | 5 ps beyond the 5 ps uncertainty at SS and FF, both modes | no endpoint fails at 10 ps at SS or FF in either mode | no endpoint fails at 10 ps at SS or FF in either mode, no net over 180 ps |
-| Port budgets (765, 530, 590 and 470 ps) | no easier than specified | sdc and clocks checks pass (`signoff`) | sdc and clocks checks pass (`signoff`) |
-| Data transition | 250 ps base, 180 ps production | electrical check passes (`signoff`); 93 nets over 180 ps at SS, 2 at FF | worst 175.5 ps at SS, electrical check passes at 180 ps (`signoff`) |
-| Clock transition | 120 ps | electrical and clocks checks pass (`signoff`) | electrical and clocks checks pass (`signoff`), clock tree unchanged |
-| SLVT share of cells | 35% at most | 17.15% | 17.14% |
-| Utilization | 47% (held within 2 points) | 46.84% final | 47.00% |
-| Die area (locked) | 21,400 to 21,600 um<sup>2</sup> | 21,573.7 um<sup>2</sup> (117.504 x 183.6 um) | the same |
-| Static IR drop per rail | 2.5% | 2.23% VDD, 2.34% VSS (`signoff`) | 2.23% VDD, 2.34% VSS (`signoff`) |
-| Hold-buffer area | under 8% of cell area | 1.75% (1,810 cells named `hold*`) | 1.75% (1,816 cells) |
-| Instances changed by the ECO | 3% at most | \- | 273 of 52,672 (0.52%): 250 added, 23 resized (`eco/prod_changes.txt`) |
-| Placed cells | about 48,000 | 52,664 standard cells final | 52,914 standard cells |
-| Clock insertion and skew (own limits) | 300 ps, 58.8 ps | 271.7 ps and 51.8 ps at SS | 270.8 ps and 51.4 ps at SS |
-| Issues per cycle, sustained | 3.96 | 4.00 (`signoff`, bench run `test=workload`) | the same RTL |
-| Operands per cycle, sustained | 7.92 | 8.00 (`signoff`, bench run `test=workload`) | the same RTL |
-| Routing layers | signals M2 to M7, supply M8 and M9 | as set; routing, DRC and LVS pass (`signoff`) | as set; routing, DRC and LVS pass (`signoff`) |
+| Target (specification) | Limit | Base revision | Production revision | 900 MHz grade: limit, best figure so far |
+|---|---|---|---|---|
+| Period, setup at SS | 1,176 ps, WNS 0 | WNS +6.51 ps, TNS 0 (`signoff`) | WNS +5.31 ps, TNS 0 (`signoff`) | 1,111 ps, WNS 0: -10.3 ps on the fitted global-route estimate (trial g900_skew_scan, commit f119048), not routed |
+| Hold, every mode and corner | slack 0 at 5 ps (base) and 10 ps (production) uncertainty | +8.47 ps at FF, +17.3 ps at SS (`signoff`) | +1.53 ps at FF, +12.7 ps at SS, with 10 ps (`signoff`) | slack 0 at 10 ps: +5.0 ps repaired at global routing on the estimate; no extracted figure |
+| Hold margin (DR-5) | 5 ps beyond the 5 ps uncertainty at SS and FF, both modes | no endpoint fails at 10 ps at SS or FF in either mode | no endpoint fails at 10 ps at SS or FF in either mode, no net over 180 ps | the production rules themselves: the grade is repaired 5 ps beyond 10 ps |
+| Port budgets (765, 530, 590 and 470 ps) | no easier than specified | sdc and clocks checks pass (`signoff`) | sdc and clocks checks pass (`signoff`) | 723, 501, 558 and 445 ps: the early sign-off's sdc check passes on the grade's netlist (CI) |
+| Data transition | 250 ps base, 180 ps production | electrical check passes (`signoff`); 93 nets over 180 ps at SS, 2 at FF | worst 175.5 ps at SS, electrical check passes at 180 ps (`signoff`) | 180 ps: none over at global routing (repair session) |
+| Clock transition | 120 ps | electrical and clocks checks pass (`signoff`) | electrical and clocks checks pass (`signoff`), clock tree unchanged | 120 ps: not judged yet |
+| SLVT share of cells | 35% at most | 17.15% | 17.14% | 35%: 17.81% at global routing |
+| Utilization | 47% (held within 2 points) | 46.84% final | 47.00% | 47% +- 2: 48.31% at global routing |
+| Die area (locked) | 21,400 to 21,600 um<sup>2</sup> | 21,573.7 um<sup>2</sup> (117.504 x 183.6 um) | the same | the same outline, by the same floorplan script |
+| Static IR drop per rail | 2.5% | 2.23% VDD, 2.34% VSS (`signoff`) | 2.23% VDD, 2.34% VSS (`signoff`) | 2.5% at 1.28 mW a macro: not judged yet; release 1.0 reads 2.36% and 2.48% at these figures (run g900_baseline) |
+| Hold-buffer area | under 8% of cell area | 1.75% (1,810 cells named `hold*`) | 1.75% (1,816 cells) | under 8%: 2.17% at global routing |
+| Instances changed by the ECO | 3% at most | \- | 273 of 52,672 (0.52%): 250 added, 23 resized (`eco/prod_changes.txt`) | no ECO |
+| Placed cells | about 48,000 | 52,664 standard cells final | 52,914 standard cells | 55,784 standard cells at global routing |
+| Clock insertion and skew (own limits) | 300 ps, 58.8 ps | 271.7 ps and 51.8 ps at SS | 270.8 ps and 51.4 ps at SS | 300 ps, 55.5 ps (5% of the period): not judged yet |
+| Issues per cycle, sustained | 3.96 | 4.00 (`signoff`, bench run `test=workload`) | the same RTL | the same RTL |
+| Operands per cycle, sustained | 7.92 | 8.00 (`signoff`, bench run `test=workload`) | the same RTL | the same RTL |
+| Routing layers | signals M2 to M7, supply M8 and M9 | as set; routing, DRC and LVS pass (`signoff`) | as set; routing, DRC and LVS pass (`signoff`) | the same; not routed yet |
 
 ## Status
 
@@ -101,6 +103,32 @@ Weaknesses seen and not yet removed:
 - The power sources stand where a bump array is assumed to fall on the block's M9 straps, which the chip level decides.
 - The placement leaves the north-west and south-west corners of the west part light. The congestion picture and the issue-loop paths gave no reason to spread the queue logic into them (run route_closure).
 
+### 900 MHz grade
+
+The grade is **not signed off**. It is built by `make g900-synth` through `make g900-final` into `build/g900/`, and `make signoff-900` adds its views, the whole `signoff run signoff/lugger_iq_900.toml` and its own checks, with one verdict line. None of these has run past global routing yet.
+
+Done:
+
+- The grade's own settings file (`flow/g900/config.mk`, which includes the shared one), its own copies of the scripts it changes, its own stage inputs, stamps and targets (`flow/g900.mk`). The input hash of every 850 MHz stage and of the production ECO is the same as before the grade (`make stage-hashes`, `runs/excerpts/g900_stage_hashes.txt`), so `make signoff` reads the same stage inputs as release 1.0. 1.0 was not rebuilt in this work, since no shared stage script changed.
+- Release 1.0 judged at the grade's limits (run g900_baseline): setup -58.5 ps at SS, of which 50 ps is clock skew inside the register groups, 630 pins over 180 ps at SS, and static drop 2.36% on VDD and 2.48% on VSS at 1.28 mW a macro, at cells beside the bank 0 macros (`doc/g900_drop_map_1_0.png`).
+- Layer RC fitted layer by layer to release 1.0's extraction (run g900_rc_fit). The fitted estimate is still up to 16.3 ps optimistic at the 99th percentile of near-critical endpoints, so repair after global routing takes 17 ps of setup margin.
+- The grade's grid draws the final M8 and M9 mesh at the floorplan, with the 850 MHz part's supply pins exactly, and adds M5 straps beside the macro columns and in the east band, where the drop map puts the worst drops.
+- Useful skew after the tree that no longer skips a register for its scan input's hold, and again on the routed estimate ahead of repair.
+- The routing gate (`scripts/route_gate.py`), the pin check against release 1.0 (`scripts/check_pins.py` and its committed table), the chain map of the shift check, and CI for the grade's lock and constraints.
+
+Open:
+
+- Setup at the routing gate. The trials miss by 10.7 and 10.3 ps on the fitted global-route estimate, every failing endpoint on a load-tag path into a ready bit or wakeup count (`runs/g900_trials.rst`). The issue loop between ready bits, the result paths and the operand buses pass. This stands in `signoff/pending`.
+- No routed database, so no extracted timing, power, IR drop, clock figures, views, own checks or whole sign-off run of the grade, and no attempt in the sense of the routing gate yet.
+- The clock stage's setup repair takes 35 to 51 minutes and repair after global routing 26 to 45 minutes, which with about 3.5 hours of detailed routing and closure puts `make signoff-900` from an empty build folder above six hours here.
+
+Weaknesses seen and not yet removed:
+
+- The fitted layer values make up for the global router's own layer choice. M2 is halved, because the estimate puts twice as much wire on M2 as the detailed router does, so the fit holds only with this flow's layer adjustments, and it was made on release 1.0's databases.
+- The path report of the global-route stage (`flow/g900/report_paths.tcl`) reads the constraints before the parasitics, so its port budgets count from another reference register than sign-off's. It read +2.2 ps where the gate's session reads -10.3 ps. The gate uses the latter.
+- The useful skew script's count of registers "with scan-input hold to repair" includes registers that it then keeps off for the latency range.
+- Utilization at global routing is 48.3%, near the top of the 47% +- 2 window, mostly from about 2,300 hold buffers.
+
 ## What you need
 
 The project uses these installed tools, and copies none of their files:
@@ -116,9 +144,9 @@ The project uses these installed tools, and copies none of their files:
 make ci
 ```
 
-It runs the reference model's tests and `signoff run signoff/lugger_iq.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement at full size. Then three checks of the placed database run side by side: the placement and constraint checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early`, and the floorplan and scan check.
+It runs the reference model's tests, the tests of the pin check and the routing gate, the lock and design checks of the production and 900 MHz configurations, and `signoff run signoff/lugger_iq.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement at full size and beside the 900 MHz grade's synthesis, on whose netlist `signoff run signoff/lugger_iq_900.toml --early` then holds the grade's constraints to its limits (2 min 40 s here). Then three checks of the placed database run side by side: the placement and constraint checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early`, and the floorplan and scan check.
 On the global placement of run clean_full these three took 78 s, 100 s and 10 s one after the other, and 132 s side by side beside the flow's placement.
-A clean run of `.ci/run` with an empty HOME on a clone of commit 0be2f5e took 36.7 minutes while the main flow's global-route repair and then its detailed routing on 14 threads shared the 15 cores. Synthesis and global placement took most of it. Earlier clean runs, with the RTL sign-off after the flow, took 31 to 42 minutes on shared cores. CI of the landing of commit da43648 took 1,194 s, under the 20 minutes that CI aims at, and the two landings before it took 1,552 s and 1,454 s with the same steps. A clean run of `.ci/run` with an empty environment on a clone of commit 44e8097 passed in 1,391 s here, with the cores to itself.
+A clean run of `.ci/run` with an empty HOME on a clone of commit 0be2f5e took 36.7 minutes while the main flow's global-route repair and then its detailed routing on 14 threads shared the 15 cores. Synthesis and global placement took most of it. Earlier clean runs, with the RTL sign-off after the flow, took 31 to 42 minutes on shared cores. CI of the landing of commit da43648 took 1,194 s, under the 20 minutes that CI aims at, and the two landings before it took 1,552 s and 1,454 s with the same steps. A clean run of `.ci/run` with an empty environment on a clone of commit 44e8097 passed in 1,391 s here, with the cores to itself. With the grade's steps, a clean run on a clone of commit f5a1412 passed in 1,279 s (21 min 19 s) while three of the grade's flow runs shared the cores.
 
 ## Building
 
@@ -131,6 +159,9 @@ A clean run of `.ci/run` with an empty HOME on a clone of commit 0be2f5e took 36
 | `make picture`, `make congestion` | `doc/layout.png` from the final database, and `doc/congestion.png`, the placer's congestion estimate on the global-route database. Both pictures are generated; do not edit them. |
 | `make prod` | The production revision: the ECO script `eco/prod.tcl` on the routed base database, its extraction and timing in a session of their own (`flow/extract.tcl`), and its GDS. |
 | `make signoff` | Both revisions from a clean checkout to GDS, their views, the whole `signoff run` of each configuration and the project's own checks on each, with one verdict line per revision. From an empty build folder it takes about 7 h 50 min on 15 cores (5 h 56 min for the base, 1 h 55 min for the production revision, runs clean_full and clean_prod) and runs outside CI. `make signoff-steps` and `make signoff-prod-steps` run the part after each revision's GDS, with the views and then the own checks four at a time (`VIEW_JOBS`, `CHECK_JOBS`); `SIGNOFF_FLAGS=--record` records the figures. |
+| `make g900-synth` ... `make g900-grt`, `g900-route`, `g900-close`, `g900-final` | The 900 MHz grade's flow, in `build/g900/flow` (`G9_WORK` moves it). Detailed routing starts only after `scripts/route_gate.py` passes. |
+| `make views-900`, `make signoff-900` | The grade's views in `build/g900/views`, and its whole sign-off: the final steps, views, `signoff run signoff/lugger_iq_900.toml`, the base's own checks with the grade's constraints and clock limits, and the pin check against release 1.0, with one verdict line. |
+| `make stage-hashes` | The input hash of every 850 MHz stage and of the production ECO. |
 `build/` can be a link to a folder outside the checkout.
 Runs are recorded in `runs/runs.rst`, with a short record of each run that decided something.
 
@@ -141,8 +172,8 @@ Runs are recorded in `runs/runs.rst`, with a short record of each run that decid
 | `rtl/` | SystemVerilog, one module per file, with wrappers for the clock gate and the macro |
 | `tb/` | Self-checking top-level testbench |
 | `model/` | Cycle-level reference model in Python, its tests, and the macro's behavioral model |
-| `constraints/` | One SDC for each mode, `func` and `shift`, and the production revision's two |
-| `flow/` | Tcl flow library (set-up, floorplan, pins, macros, scan, power grid, clock tree, routing, closure, checks, views) and the flow's settings |
+| `constraints/` | One SDC for each mode, `func` and `shift`, the production revision's two, and the 900 MHz grade's two (`g900_*`) |
+| `flow/` | Tcl flow library (set-up, floorplan, pins, macros, scan, power grid, clock tree, routing, closure, checks, views) and the flow's settings; `flow/g900/` and `flow/g900.mk` hold the 900 MHz grade's settings, scripts, pin table and targets |
 | `eco/` | The production revision's ECO script and its record of changed cells |
 | `scripts/` | The project's own checks of what `signoff` does not measure |
 | `signoff/` | Sign-off configuration, the locked limits and the list of open items |
