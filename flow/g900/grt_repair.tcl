@@ -60,6 +60,21 @@ set ::env(SETUP_SLACK_MARGIN) $::env(LQ_GRT_SETUP_MARGIN)
 repair_timing_helper
 lq_grt_legalize timing
 
+# Useful skew for the registers that repair left failing
+# Repair left load-tag paths failing into ready bits clocked before the mean, whose own launch
+# paths had more slack than they missed by (runs g900_skew_scan and g900_grt_skew). Only failing
+# registers are taken, and hold is repaired again for the scan inputs behind the new buffers.
+estimate_parasitics -global_routing
+set lq_skew_threshold_before $::env(LQ_SKEW_THRESHOLD)
+set ::env(LQ_SKEW_THRESHOLD) 0
+source $::env(LQ_GRADE_DIR)/useful_skew.tcl
+set ::env(LQ_SKEW_THRESHOLD) $lq_skew_threshold_before
+lq_grt_legalize late_skew
+estimate_parasitics -global_routing
+lq_grt_report "late useful skew"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+lq_grt_legalize late_hold
+
 # Antennas on the rerouted nets
 repair_antennas -iterations 5
 check_placement -verbose
