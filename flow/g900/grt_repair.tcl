@@ -39,17 +39,6 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
 estimate_parasitics -global_routing
 lq_grt_report "routed estimate"
 
-# Useful skew again, on the routed estimate
-# The clock stage chose its registers on the placement estimate. On the routed estimate the
-# load-tag paths into some ready bits missed by up to 10 ps, at registers clocked 10 to 20 ps
-# before the mean that the tool had kept off the skew buffers there (run g900_skew_scan). The
-# script reports its added latency on the placement estimate, before the new clock nets are
-# routed.
-source $::env(LQ_GRADE_DIR)/useful_skew.tcl
-lq_grt_legalize skew
-estimate_parasitics -global_routing
-lq_grt_report "useful skew"
-
 # Transitions and capacitance
 repair_design_helper
 lq_grt_legalize design
@@ -62,8 +51,9 @@ lq_grt_legalize timing
 
 # Useful skew for the registers that repair left failing
 # Repair left load-tag paths failing into ready bits clocked before the mean, whose own launch
-# paths had more slack than they missed by (runs g900_skew_scan and g900_grt_skew). Only failing
-# registers are taken, and hold is repaired again for the scan inputs behind the new buffers.
+# paths had more slack than they missed by (run g900_skew_scan). Only failing registers are
+# taken, and hold is repaired again for the scan inputs behind the new buffers. A pass ahead of
+# repair, on the routed estimate, left the miss as it was (run g900_grt_skew).
 estimate_parasitics -global_routing
 set lq_skew_threshold_before $::env(LQ_SKEW_THRESHOLD)
 set ::env(LQ_SKEW_THRESHOLD) 0
