@@ -91,7 +91,7 @@ The last column names that test or run and its outcome at this revision.
      - Routing at 5% of the period would end near -50 ps, since closure after routing recovered about 10 ps in 1.0.
      - Serious
      - Detailed routing starts only from a global route with no overflow and setup WNS at or above 0 on the fitted estimate, repaired with a margin (17 ps) sized from the fit's remaining error (run g900_rc_fit).
-     - ``scripts/route_gate.py`` runs ahead of detailed routing in ``make g900-route``, on a timing session that reads the constraints as sign-off does. ``tests/test_route_gate.py`` sees it fail on overflow, negative slack and missing reports. The trials of ``runs/g900_trials.rst`` stopped at the gate (-10.7 and -10.3 ps).
+     - ``scripts/route_gate.py`` runs ahead of detailed routing in ``make g900-route``, on a timing session that reads the constraints as sign-off does. ``tests/test_route_gate.py`` sees it fail on overflow, negative slack and missing reports. Four trials of ``runs/g900_trials.rst`` stopped at the gate (-10.3 to -12.1 ps), and none has been routed.
    * - DR-16
      - The grade's chain order differs from 1.0's, so 1.0 scan patterns fail on the grade.
      - Moderate

@@ -186,7 +186,7 @@ Not run: DRC on the whole die (the command checks a sample of windows), LVS of t
 
 The 900 MHz grade, ``lugger_iq_900``, is the same block at 1,111 ps, built by its own flow settings (``flow/g900/``) from the same RTL, and judged against its own limits (``signoff/lugger_iq_900.toml``) at the production stepping's rules.
 It is meant to drop into the 850 MHz part's place.
-It has no routed database yet: its trials reach global routing, where setup still misses by about 10 ps on load-tag paths (``runs/g900_trials.rst``), so it is not signed off and has no views.
+It has no routed database yet: its trials reach global routing, where setup missed by 10 to 12 ps on load-tag paths until useful skew after repair closed it in a probe (``runs/g900_trials.rst``), so it is not signed off and has no views.
 What follows is what the grade keeps and changes by its construction.
 
 What is the same as the 850 MHz part:

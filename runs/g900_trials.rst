@@ -134,9 +134,63 @@ The skew in g900_skew_scan is useful skew on purpose. The project's own limits f
 parasitics of the final database. The placement estimate reads the tree slower than extraction
 (the 850 MHz part read 271.7 ps at SS extracted), so these figures are not judged against them.
 
-What follows
-------------
+Trials g900_grt_skew and g900_late_skew
+---------------------------------------
 
-The load-tag miss of about 10 ps is the one left at the gate. The next trial (g900_grt_skew,
-commit 4f0920f) runs the useful skew script again on the routed estimate, ahead of repair after
-global routing, from the clock stage of g900_skew_scan.
+Both start from the clock stage of g900_skew_scan and change only the repair after global routing.
+
+- g900_grt_skew (commit 4f0920f) runs the useful skew script again on the routed estimate ahead of
+  repair. It took 320 more registers (16.7 ps on average), which cut the failing endpoints before
+  repair from 120 to 84, but repair ended on the same ready bit and the gate read -11.7 ps
+  (8 endpoints, all with a failing load-tag path). The script's count "with scan-input hold to
+  repair" (676) includes registers that it then kept off for the latency range (606).
+- g900_late_skew (commit 166a8a4) adds a third pass after repair that takes only the registers
+  still failing, then repairs hold again. Of 7 failing registers it kept 2 off for their launch
+  paths, since the pass ahead of repair had already spent their launch slack, and the gate read
+  -12.1 ps (5 endpoints, TNS -15.1 ps).
+
+A probe (``runs/probes/g900_late_skew.tcl``, run by the flow's ``make run RUN_SCRIPT=...`` with
+the grade's settings, ``WORK_HOME`` of g900_skew_scan and 4 threads) ran only the pass after repair
+on the repaired database of g900_skew_scan. It runs ``detailed_placement`` first: without it,
+``insert_buffer`` on a single load crashed in the legalizer (``dpl::Opendp::pointOffMacro``)::
+
+    probe: repaired database: 8 setup endpoints fail, 0 hold endpoints fail
+    Useful skew: 8 registers below 0 ps of setup slack; 0 kept for their launch paths, 0 for hold,
+      0 for the latency range; 8 taken, 2 of them with scan-input hold to repair
+    Useful skew: 8 registers behind 7 buffers, 12.7 ps added at the slow corner on average
+    probe: late useful skew: 0 setup endpoints fail, 0 hold endpoints fail
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+    probe: late hold: 0 setup endpoints fail, 0 hold endpoints fail
+
+The gate's session on the probe's database read WNS +0.7 ps, TNS 0, no failing endpoint in any
+group, 17.82% SLVT, with no overflow. The pass ahead of repair was therefore dropped (commit
+e944c5c), and the grade's repair after global routing is now the flow of g900_skew_scan with the
+pass after repair. Trial g900_skew_after (commit e944c5c) runs that flow from the clock stage of
+g900_skew_scan; its result is in the table of runs if it finished before this record was
+committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - g900_grt_skew
+     - g900_late_skew
+     - probe on g900_skew_scan
+   * - Gate: WNS / TNS / failing endpoints
+     - -11.7 ps / -58.2 ps / 8
+     - -12.1 ps / -15.1 ps / 5
+     - +0.7 ps / 0 / 0
+   * - Repair after global routing: time
+     - 1,767 s
+     - 1,994 s, and 2,578 s for the whole script
+     - (repair of g900_skew_scan, 1,587 s)
+   * - SLVT share
+     - 17.63%
+     - 17.64%
+     - 17.82%
+
+What remains to be shown is that the same flow, run whole, passes the gate, and then routing,
+closure and sign-off. Useful skew after repair moves the clocks of a few ready bits later by about
+13 ps. Whether they stay within the clocks check's window of 5% of the period around the mean
+for registers on port paths, and within the own clock limits, is judged only on the final
+database.

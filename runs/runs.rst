@@ -343,3 +343,28 @@ grade's trials give slack on the fitted global-route estimate as the routing gat
      - 0
      - \-
      - 7,838
+   * - g900_grt_skew (900 MHz grade)
+     - global routing; stopped at the routing gate (``runs/g900_trials.rst``)
+     - -11.7 (fitted estimate)
+     - -58.2
+     - +5.01 (estimate)
+     - 0
+     - \-
+     - \-
+   * - g900_late_skew (900 MHz grade)
+     - global routing; stopped at the routing gate (``runs/g900_trials.rst``)
+     - -12.1 (fitted estimate)
+     - -15.1
+     - +5.01 (estimate)
+     - 0
+     - \-
+     - \-
+   * - g900_late_skew_probe (900 MHz grade, probe)
+     - useful skew after repair on the global-route database of g900_skew_scan; passes the
+       routing gate's timing (``runs/g900_trials.rst``)
+     - +0.7 (fitted estimate)
+     - 0
+     - +5.01 (estimate)
+     - 0 (usage as g900_skew_scan)
+     - \-
+     - \-

@@ -13,7 +13,7 @@ The picture shows the final database of run route_mesh, after the closure stage:
 
 The block is described in the Lugger-IQ specification, its ports and registers in the Lugger-IQ interface specification, and the findings of the plan's review in the Lugger-IQ design review, all in `doc/`.
 
-A 900 MHz speed grade, `lugger_iq_900`, is being built from the same RTL at 1,111 ps, pin for pin interchangeable with the 850 MHz part, with its own flow settings in `flow/g900/` and its own limits in `signoff/lugger_iq_900.limits.toml`. It is **not signed off**: its trials reach global routing and miss setup there by about 10 ps on load-tag paths (see its status below).
+A 900 MHz speed grade, `lugger_iq_900`, is being built from the same RTL at 1,111 ps, pin for pin interchangeable with the 850 MHz part, with its own flow settings in `flow/g900/` and its own limits in `signoff/lugger_iq_900.limits.toml`. It is **not signed off**: its trials reach global routing, where they missed the routing gate by 10 to 12 ps on load-tag paths, and the fix that passed the gate in a probe has not yet been run through the whole flow (see its status below).
 
 ## Targets
 
@@ -25,7 +25,7 @@ Each figure is the same as in runs route_mesh and prod_eco_rerun, on whose datab
 
 | Target (specification) | Limit | Base revision | Production revision | 900 MHz grade: limit, best figure so far |
 |---|---|---|---|---|
-| Period, setup at SS | 1,176 ps, WNS 0 | WNS +6.51 ps, TNS 0 (`signoff`) | WNS +5.31 ps, TNS 0 (`signoff`) | 1,111 ps, WNS 0: -10.3 ps on the fitted global-route estimate (trial g900_skew_scan, commit f119048), not routed |
+| Period, setup at SS | 1,176 ps, WNS 0 | WNS +6.51 ps, TNS 0 (`signoff`) | WNS +5.31 ps, TNS 0 (`signoff`) | 1,111 ps, WNS 0: -10.3 ps on the fitted global-route estimate (trial g900_skew_scan, commit f119048), +0.7 ps with useful skew after repair in a probe on that database (commit e944c5c); not routed |
 | Hold, every mode and corner | slack 0 at 5 ps (base) and 10 ps (production) uncertainty | +8.47 ps at FF, +17.3 ps at SS (`signoff`) | +1.53 ps at FF, +12.7 ps at SS, with 10 ps (`signoff`) | slack 0 at 10 ps: +5.0 ps repaired at global routing on the estimate; no extracted figure |
 | Hold margin (DR-5) | 5 ps beyond the 5 ps uncertainty at SS and FF, both modes | no endpoint fails at 10 ps at SS or FF in either mode | no endpoint fails at 10 ps at SS or FF in either mode, no net over 180 ps | the production rules themselves: the grade is repaired 5 ps beyond 10 ps |
 | Port budgets (765, 530, 590 and 470 ps) | no easier than specified | sdc and clocks checks pass (`signoff`) | sdc and clocks checks pass (`signoff`) | 723, 501, 558 and 445 ps: the early sign-off's sdc check passes on the grade's netlist (CI) |
@@ -113,12 +113,12 @@ Done:
 - Release 1.0 judged at the grade's limits (run g900_baseline): setup -58.5 ps at SS, of which 50 ps is clock skew inside the register groups, 630 pins over 180 ps at SS, and static drop 2.36% on VDD and 2.48% on VSS at 1.28 mW a macro, at cells beside the bank 0 macros (`doc/g900_drop_map_1_0.png`).
 - Layer RC fitted layer by layer to release 1.0's extraction (run g900_rc_fit). The fitted estimate is still up to 16.3 ps optimistic at the 99th percentile of near-critical endpoints, so repair after global routing takes 17 ps of setup margin.
 - The grade's grid draws the final M8 and M9 mesh at the floorplan, with the 850 MHz part's supply pins exactly, and adds M5 straps beside the macro columns and in the east band, where the drop map puts the worst drops.
-- Useful skew after the tree that no longer skips a register for its scan input's hold, and again on the routed estimate ahead of repair.
+- Useful skew after the tree that no longer skips a register for its scan input's hold, and again after repair at global routing for the registers still failing. On the repaired database of the best trial, that second pass took 8 registers 12.7 ps later and the gate's timing read +0.7 ps with no failing endpoint (probe of run g900_late_skew_probe).
 - The routing gate (`scripts/route_gate.py`), the pin check against release 1.0 (`scripts/check_pins.py` and its committed table), the chain map of the shift check, and CI for the grade's lock and constraints.
 
 Open:
 
-- Setup at the routing gate. The trials miss by 10.7 and 10.3 ps on the fitted global-route estimate, every failing endpoint on a load-tag path into a ready bit or wakeup count (`runs/g900_trials.rst`). The issue loop between ready bits, the result paths and the operand buses pass. This stands in `signoff/pending`.
+- Setup at the routing gate. Four trials missed it by 10.3 to 12.1 ps on the fitted global-route estimate, every failing endpoint with a load-tag path into a ready bit or wakeup count (`runs/g900_trials.rst`). The issue loop between ready bits, the result paths and the operand buses pass. The flow as committed (useful skew after repair only) passed the gate's timing only as a probe on an earlier trial's database; trial g900_skew_after runs it as a stage. This stands in `signoff/pending`.
 - No routed database, so no extracted timing, power, IR drop, clock figures, views, own checks or whole sign-off run of the grade, and no attempt in the sense of the routing gate yet.
 - The clock stage's setup repair takes 35 to 51 minutes and repair after global routing 26 to 45 minutes, which with about 3.5 hours of detailed routing and closure puts `make signoff-900` from an empty build folder above six hours here.
 
@@ -127,6 +127,8 @@ Weaknesses seen and not yet removed:
 - The fitted layer values make up for the global router's own layer choice. M2 is halved, because the estimate puts twice as much wire on M2 as the detailed router does, so the fit holds only with this flow's layer adjustments, and it was made on release 1.0's databases.
 - The path report of the global-route stage (`flow/g900/report_paths.tcl`) reads the constraints before the parasitics, so its port budgets count from another reference register than sign-off's. It read +2.2 ps where the gate's session reads -10.3 ps. The gate uses the latter.
 - The useful skew script's count of registers "with scan-input hold to repair" includes registers that it then keeps off for the latency range.
+- Inserting a skew buffer before a single load crashed the legalizer in a session that had not run `detailed_placement` (probe of run g900_late_skew_probe). In the flow the pass follows a legalization.
+- The probe session that passed the gate is not the flow's own stage: the stage must still show it.
 - Utilization at global routing is 48.3%, near the top of the 47% +- 2 window, mostly from about 2,300 hold buffers.
 
 ## What you need
