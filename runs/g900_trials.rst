@@ -165,9 +165,10 @@ on the repaired database of g900_skew_scan. It runs ``detailed_placement`` first
 The gate's session on the probe's database read WNS +0.7 ps, TNS 0, no failing endpoint in any
 group, 17.82% SLVT, with no overflow. The pass ahead of repair was therefore dropped (commit
 e944c5c), and the grade's repair after global routing is now the flow of g900_skew_scan with the
-pass after repair. Trial g900_skew_after (commit e944c5c) runs that flow from the clock stage of
-g900_skew_scan; its result is in the table of runs if it finished before this record was
-committed.
+pass after repair. Trial g900_skew_after (commit e944c5c) ran that flow from the clock stage of
+g900_skew_scan. Its log showed the late pass taking 7 registers and keeping one for its launch
+paths, and the repair session ending with one failing setup endpoint; its build folder was not
+kept on the next machine, so its gate figure is not recorded. Run g900_clean below repeats it.
 
 .. list-table::
    :header-rows: 1
@@ -194,3 +195,67 @@ closure and sign-off. Useful skew after repair moves the clocks of a few ready b
 13 ps. Whether they stay within the clocks check's window of 5% of the period around the mean
 for registers on port paths, and within the own clock limits, is judged only on the final
 database.
+
+
+Runs g900_clean and g900_sdc_order, and the launch check of the late pass
+--------------------------------------------------------------------------
+
+The build cache of the earlier trials was not on the next machine, so run g900_clean built the
+grade from an empty build folder with the committed flow of commit 6720cff (``make g900-grt``,
+8 threads): synthesis 3 min 7 s, global placement 4 min 22 s, the clock stage 15 min 25 s (its
+setup repair 798 s, against 2,071 s for the same step of g900_skew_scan on the earlier machine),
+global routing with repair 16 min 57 s. The clock stage ended at the same figures as
+g900_skew_scan's (setup -5.89 ps and hold +2.66 ps on the placement estimate, 1,292 registers
+behind 227 skew buffers, 2,223 hold buffers), so the stages up to the tree repeat across
+machines at a pinned thread count.
+
+The gate failed::
+
+    route gate: overflow 0, usage 35.56%
+    route gate: setup WNS -8.6 ps, TNS -8.6 ps on the fitted global-route estimate
+    route gate: FAIL setup WNS -8.6 ps below +0.0 ps, so detailed routing does not start
+
+One endpoint failed, a load-tag path (``ldt_tag[9]`` into ``g_port[0].u_port.left_ready[6]``).
+The repair session's own report read one failing endpoint at -10.17 ps after the late pass,
+which had taken 7 of 8 failing registers and kept one for its launch paths::
+
+    Useful skew: 8 registers below 0 ps of setup slack; 1 kept for their launch paths, 0 for hold,
+      0 for the latency range; 7 taken, 1 of them with scan-input hold to repair
+    Useful skew: 7 registers behind 6 buffers, 12.9 ps added at the slow corner on average
+
+Run g900_sdc_order took g900_clean's clock-stage database and changed only the order in the
+repair session: the layer fit is estimated before the constraints are read, so that the SDC picks
+its reference register (the one nearest the mean clock arrival) on the fitted estimate, as the
+gate's session and sign-off do. Its gate read the same -8.6 ps on the same endpoint. It also
+printed the reference registers: ``u_regfile.delay_value[0][414]`` in the repair session, which
+loads the slow and fast corners and takes the register nearest the mean at both, and
+``g_port[1].u_port.left_ready[0]`` in the gate's session at SS alone. The repair session read
+-9.90 ps where the gate read -8.6 ps, so its budgets were the stricter of the two there. The
+order is kept, since it follows sign-off's, and the reference registers are printed in both
+sessions.
+
+Probe g900_kept_register (``runs/probes/g900_kept_register.tcl``) listed the registers within
+5 ps of failing on g900_clean's database. The failing one was kept by the launch check::
+
+    probe: register  capture(D)  launch(QN)  hold(D)  hold(SI)  clock arrival
+    probe: g_port[0].u_port.left_ready[6]$_DFF_P_ -9.9 41.5 81.2 17.2 310.4
+
+The check keeps a register unless its launch slack is at least its capture slack plus twice the
+planned buffer delay, so that the launch paths stay better than the capture path after the skew.
+The plan is 26 ps, the clock stage's figure for a buffer on about six registers (27.8 ps
+measured there). After repair a buffer takes one or two registers, and added 12.7, 12.9 and
+12.9 ps at the slow corner in the three runs that measured it. With 26 ps the register needed
+41.9 ps of launch slack and had 41.5. The pass after repair now plans 15 ps
+(``LQ_LATE_SKEW_DELAY_SLOW`` in ``flow/g900/route.mk``; the clock stage keeps 26 ps).
+
+Probe g900_late15 ran the late pass again with 15 ps on g900_sdc_order's database in a session of
+its own (``runs/probes/g900_late_skew.tcl``)::
+
+    probe: repaired database: 2 setup endpoints fail, 0 hold endpoints fail
+    Useful skew: 2 registers below 0 ps of setup slack; 0 kept for their launch paths, 0 for hold,
+      0 for the latency range; 2 taken, 1 of them with scan-input hold to repair
+    Useful skew: 2 registers behind 2 buffers, 12.3 ps added at the slow corner on average
+    probe: late hold: 0 setup endpoints fail, 0 hold endpoints fail
+
+The gate's session on the probe's database read WNS +2.1 ps, TNS 0, no failing endpoint, 17.79%
+SLVT. Run g900_late15 runs the flow with both changes from the clock stage on.

@@ -368,3 +368,39 @@ grade's trials give slack on the fitted global-route estimate as the routing gat
      - 0 (usage as g900_skew_scan)
      - \-
      - \-
+   * - g900_skew_after (900 MHz grade)
+     - the flow of commit e944c5c from g900_skew_scan's clock stage; one setup endpoint failed in
+       the repair session; build folder not kept, gate not recorded (``runs/g900_trials.rst``)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - g900_clean (900 MHz grade)
+     - commit 6720cff from an empty build folder to global routing; stopped at the routing gate
+       (``runs/g900_trials.rst``)
+     - -8.6 (fitted estimate)
+     - -8.6
+     - +5.01 (estimate)
+     - 0 (usage 35.56%)
+     - \-
+     - \-
+   * - g900_sdc_order (900 MHz grade)
+     - g900_clean's clock stage, constraints read on the fitted estimate in the repair session;
+       stopped at the routing gate (``runs/g900_trials.rst``)
+     - -8.6 (fitted estimate)
+     - -8.6
+     - +5.01 (estimate)
+     - 0 (usage 35.56%)
+     - \-
+     - \-
+   * - g900_late15 (900 MHz grade, probe)
+     - useful skew after repair planned at 15 ps a buffer, on g900_sdc_order's database; passes the
+       routing gate's timing (``runs/g900_trials.rst``)
+     - +2.1 (fitted estimate)
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-

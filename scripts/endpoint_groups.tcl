@@ -53,6 +53,9 @@ if {[info exists ::env(LQ_SPEF)] && $::env(LQ_SPEF) ne ""} {
 }
 {*}$annotate
 read_sdc $::env(LQ_SDC)
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    puts "reference register of the port budgets: $key"
+}
 set_propagated_clock [all_clocks]
 {*}$annotate
 puts "endpoint groups: [file tail $::env(LQ_ODB)], parasitics from $parasitics"

@@ -7,7 +7,7 @@
 # follow the global-route estimate, and setup is repaired with LQ_GRT_SETUP_MARGIN, which covers
 # the part of the extraction's error that the layer fit leaves (LQ_RC_FIT).
 
-foreach name {LQ_SDC_FILE LQ_RC_FIT LQ_GRT_SETUP_MARGIN HOLD_SLACK_MARGIN} {
+foreach name {LQ_SDC_FILE LQ_RC_FIT LQ_GRT_SETUP_MARGIN HOLD_SLACK_MARGIN LQ_LATE_SKEW_DELAY_SLOW} {
     if { ![info exists ::env($name)] || $::env($name) eq "" } {
         error "grt repair: set $name"
     }
@@ -29,9 +29,17 @@ proc lq_grt_legalize { step } {
 }
 
 # Fitted layer parasitics and the constraints, read again
+# The SDC takes its reference register, the one nearest the mean clock arrival, from the
+# parasitics present when it is read. They are estimated on the fitted layers first, as the
+# routing gate (scripts/endpoint_groups.tcl) and sign-off read the constraints after their
+# parasitics; read on the stock layers' estimate, the reference could differ from the gate's.
 source $::env(LQ_RC_FIT)
+estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $::env(LQ_SDC_FILE)
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    puts "reference register of the port budgets: $key"
+}
 set_propagated_clock [all_clocks]
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
     set_dont_use $::env(DONT_USE_CELLS)
@@ -54,10 +62,16 @@ lq_grt_legalize timing
 # paths had more slack than they missed by (run g900_skew_scan). Only failing registers are
 # taken, and hold is repaired again for the scan inputs behind the new buffers. A pass ahead of
 # repair, on the routed estimate, left the miss as it was (run g900_grt_skew).
+# A buffer here takes one or two registers and added 12.7 to 12.9 ps at the slow corner (the
+# probe on g900_skew_scan and trial g900_clean), so the launch check plans 15 ps for it. With the
+# tree's 26 ps, the last failing register (capture -9.9 ps, launch +41.5 ps) was kept for its
+# launch paths by 0.6 ps (probe g900_kept_register).
 estimate_parasitics -global_routing
 set lq_skew_threshold_before $::env(LQ_SKEW_THRESHOLD)
 set ::env(LQ_SKEW_THRESHOLD) 0
+set ::env(LQ_SKEW_DELAY_SLOW) $::env(LQ_LATE_SKEW_DELAY_SLOW)
 source $::env(LQ_GRADE_DIR)/useful_skew.tcl
+unset ::env(LQ_SKEW_DELAY_SLOW)
 set ::env(LQ_SKEW_THRESHOLD) $lq_skew_threshold_before
 lq_grt_legalize late_skew
 estimate_parasitics -global_routing

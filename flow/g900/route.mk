@@ -8,5 +8,9 @@ export POST_GLOBAL_ROUTE_TCL = $(LQ_GRADE_DIR)/grt_repair.tcl
 export LQ_RC_FIT = $(LQ_GRADE_DIR)/rc_fit.tcl
 export LQ_GRT_SETUP_MARGIN = 17
 
+# Useful skew after repair plans 15 ps for a skew buffer on one or two registers, where 12.7 to
+# 12.9 ps was measured at the slow corner (flow/g900/grt_repair.tcl)
+export LQ_LATE_SKEW_DELAY_SLOW = 15
+
 # Closure on the routed database
 export LQ_CLOSE_SETUP_MARGIN = 5

@@ -18,8 +18,10 @@
 set lq_skew_threshold $::env(LQ_SKEW_THRESHOLD)
 set lq_skew_cell [expr { [info exists ::env(LQ_SKEW_CELL)] ? $::env(LQ_SKEW_CELL) : "BUFx2_ASAP7_75t_SL" }]
 # Delay of the skew buffer on a few clock pins, as planned for the slacks; the measured delay is
-# printed afterwards. The hold check counts the fast corner's part of it.
-set lq_skew_delay_slow 26.0
+# printed afterwards. The hold check counts the fast corner's part of it. After the tree a buffer
+# takes about six registers (27.8 ps measured at the slow corner, run g900_skew_scan). A caller
+# that moves only one or two registers a buffer sets LQ_SKEW_DELAY_SLOW to what that load gives.
+set lq_skew_delay_slow [expr { [info exists ::env(LQ_SKEW_DELAY_SLOW)] ? $::env(LQ_SKEW_DELAY_SLOW) : 26.0 }]
 set lq_skew_delay_fast 15.0
 set lq_skew_hold_margin $::env(HOLD_SLACK_MARGIN)
 set lq_skew_max_loads 8
