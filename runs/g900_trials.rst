@@ -259,3 +259,37 @@ its own (``runs/probes/g900_late_skew.tcl``)::
 
 The gate's session on the probe's database read WNS +2.1 ps, TNS 0, no failing endpoint, 17.79%
 SLVT. Run g900_late15 runs the flow with both changes from the clock stage on.
+
+Run g900_route1: the first attempt
+----------------------------------
+
+Run g900_route1 ran ``make g900-grt`` at commit 26b18af in g900_clean's build folder, which had
+begun empty: synthesis, floorplan and placement hash the same at both commits and were kept, and
+the clock stage and global routing ran again, since ``flow/g900/useful_skew.tcl`` changed. The
+clock stage's database came out byte for byte the same as g900_clean's (its sha1 begins
+4a3bbcd01c43b6646001 in both logs), as the clock stage's delay plan stayed at 26 ps. The repair
+after global routing took 975 s (setup repair 811 s); the late pass took all 8 failing registers::
+
+    reference register of the port budgets: clk,u_regfile.delay_value[0][414]$_DFF_P_/CLK
+    grt repair: routed estimate: 114 setup endpoints fail, 20 hold endpoints fail, 0 pins over their transition limit
+    Useful skew: 8 registers below 0 ps of setup slack; 0 kept for their launch paths, 0 for hold,
+      0 for the latency range; 8 taken, 2 of them with scan-input hold to repair
+    Useful skew: 8 registers behind 7 buffers, 12.7 ps added at the slow corner on average
+    grt repair: repaired: 0 setup endpoints fail, 0 hold endpoints fail, 0 pins over their transition limit
+
+The gate passed, and detailed routing started (``make signoff-900 SIGNOFF_FLAGS=--record`` in
+the same build folder)::
+
+    reference register of the port budgets: clk,u_regfile.g_bank[1].pending_data[4]$_DFF_P_/CLK
+    endpoint groups: 9924 of 55792 standard cells are SLVT, 17.79%
+    route gate: overflow 0, usage 35.56%
+    route gate: setup WNS +1.6 ps, TNS 0.0 ps on the fitted global-route estimate
+    route gate: PASS
+
+The repair session read +1.05 ps setup and +5.01 ps hold on the estimate, with 118 hold buffers
+added at this stage. ``doc/g900_congestion.png`` (``make g900-congestion``) is the placer's RUDY
+estimate on this run's global-route database. The macros read saturated because the estimate
+counts their own obstructions; among the cells, the densest band runs north to south through the
+west part of the queue, about a quarter of the core's width in from the west edge, and a narrow
+band east of the macro columns carries the execution-pipe buses. Global routing reported no
+overflow.

@@ -404,3 +404,12 @@ grade's trials give slack on the fitted global-route estimate as the routing gat
      - \-
      - \-
      - \-
+   * - g900_route1 (900 MHz grade, first attempt)
+     - commit 26b18af, clock stage and global routing again in g900_clean's build folder; passed
+       the routing gate (``runs/g900_trials.rst``)
+     - +1.6 (fitted estimate)
+     - 0
+     - +5.01 (estimate)
+     - 0 (usage 35.56%)
+     - \-
+     - \-
