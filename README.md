@@ -25,13 +25,13 @@ Each figure is the same as in runs route_mesh and prod_eco_rerun, on whose datab
 
 | Target (specification) | Limit | Base revision | Production revision | 900 MHz grade: limit, best figure so far |
 |---|---|---|---|---|
-| Period, setup at SS | 1,176 ps, WNS 0 | WNS +6.51 ps, TNS 0 (`signoff`) | WNS +5.31 ps, TNS 0 (`signoff`) | 1,111 ps, WNS 0: -10.3 ps on the fitted global-route estimate (trial g900_skew_scan, commit f119048), +0.7 ps with useful skew after repair in a probe on that database (commit e944c5c); not routed |
+| Period, setup at SS | 1,176 ps, WNS 0 | WNS +6.51 ps, TNS 0 (`signoff`) | WNS +5.31 ps, TNS 0 (`signoff`) | 1,111 ps, WNS 0: +1.6 ps on the fitted global-route estimate (run g900_route1, commit 26b18af), no extracted figure yet |
 | Hold, every mode and corner | slack 0 at 5 ps (base) and 10 ps (production) uncertainty | +8.47 ps at FF, +17.3 ps at SS (`signoff`) | +1.53 ps at FF, +12.7 ps at SS, with 10 ps (`signoff`) | slack 0 at 10 ps: +5.0 ps repaired at global routing on the estimate; no extracted figure |
 | Hold margin (DR-5) | 5 ps beyond the 5 ps uncertainty at SS and FF, both modes | no endpoint fails at 10 ps at SS or FF in either mode | no endpoint fails at 10 ps at SS or FF in either mode, no net over 180 ps | the production rules themselves: the grade is repaired 5 ps beyond 10 ps |
 | Port budgets (765, 530, 590 and 470 ps) | no easier than specified | sdc and clocks checks pass (`signoff`) | sdc and clocks checks pass (`signoff`) | 723, 501, 558 and 445 ps: the early sign-off's sdc check passes on the grade's netlist (CI) |
 | Data transition | 250 ps base, 180 ps production | electrical check passes (`signoff`); 93 nets over 180 ps at SS, 2 at FF | worst 175.5 ps at SS, electrical check passes at 180 ps (`signoff`) | 180 ps: none over at global routing (repair session) |
 | Clock transition | 120 ps | electrical and clocks checks pass (`signoff`) | electrical and clocks checks pass (`signoff`), clock tree unchanged | 120 ps: not judged yet |
-| SLVT share of cells | 35% at most | 17.15% | 17.14% | 35%: 17.81% at global routing |
+| SLVT share of cells | 35% at most | 17.15% | 17.14% | 35%: 17.79% at global routing (run g900_route1) |
 | Utilization | 47% (held within 2 points) | 46.84% final | 47.00% | 47% +- 2: 48.31% at global routing |
 | Die area (locked) | 21,400 to 21,600 um<sup>2</sup> | 21,573.7 um<sup>2</sup> (117.504 x 183.6 um) | the same | the same outline, by the same floorplan script |
 | Static IR drop per rail | 2.5% | 2.23% VDD, 2.34% VSS (`signoff`) | 2.23% VDD, 2.34% VSS (`signoff`) | 2.5% at 1.28 mW a macro: not judged yet; release 1.0 reads 2.36% and 2.48% at these figures (run g900_baseline) |
@@ -105,7 +105,7 @@ Weaknesses seen and not yet removed:
 
 ### 900 MHz grade
 
-The grade is **not signed off**. It is built by `make g900-synth` through `make g900-final` into `build/g900/`, and `make signoff-900` adds its views, the whole `signoff run signoff/lugger_iq_900.toml` and its own checks, with one verdict line. None of these has run past global routing yet.
+The grade is **not signed off**. It is built by `make g900-synth` through `make g900-final` into `build/g900/`, and `make signoff-900` adds its views, the whole `signoff run signoff/lugger_iq_900.toml` and its own checks, with one verdict line. Run g900_route1 (commit 26b18af, built from an empty build folder) is the first attempt that passed the routing gate: setup +1.6 ps on the fitted global-route estimate, no overflow. Its detailed routing and the steps after it are recorded in `runs/g900_trials.rst` as far as they ran.
 
 Done:
 
@@ -113,22 +113,21 @@ Done:
 - Release 1.0 judged at the grade's limits (run g900_baseline): setup -58.5 ps at SS, of which 50 ps is clock skew inside the register groups, 630 pins over 180 ps at SS, and static drop 2.36% on VDD and 2.48% on VSS at 1.28 mW a macro, at cells beside the bank 0 macros (`doc/g900_drop_map_1_0.png`).
 - Layer RC fitted layer by layer to release 1.0's extraction (run g900_rc_fit). The fitted estimate is still up to 16.3 ps optimistic at the 99th percentile of near-critical endpoints, so repair after global routing takes 17 ps of setup margin.
 - The grade's grid draws the final M8 and M9 mesh at the floorplan, with the 850 MHz part's supply pins exactly, and adds M5 straps beside the macro columns and in the east band, where the drop map puts the worst drops.
-- Useful skew after the tree that no longer skips a register for its scan input's hold, and again after repair at global routing for the registers still failing. On the repaired database of the best trial, that second pass took 8 registers 12.7 ps later and the gate's timing read +0.7 ps with no failing endpoint (probe of run g900_late_skew_probe).
+- Useful skew after the tree that no longer skips a register for its scan input's hold, and again after repair at global routing for the registers still failing, planned at the 15 ps that a skew buffer on one or two registers gives there. In run g900_route1 that second pass took all 8 failing registers 12.7 ps later, and the gate read +1.6 ps with no failing endpoint in any group.
 - The routing gate (`scripts/route_gate.py`), the pin check against release 1.0 (`scripts/check_pins.py` and its committed table), the chain map of the shift check, and CI for the grade's lock and constraints.
 
 Open:
 
-- Setup at the routing gate. Four trials missed it by 10.3 to 12.1 ps on the fitted global-route estimate, every failing endpoint with a load-tag path into a ready bit or wakeup count (`runs/g900_trials.rst`). The issue loop between ready bits, the result paths and the operand buses pass. The flow as committed (useful skew after repair only) passed the gate's timing only as a probe on an earlier trial's database; trial g900_skew_after runs it as a stage. This stands in `signoff/pending`.
-- No routed database, so no extracted timing, power, IR drop, clock figures, views, own checks or whole sign-off run of the grade, and no attempt in the sense of the routing gate yet.
-- The clock stage's setup repair takes 35 to 51 minutes and repair after global routing 26 to 45 minutes, which with about 3.5 hours of detailed routing and closure puts `make signoff-900` from an empty build folder above six hours here.
+- Setup after routing. Six trials missed the routing gate by 8.6 to 12.1 ps on the fitted estimate, every failing endpoint with a load-tag path into a ready bit or wakeup count, before run g900_route1 passed it at +1.6 ps (`runs/g900_trials.rst`). The margin left there is small against the fit's remaining error, so the extracted figure decides. This stands in `signoff/pending` until a whole sign-off run passes.
+- Extracted timing, power, IR drop, clock figures, views, own checks and the whole sign-off run of the grade, which follow detailed routing of run g900_route1.
+- Run time. On the earlier machine the clock stage's setup repair took 35 to 51 minutes and repair after global routing 26 to 45 minutes. On the present one (run g900_route1) they took 15 and 14 minutes, and the grade reached the routing gate from an empty build folder in about 45 minutes of stage time.
 
 Weaknesses seen and not yet removed:
 
 - The fitted layer values make up for the global router's own layer choice. M2 is halved, because the estimate puts twice as much wire on M2 as the detailed router does, so the fit holds only with this flow's layer adjustments, and it was made on release 1.0's databases.
-- The path report of the global-route stage (`flow/g900/report_paths.tcl`) reads the constraints before the parasitics, so its port budgets count from another reference register than sign-off's. It read +2.2 ps where the gate's session reads -10.3 ps. The gate uses the latter.
+- The path report of the global-route stage (`flow/g900/report_paths.tcl`) reads the constraints before the parasitics, so its port budgets count from another reference register than sign-off's. It read +2.2 ps where the gate's session reads -10.3 ps (run g900_skew_scan), and +13.5 ps against +1.6 ps in run g900_route1. The gate uses the latter.
 - The useful skew script's count of registers "with scan-input hold to repair" includes registers that it then keeps off for the latency range.
 - Inserting a skew buffer before a single load crashed the legalizer in a session that had not run `detailed_placement` (probe of run g900_late_skew_probe). In the flow the pass follows a legalization.
-- The probe session that passed the gate is not the flow's own stage: the stage must still show it.
 - Utilization at global routing is 48.3%, near the top of the 47% +- 2 window, mostly from about 2,300 hold buffers.
 
 ## What you need
@@ -148,7 +147,7 @@ make ci
 
 It runs the reference model's tests, the tests of the pin check and the routing gate, the lock and design checks of the production and 900 MHz configurations, and `signoff run signoff/lugger_iq.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement at full size and beside the 900 MHz grade's synthesis, on whose netlist `signoff run signoff/lugger_iq_900.toml --early` then holds the grade's constraints to its limits (2 min 40 s here). Then three checks of the placed database run side by side: the placement and constraint checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early`, and the floorplan and scan check.
 On the global placement of run clean_full these three took 78 s, 100 s and 10 s one after the other, and 132 s side by side beside the flow's placement.
-A clean run of `.ci/run` with an empty HOME on a clone of commit 0be2f5e took 36.7 minutes while the main flow's global-route repair and then its detailed routing on 14 threads shared the 15 cores. Synthesis and global placement took most of it. Earlier clean runs, with the RTL sign-off after the flow, took 31 to 42 minutes on shared cores. CI of the landing of commit da43648 took 1,194 s, under the 20 minutes that CI aims at, and the two landings before it took 1,552 s and 1,454 s with the same steps. A clean run of `.ci/run` with an empty environment on a clone of commit 44e8097 passed in 1,391 s here, with the cores to itself. With the grade's steps, a clean run on a clone of commit f5a1412 passed in 1,279 s (21 min 19 s) while three of the grade's flow runs shared the cores.
+A clean run of `.ci/run` with an empty HOME on a clone of commit 0be2f5e took 36.7 minutes while the main flow's global-route repair and then its detailed routing on 14 threads shared the 15 cores. Synthesis and global placement took most of it. Earlier clean runs, with the RTL sign-off after the flow, took 31 to 42 minutes on shared cores. CI of the landing of commit da43648 took 1,194 s, under the 20 minutes that CI aims at, and the two landings before it took 1,552 s and 1,454 s with the same steps. A clean run of `.ci/run` with an empty environment on a clone of commit 44e8097 passed in 1,391 s here, with the cores to itself. With the grade's steps, a clean run on a clone of commit f5a1412 passed in 1,279 s (21 min 19 s) while three of the grade's flow runs shared the cores. On the present machine a clean run on a clone of commit 6720cff, which has the same CI steps, passed in 586 s beside one of the grade's flow runs on 8 threads.
 
 ## Building
 
