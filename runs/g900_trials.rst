@@ -293,3 +293,32 @@ counts their own obstructions; among the cells, the densest band runs north to s
 west part of the queue, about a quarter of the core's width in from the west edge, and a narrow
 band east of the macro columns carries the execution-pipe buses. Global routing reported no
 overflow.
+
+Detailed routing took 43 min on 14 threads (peak 28.4 GB) and ended with no violation after
+eight iterations (22,392, 4,120, 3,421, 95, 11, 6, 6, 0), with 550,495 um of wire and 716,694
+vias. Extracted in a session of its own, the routed database read setup -0.46 ps at one endpoint
+and hold -8.66 ps at seven, with both corners loaded::
+
+    extract: routed: 1 setup endpoints fail, 7 hold endpoints fail, 0 pins over their transition limit, 0 over capacitance
+
+The closure stage's first run repaired both (61 cells added and 1 resized, setup repaired with
+5 ps of margin and hold with 5 ps beyond the 10 ps uncertainty), and its routing of the changed
+nets went from 382 violations to 247 and then stopped in the second iteration::
+
+    [ERROR DRT-1231] Pin g_port\[2\].u_port.entry_payload\[262\]$_DFF_P_/D does not have access point
+    Error: close.tcl, 211 DRT-1231
+
+This is the trap that 'signoff help closing' describes for an ECO's routing on a routed block: a
+pin without an access point on a net that the repair did not touch. The grade's closure script
+now catches it, removes the wires of that instance's signal nets, routes them globally and
+routes again, up to five times (``flow/g900/close.tcl``); the stage ran again from its start.
+The closure stage also reported ``removed the wires of 0 nets`` after adding 61 cells, so the
+nets that repair split keep no old wires and are routed from the incremental global route only;
+that count is not a sign that nothing was rerouted.
+
+On the second run of the closure stage the repair came out the same (61 cells added, 1 resized),
+routing stopped on the same pin in the same iteration, and the script removed the wires of the
+register's four signal nets (``_03286_``, ``g_port\[2\].u_port.write_payload\[262\]``,
+``net23485`` and ``_03293_``) and routed again. The second ``detailed_route`` of the session
+started over from the guides of every net: its first iteration read 14,083 violations at 90%,
+against 22,392 for the whole first routing, so it costs about as long as a whole routing.
