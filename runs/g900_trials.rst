@@ -322,3 +322,60 @@ register's four signal nets (``_03286_``, ``g_port\[2\].u_port.write_payload\[26
 ``net23485`` and ``_03293_``) and routed again. The second ``detailed_route`` of the session
 started over from the guides of every net: its first iteration read 14,083 violations at 90%,
 against 22,392 for the whole first routing, so it costs about as long as a whole routing.
+
+The second routing ended after 64 iterations with 247 violations left (243 metal spacing, each
+between a clock net and a VDD or VSS rail on M1 or M2, and 4 shorts on M2), which the router did
+not reduce after its eighth iteration. ``design_is_routed`` held, and the stage wrote its
+database. Its session of its own read, after closure::
+
+    worst slack max -3.66
+    worst slack min 4.07
+    extract: closed: 2 setup endpoints fail, 0 hold endpoints fail, 0 pins over their transition limit, 0 over capacitance
+
+``make signoff-900 SIGNOFF_FLAGS=--record`` then ran the final steps, the views, the whole
+``signoff run signoff/lugger_iq_900.toml --record`` and the own checks in the same build folder::
+
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/SS: -0.003967 ns (at least 0), ldt_tag[15] to g_port[0].u_port.left_ready[6]$_DFF_P_/D; 2 of 12658 endpoints miss, by 0.005339 ns in all
+    FAIL  grid         6 of 7 items passed
+            fail pins: 14 supply pins are on no net of their kind (global_connect ties cells that were added late): lq_skew_buf_027085/VDD, lq_skew_buf_027085/VSS, ...
+    ERROR ir           0 of 1 items passed
+            error run: the current of lq_skew_buf_027085, lq_skew_buf_127086, lq_skew_buf_227087 and 4 more cannot be counted, since their supply pins are on no supply net
+    SIGNOFF FAIL lugger_iq_900 (not signed off): 25 passed; failed: grid, ir; open: slack
+    figures: ... cell_area_um2=7843.5 wire_length_um=5.5061e+05 power_mw=76.086 period_ns=1.111 setup_slack_ns=-0.003967 hold_slack_ns=0.004071 ...
+    signoff: 900 MHz grade: not signed off, see build/g900/checks/failed
+
+The other 25 checks passed, routing, DRC (on the 46 windows that the command draws), LVS, clocks,
+electrical (180 ps on data and 120 ps on clock nets), corners and parasitics among them. The
+router's 247 violations are not among the command's findings. Of the own checks, the SS clock
+check failed and every other passed:
+
+- Clock at SS: insertion 299.4 ps against 300, register skew 75.5 ps against the grade's own
+  55.5 ps (``runs/excerpts/g900_route1_clock.txt``). At TT 226.0 and 54.4 ps and at FF 195.1 and
+  45.5 ps pass. Useful skew spreads the registers on purpose, and at SS it reaches from 224.0 ps
+  (entry payload registers of port 3) to 299.4 ps (entry payload registers of port 0). The
+  850 MHz part read 51.8 ps. This limit is the project's own, and the sign-off command's clocks
+  check passed.
+- Hold at 10 ps with no failing endpoint and no data net over 180 ps, at SS and FF in both modes.
+- Utilization 48.34%, SLVT 17.77%, hold buffers 2.23% of standard-cell area (2,402 cells).
+- Reset simulation of the RTL and of the netlist, the shift through all 16 chains (374 or 375
+  flops each, with the chain map written beside the views), and the pin check: 1,422 pins and
+  1,534 shapes match release 1.0.
+
+Diagnosis. The grid and drop failures come from the seven skew buffers that the pass after repair
+inserted at global routing: ``insert_buffer`` leaves supply pins unconnected, the clock stage's
+own pass is followed by ``global_connect`` but this one was not, and the closure stage marks clock
+buffers untouched before its own ``global_connect``, which then skips them. One of them,
+``lq_skew_buf_027085``, clocks the failing register itself. ``flow/g900/grt_repair.tcl`` now calls
+``global_connect`` after the pass. The setup miss is on the same load-tag path that the gate
+judged at +1.6 ps: an input delay of 558 ps counted from a reference register clocked at 278.7 ps,
+the tag through the input buffer and two repeaters, a ten-level match and ready update, and a
+capture register at 252.6 ps behind two skew buffers (``runs/excerpts/g900_route1_setup.txt``).
+The fit's remaining error at the 99th percentile is 16.3 ps, and the gate passed with 1.6 ps, so
+this miss lies within what the gate allowed. The worst hold path is in
+``runs/excerpts/g900_route1_hold.txt`` (+4.1 ps at FF, with 10 ps of uncertainty).
+
+This is the first of the three attempts that the grade allows. The second needs the supply fix
+above, which changes global routing, and a gate or repair margin that covers the fit's error on
+the load-tag paths; it was not started in this session, since routing and closure took about 2 hours
+here and the session's landing window did not hold another attempt.

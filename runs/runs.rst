@@ -406,10 +406,13 @@ grade's trials give slack on the fitted global-route estimate as the routing gat
      - \-
    * - g900_route1 (900 MHz grade, first attempt)
      - commit 26b18af, clock stage and global routing again in g900_clean's build folder; passed
-       the routing gate (``runs/g900_trials.rst``)
-     - +1.6 (fitted estimate)
-     - 0
-     - +5.01 (estimate)
-     - 0 (usage 35.56%)
-     - \-
-     - \-
+       the routing gate at +1.6 ps on the fitted estimate; routed, closed, views, whole
+       ``signoff run --record`` (SIGNOFF FAIL: grid and ir failed on seven unconnected skew
+       buffers, slack open) and own checks (``runs/g900_trials.rst``)
+     - -3.97 (sign-off)
+     - -5.34
+     - +4.07 at 10 ps (sign-off)
+     - 0 at global routing
+     - 247 router violations left by the closure stage's routing; sign-off routing, DRC and LVS
+       pass
+     - 7,844

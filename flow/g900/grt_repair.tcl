@@ -73,6 +73,11 @@ set ::env(LQ_SKEW_DELAY_SLOW) $::env(LQ_LATE_SKEW_DELAY_SLOW)
 source $::env(LQ_GRADE_DIR)/useful_skew.tcl
 unset ::env(LQ_SKEW_DELAY_SLOW)
 set ::env(LQ_SKEW_THRESHOLD) $lq_skew_threshold_before
+# insert_buffer leaves the new buffers' supply pins unconnected, and the closure stage holds clock
+# buffers untouched, so that its global_connect skipped them: in run g900_route1 the seven skew
+# buffers of this pass reached sign-off with VDD and VSS on no net (grid check). They are
+# connected here.
+global_connect
 lq_grt_legalize late_skew
 estimate_parasitics -global_routing
 lq_grt_report "late useful skew"
