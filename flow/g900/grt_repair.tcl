@@ -7,7 +7,7 @@
 # follow the global-route estimate, and setup is repaired with LQ_GRT_SETUP_MARGIN, which covers
 # the part of the extraction's error that the layer fit leaves (LQ_RC_FIT).
 
-foreach name {LQ_SDC_FILE LQ_RC_FIT LQ_GRT_SETUP_MARGIN HOLD_SLACK_MARGIN LQ_LATE_SKEW_DELAY_SLOW} {
+foreach name {LQ_SDC_FILE LQ_RC_FIT LQ_GRT_SETUP_MARGIN HOLD_SLACK_MARGIN LQ_LATE_SKEW_DELAY_SLOW LQ_LATE_SKEW_THRESHOLD} {
     if { ![info exists ::env($name)] || $::env($name) eq "" } {
         error "grt repair: set $name"
     }
@@ -57,7 +57,11 @@ set ::env(SETUP_SLACK_MARGIN) $::env(LQ_GRT_SETUP_MARGIN)
 repair_timing_helper
 lq_grt_legalize timing
 
-# Useful skew for the registers that repair left failing
+# Useful skew for the registers that repair left below its margin
+# The pass takes registers below LQ_LATE_SKEW_THRESHOLD, the repair's own setup margin, since a
+# register that the pass lifts only to 0 ps keeps none of the margin that covers the fit's error:
+# in run g900_route1 the pass took its registers to the gate at +1.6 ps, and sign-off read the
+# same load-tag path at -3.97 ps.
 # Repair left load-tag paths failing into ready bits clocked before the mean, whose own launch
 # paths had more slack than they missed by (run g900_skew_scan). Only failing registers are
 # taken, and hold is repaired again for the scan inputs behind the new buffers. A pass ahead of
@@ -68,7 +72,7 @@ lq_grt_legalize timing
 # launch paths by 0.6 ps (probe g900_kept_register).
 estimate_parasitics -global_routing
 set lq_skew_threshold_before $::env(LQ_SKEW_THRESHOLD)
-set ::env(LQ_SKEW_THRESHOLD) 0
+set ::env(LQ_SKEW_THRESHOLD) $::env(LQ_LATE_SKEW_THRESHOLD)
 set ::env(LQ_SKEW_DELAY_SLOW) $::env(LQ_LATE_SKEW_DELAY_SLOW)
 source $::env(LQ_GRADE_DIR)/useful_skew.tcl
 unset ::env(LQ_SKEW_DELAY_SLOW)

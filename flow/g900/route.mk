@@ -12,5 +12,8 @@ export LQ_GRT_SETUP_MARGIN = 17
 # 12.9 ps was measured at the slow corner (flow/g900/grt_repair.tcl)
 export LQ_LATE_SKEW_DELAY_SLOW = 15
 
+# Useful skew after repair takes the registers still below the repair's setup margin
+export LQ_LATE_SKEW_THRESHOLD = $(LQ_GRT_SETUP_MARGIN)
+
 # Closure on the routed database
 export LQ_CLOSE_SETUP_MARGIN = 5

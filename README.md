@@ -13,7 +13,7 @@ The picture shows the final database of run route_mesh, after the closure stage:
 
 The block is described in the Lugger-IQ specification, its ports and registers in the Lugger-IQ interface specification, and the findings of the plan's review in the Lugger-IQ design review, all in `doc/`.
 
-A 900 MHz speed grade, `lugger_iq_900`, is being built from the same RTL at 1,111 ps, pin for pin interchangeable with the 850 MHz part, with its own flow settings in `flow/g900/` and its own limits in `signoff/lugger_iq_900.limits.toml`. It is **not signed off**: its trials reach global routing, where they missed the routing gate by 10 to 12 ps on load-tag paths, and the fix that passed the gate in a probe has not yet been run through the whole flow (see its status below).
+A 900 MHz speed grade, `lugger_iq_900`, is being built from the same RTL at 1,111 ps, pin for pin interchangeable with the 850 MHz part, with its own flow settings in `flow/g900/` and its own limits in `signoff/lugger_iq_900.limits.toml`. It is **not signed off**: its first attempt (run g900_route1) was routed and run through the whole sign-off, which failed setup by 3.97 ps on load-tag paths (1,115 ps reached) and the grid and drop checks on seven skew buffers without supply connections (see its status below).
 
 ## Targets
 
@@ -25,23 +25,23 @@ Each figure is the same as in runs route_mesh and prod_eco_rerun, on whose datab
 
 | Target (specification) | Limit | Base revision | Production revision | 900 MHz grade: limit, best figure so far |
 |---|---|---|---|---|
-| Period, setup at SS | 1,176 ps, WNS 0 | WNS +6.51 ps, TNS 0 (`signoff`) | WNS +5.31 ps, TNS 0 (`signoff`) | 1,111 ps, WNS 0: +1.6 ps on the fitted global-route estimate (run g900_route1, commit 26b18af), no extracted figure yet |
-| Hold, every mode and corner | slack 0 at 5 ps (base) and 10 ps (production) uncertainty | +8.47 ps at FF, +17.3 ps at SS (`signoff`) | +1.53 ps at FF, +12.7 ps at SS, with 10 ps (`signoff`) | slack 0 at 10 ps: +5.0 ps repaired at global routing on the estimate; no extracted figure |
-| Hold margin (DR-5) | 5 ps beyond the 5 ps uncertainty at SS and FF, both modes | no endpoint fails at 10 ps at SS or FF in either mode | no endpoint fails at 10 ps at SS or FF in either mode, no net over 180 ps | the production rules themselves: the grade is repaired 5 ps beyond 10 ps |
+| Period, setup at SS | 1,176 ps, WNS 0 | WNS +6.51 ps, TNS 0 (`signoff`) | WNS +5.31 ps, TNS 0 (`signoff`) | 1,111 ps, WNS 0: -3.97 ps in the whole sign-off run of the first attempt (run g900_route1, commit 26b18af), 2 load-tag endpoints, so 1,115 ps reached; not signed off |
+| Hold, every mode and corner | slack 0 at 5 ps (base) and 10 ps (production) uncertainty | +8.47 ps at FF, +17.3 ps at SS (`signoff`) | +1.53 ps at FF, +12.7 ps at SS, with 10 ps (`signoff`) | slack 0 at 10 ps: +4.07 ps at FF (`signoff`, run g900_route1) |
+| Hold margin (DR-5) | 5 ps beyond the 5 ps uncertainty at SS and FF, both modes | no endpoint fails at 10 ps at SS or FF in either mode | no endpoint fails at 10 ps at SS or FF in either mode, no net over 180 ps | the production rules themselves: no endpoint fails at 10 ps at SS or FF in either mode, no net over 180 ps (run g900_route1) |
 | Port budgets (765, 530, 590 and 470 ps) | no easier than specified | sdc and clocks checks pass (`signoff`) | sdc and clocks checks pass (`signoff`) | 723, 501, 558 and 445 ps: the early sign-off's sdc check passes on the grade's netlist (CI) |
-| Data transition | 250 ps base, 180 ps production | electrical check passes (`signoff`); 93 nets over 180 ps at SS, 2 at FF | worst 175.5 ps at SS, electrical check passes at 180 ps (`signoff`) | 180 ps: none over at global routing (repair session) |
-| Clock transition | 120 ps | electrical and clocks checks pass (`signoff`) | electrical and clocks checks pass (`signoff`), clock tree unchanged | 120 ps: not judged yet |
-| SLVT share of cells | 35% at most | 17.15% | 17.14% | 35%: 17.79% at global routing (run g900_route1) |
-| Utilization | 47% (held within 2 points) | 46.84% final | 47.00% | 47% +- 2: 48.31% at global routing |
+| Data transition | 250 ps base, 180 ps production | electrical check passes (`signoff`); 93 nets over 180 ps at SS, 2 at FF | worst 175.5 ps at SS, electrical check passes at 180 ps (`signoff`) | 180 ps: electrical check passes (`signoff`, run g900_route1) |
+| Clock transition | 120 ps | electrical and clocks checks pass (`signoff`) | electrical and clocks checks pass (`signoff`), clock tree unchanged | 120 ps: electrical and clocks checks pass (`signoff`, run g900_route1) |
+| SLVT share of cells | 35% at most | 17.15% | 17.14% | 35%: 17.77% final (run g900_route1) |
+| Utilization | 47% (held within 2 points) | 46.84% final | 47.00% | 47% +- 2: 48.34% final (run g900_route1) |
 | Die area (locked) | 21,400 to 21,600 um<sup>2</sup> | 21,573.7 um<sup>2</sup> (117.504 x 183.6 um) | the same | the same outline, by the same floorplan script |
-| Static IR drop per rail | 2.5% | 2.23% VDD, 2.34% VSS (`signoff`) | 2.23% VDD, 2.34% VSS (`signoff`) | 2.5% at 1.28 mW a macro: not judged yet; release 1.0 reads 2.36% and 2.48% at these figures (run g900_baseline) |
-| Hold-buffer area | under 8% of cell area | 1.75% (1,810 cells named `hold*`) | 1.75% (1,816 cells) | under 8%: 2.17% at global routing |
+| Static IR drop per rail | 2.5% | 2.23% VDD, 2.34% VSS (`signoff`) | 2.23% VDD, 2.34% VSS (`signoff`) | 2.5% at 1.28 mW a macro: not measured, the ir check stopped on seven skew buffers without supply connections (run g900_route1); release 1.0 reads 2.36% and 2.48% at these figures (run g900_baseline) |
+| Hold-buffer area | under 8% of cell area | 1.75% (1,810 cells named `hold*`) | 1.75% (1,816 cells) | under 8%: 2.23% final (2,402 cells, run g900_route1) |
 | Instances changed by the ECO | 3% at most | \- | 273 of 52,672 (0.52%): 250 added, 23 resized (`eco/prod_changes.txt`) | no ECO |
-| Placed cells | about 48,000 | 52,664 standard cells final | 52,914 standard cells | 55,784 standard cells at global routing |
-| Clock insertion and skew (own limits) | 300 ps, 58.8 ps | 271.7 ps and 51.8 ps at SS | 270.8 ps and 51.4 ps at SS | 300 ps, 55.5 ps (5% of the period): not judged yet |
-| Issues per cycle, sustained | 3.96 | 4.00 (`signoff`, bench run `test=workload`) | the same RTL | the same RTL |
-| Operands per cycle, sustained | 7.92 | 8.00 (`signoff`, bench run `test=workload`) | the same RTL | the same RTL |
-| Routing layers | signals M2 to M7, supply M8 and M9 | as set; routing, DRC and LVS pass (`signoff`) | as set; routing, DRC and LVS pass (`signoff`) | the same; not routed yet |
+| Placed cells | about 48,000 | 52,664 standard cells final | 52,914 standard cells | 55,853 standard cells final (run g900_route1) |
+| Clock insertion and skew (own limits) | 300 ps, 58.8 ps | 271.7 ps and 51.8 ps at SS | 270.8 ps and 51.4 ps at SS | 300 ps, 55.5 ps (5% of the period): 299.4 ps and 75.5 ps at SS, fails the skew limit; 226.0 and 54.4 ps at TT, 195.1 and 45.5 ps at FF (run g900_route1) |
+| Issues per cycle, sustained | 3.96 | 4.00 (`signoff`, bench run `test=workload`) | the same RTL | 4.00 (`signoff`, run g900_route1) |
+| Operands per cycle, sustained | 7.92 | 8.00 (`signoff`, bench run `test=workload`) | the same RTL | 8.00 (`signoff`, run g900_route1) |
+| Routing layers | signals M2 to M7, supply M8 and M9 | as set; routing, DRC and LVS pass (`signoff`) | as set; routing, DRC and LVS pass (`signoff`) | the same; routing, DRC and LVS pass (`signoff`, run g900_route1) |
 
 ## Status
 
@@ -105,7 +105,7 @@ Weaknesses seen and not yet removed:
 
 ### 900 MHz grade
 
-The grade is **not signed off**. It is built by `make g900-synth` through `make g900-final` into `build/g900/`, and `make signoff-900` adds its views, the whole `signoff run signoff/lugger_iq_900.toml` and its own checks, with one verdict line. Run g900_route1 (commit 26b18af, built from an empty build folder) is the first attempt that passed the routing gate: setup +1.6 ps on the fitted global-route estimate, no overflow. Its detailed routing and the steps after it are recorded in `runs/g900_trials.rst` as far as they ran.
+The grade is **not signed off**. It is built by `make g900-synth` through `make g900-final` into `build/g900/`, and `make signoff-900` adds its views, the whole `signoff run signoff/lugger_iq_900.toml` and its own checks, with one verdict line. Run g900_route1 (commit 26b18af, built from an empty build folder) is the first attempt: it passed the routing gate at +1.6 ps on the fitted global-route estimate with no overflow, was routed and closed, and `make signoff-900 SIGNOFF_FLAGS=--record` ran its views, its whole sign-off run and its own checks. The sign-off run gave `SIGNOFF FAIL lugger_iq_900 (not signed off): 25 passed; failed: grid, ir; open: slack`: setup misses by 3.97 ps at two load-tag endpoints, so the period reached is 1,115 ps, and seven skew buffers added after repair at global routing have no supply connection, which fails the grid check and stops the drop analysis. Every other sign-off check passed, and every own check but the clock skew at SS (75.5 ps against the grade's own 55.5 ps). The supply fix and a change to the skew pass after repair are committed and have not been routed (`runs/g900_trials.rst`).
 
 Done:
 
@@ -118,9 +118,12 @@ Done:
 
 Open:
 
-- Setup after routing. Six trials missed the routing gate by 8.6 to 12.1 ps on the fitted estimate, every failing endpoint with a load-tag path into a ready bit or wakeup count, before run g900_route1 passed it at +1.6 ps (`runs/g900_trials.rst`). The margin left there is small against the fit's remaining error, so the extracted figure decides. This stands in `signoff/pending` until a whole sign-off run passes.
-- Extracted timing, power, IR drop, clock figures, views, own checks and the whole sign-off run of the grade, which follow detailed routing of run g900_route1.
-- Run time. On the earlier machine the clock stage's setup repair took 35 to 51 minutes and repair after global routing 26 to 45 minutes. On the present one (run g900_route1) they took 15 and 14 minutes, and the grade reached the routing gate from an empty build folder in about 45 minutes of stage time.
+- Setup: -3.97 ps in the whole sign-off run of the first attempt, `ldt_tag[15]` into `g_port[0].u_port.left_ready[6]`, a ten-level tag match and ready update captured by a register that two skew buffers already clock about 32 ps later (`runs/excerpts/g900_route1_setup.txt`). The pass after repair lifted its registers only to 0 ps on the estimate, which keeps none of the margin that covers the fit's error; it now takes registers below the repair's 17 ps margin. Two attempts remain before the RTL change is named. In `signoff/pending`.
+- Grid and IR drop: the seven skew buffers of the pass after repair had VDD and VSS on no net (`insert_buffer` leaves them so, and the closure stage's `global_connect` skips the clock buffers it holds). `flow/g900/grt_repair.tcl` now connects them; not yet rebuilt. In `signoff/pending`.
+- Clock skew at SS, the project's own limit of 5% of the period: 75.5 ps against 55.5 ps (run g900_route1). The sign-off command's clocks check passes.
+- The closure stage's routing stopped on DRT-1231 at a pin that repair did not touch; the script now routes again, which re-routed the whole design and left 247 router violations against clock nets and rails (sign-off's routing, DRC and LVS passed). The second routing costs about 40 minutes.
+- Release 1.1, which needs SIGNOFF PASS from the clean build and the release run.
+- Run time. On the present machine (run g900_route1) the grade reached the routing gate from an empty build folder in about 45 minutes of stage time (clock stage 17 and global routing 19 minutes), detailed routing took 43 minutes, the closure stage 70 minutes with its second routing, and the final steps, views, whole sign-off run and own checks 19 minutes: about 3 h in all. `make signoff-900` has not run as one command from an empty build folder to its verdict.
 
 Weaknesses seen and not yet removed:
 
@@ -128,7 +131,7 @@ Weaknesses seen and not yet removed:
 - The path report of the global-route stage (`flow/g900/report_paths.tcl`) reads the constraints before the parasitics, so its port budgets count from another reference register than sign-off's. It read +2.2 ps where the gate's session reads -10.3 ps (run g900_skew_scan), and +13.5 ps against +1.6 ps in run g900_route1. The gate uses the latter.
 - The useful skew script's count of registers "with scan-input hold to repair" includes registers that it then keeps off for the latency range.
 - Inserting a skew buffer before a single load crashed the legalizer in a session that had not run `detailed_placement` (probe of run g900_late_skew_probe). In the flow the pass follows a legalization.
-- Utilization at global routing is 48.3%, near the top of the 47% +- 2 window, mostly from about 2,300 hold buffers.
+- Utilization is 48.34% final, near the top of the 47% +- 2 window, mostly from 2,402 hold buffers (run g900_route1).
 
 ## What you need
 
