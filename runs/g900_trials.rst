@@ -379,3 +379,27 @@ This is the first of the three attempts that the grade allows. The second needs 
 above, which changes global routing, and a gate or repair margin that covers the fit's error on
 the load-tag paths; it was not started in this session, since routing and closure took about 2 hours
 here and the session's landing window did not hold another attempt.
+
+Trial g900_margin_skew: toward the second attempt
+-------------------------------------------------
+
+Trial g900_margin_skew took run g900_route1's clock-stage database (same stage hashes up to the
+tree) into a build folder of its own and ran global routing with two changes: ``global_connect``
+right after the skew pass after repair, and that pass taking registers below the repair's 17 ps
+margin (``LQ_LATE_SKEW_THRESHOLD``) rather than below 0 ps::
+
+    grt repair: routed estimate: 114 setup endpoints fail, 20 hold endpoints fail, 0 pins over their transition limit
+    Useful skew: 118 registers below 17 ps of setup slack; 9 kept for their launch paths, 2 for hold,
+      4 for the latency range; 103 taken, 59 of them with scan-input hold to repair
+    Useful skew: 103 registers behind 48 buffers, 16.2 ps added at the slow corner on average
+    worst slack max 4.30
+    worst slack min -7.93
+    grt repair: late useful skew: 0 setup endpoints fail, 13 hold endpoints fail, 0 pins over their transition limit
+    [ERROR EST-0104] inconsistent parasitics state
+    Error: global_route.tcl, 121 EST-0104
+
+The worst setup slack on the estimate rose from +1.05 ps (run g900_route1's repair session) to
++4.30 ps, and the hold repair that follows stopped on EST-0104. Run g900_route1 ran the same
+hold repair without the ``global_connect`` and with 8 registers moved, so either difference may
+cause it; this was not separated. ``global_connect`` now runs last in the script, after every
+repair, and trial g900_connect_last runs global routing again with that order.

@@ -77,11 +77,6 @@ set ::env(LQ_SKEW_DELAY_SLOW) $::env(LQ_LATE_SKEW_DELAY_SLOW)
 source $::env(LQ_GRADE_DIR)/useful_skew.tcl
 unset ::env(LQ_SKEW_DELAY_SLOW)
 set ::env(LQ_SKEW_THRESHOLD) $lq_skew_threshold_before
-# insert_buffer leaves the new buffers' supply pins unconnected, and the closure stage holds clock
-# buffers untouched, so that its global_connect skipped them: in run g900_route1 the seven skew
-# buffers of this pass reached sign-off with VDD and VSS on no net (grid check). They are
-# connected here.
-global_connect
 lq_grt_legalize late_skew
 estimate_parasitics -global_routing
 lq_grt_report "late useful skew"
@@ -95,3 +90,12 @@ check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_after_repair.log
 
 estimate_parasitics -global_routing
 lq_grt_report "repaired"
+
+# Supply pins of the cells added here
+# insert_buffer leaves the new buffers' supply pins unconnected, and the closure stage holds clock
+# buffers untouched, so that its global_connect skipped them: in run g900_route1 the seven skew
+# buffers of the pass after repair reached sign-off with VDD and VSS on no net (grid check).
+# Connected right after the pass, the hold repair that follows stopped with EST-0104
+# (inconsistent parasitics state, trial g900_margin_skew, whose pass also took 103 registers
+# where run g900_route1's took 8), so they are connected last, after every repair.
+global_connect
