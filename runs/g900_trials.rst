@@ -403,3 +403,22 @@ The worst setup slack on the estimate rose from +1.05 ps (run g900_route1's repa
 hold repair without the ``global_connect`` and with 8 registers moved, so either difference may
 cause it; this was not separated. ``global_connect`` now runs last in the script, after every
 repair, and trial g900_connect_last runs global routing again with that order.
+
+Trial g900_connect_last ran global routing again in the same build folder with the committed
+script (commit 72687ed): the same pass of 103 registers, then hold repair, then the supply
+connection last::
+
+    grt repair: late useful skew: 0 setup endpoints fail, 13 hold endpoints fail, 0 pins over their transition limit
+    [INFO RSZ-0032] Inserted 29 hold buffers.
+    grt repair: repaired: 0 setup endpoints fail, 0 hold endpoints fail, 0 pins over their transition limit
+    endpoint groups: 9965 of 55860 standard cells are SLVT, 17.84%
+    route gate: overflow 0, usage 35.56%
+    route gate: setup WNS +3.6 ps, TNS 0.0 ps on the fitted global-route estimate
+    route gate: PASS
+
+The repair session read +4.30 ps setup and +5.01 ps hold, and a session on its database found
+all 275 skew buffers with both supply pins connected. The hold repair ran through with the pass
+of 103 registers, so the connection right after the pass is the likelier cause of EST-0104 in
+g900_margin_skew. The gate's +3.6 ps against run g900_route1's +1.6 ps is 2 ps more, less than
+the 5.6 ps by which g900_route1's estimate read above its sign-off figure on the same path, so
+this database is not yet shown to close after routing. It was not routed in this session.

@@ -416,3 +416,21 @@ grade's trials give slack on the fitted global-route estimate as the routing gat
      - 247 router violations left by the closure stage's routing; sign-off routing, DRC and LVS
        pass
      - 7,844
+   * - g900_margin_skew (900 MHz grade)
+     - g900_route1's clock stage; skew pass after repair below 17 ps and supply connection right
+       after it; hold repair stopped on EST-0104 (``runs/g900_trials.rst``)
+     - +4.30 (repair session)
+     - \-
+     - -7.93 before hold repair
+     - \-
+     - \-
+     - \-
+   * - g900_connect_last (900 MHz grade)
+     - commit 72687ed, global routing again in g900_margin_skew's build folder; passed the
+       routing gate; not routed (``runs/g900_trials.rst``)
+     - +3.6 (fitted estimate)
+     - 0
+     - +5.01 (estimate)
+     - 0 (usage 35.56%)
+     - \-
+     - \-

@@ -105,7 +105,7 @@ Weaknesses seen and not yet removed:
 
 ### 900 MHz grade
 
-The grade is **not signed off**. It is built by `make g900-synth` through `make g900-final` into `build/g900/`, and `make signoff-900` adds its views, the whole `signoff run signoff/lugger_iq_900.toml` and its own checks, with one verdict line. Run g900_route1 (commit 26b18af, built from an empty build folder) is the first attempt: it passed the routing gate at +1.6 ps on the fitted global-route estimate with no overflow, was routed and closed, and `make signoff-900 SIGNOFF_FLAGS=--record` ran its views, its whole sign-off run and its own checks. The sign-off run gave `SIGNOFF FAIL lugger_iq_900 (not signed off): 25 passed; failed: grid, ir; open: slack`: setup misses by 3.97 ps at two load-tag endpoints, so the period reached is 1,115 ps, and seven skew buffers added after repair at global routing have no supply connection, which fails the grid check and stops the drop analysis. Every other sign-off check passed, and every own check but the clock skew at SS (75.5 ps against the grade's own 55.5 ps). The supply fix and a change to the skew pass after repair are committed and have not been routed (`runs/g900_trials.rst`).
+The grade is **not signed off**. It is built by `make g900-synth` through `make g900-final` into `build/g900/`, and `make signoff-900` adds its views, the whole `signoff run signoff/lugger_iq_900.toml` and its own checks, with one verdict line. Run g900_route1 (commit 26b18af, built from an empty build folder) is the first attempt: it passed the routing gate at +1.6 ps on the fitted global-route estimate with no overflow, was routed and closed, and `make signoff-900 SIGNOFF_FLAGS=--record` ran its views, its whole sign-off run and its own checks. The sign-off run gave `SIGNOFF FAIL lugger_iq_900 (not signed off): 25 passed; failed: grid, ir; open: slack`: setup misses by 3.97 ps at two load-tag endpoints, so the period reached is 1,115 ps, and seven skew buffers added after repair at global routing have no supply connection, which fails the grid check and stops the drop analysis. Every other sign-off check passed, and every own check but the clock skew at SS (75.5 ps against the grade's own 55.5 ps). The supply fix and a change to the skew pass after repair are committed; with them trial g900_connect_last passed the routing gate at +3.6 ps with every skew buffer connected, and has not been routed (`runs/g900_trials.rst`).
 
 Done:
 
