@@ -422,3 +422,93 @@ of 103 registers, so the connection right after the pass is the likelier cause o
 g900_margin_skew. The gate's +3.6 ps against run g900_route1's +1.6 ps is 2 ps more, less than
 the 5.6 ps by which g900_route1's estimate read above its sign-off figure on the same path, so
 this database is not yet shown to close after routing. It was not routed in this session.
+
+Where the first attempt lost its slack
+--------------------------------------
+
+Read from run g900_route1's build folder (extraction logs of its closure stage, and sessions on
+its routed and final databases with the extracted SPEF): the failing path kept the same cells
+from the routed database to sign-off. Extracted before closure it read -0.46 ps, after the
+closure stage -3.66 ps, and in sign-off -3.97 ps. The closure stage's repair found no buffering
+on the path (RSZ-0075 on its drivers) and took the wires off ``net23125``, the second buffer
+of ``ldt_tag[15]`` (RSZ-0074); its detailed routing then routed the whole design again after
+DRT-1231, and the loads on the path's nets came back 0.3 to 0.6 fF larger (the OR3x2 driver from
+6.41 to 7.04 fF, the OR5x2 from 5.97 to 6.33 fF), 3.2 ps in all. The register's launch paths
+read +15.1 ps before closure and +18.9 ps in sign-off; the worst of them ends at another ready
+bit (``g_port[2].u_port.right_ready[6]``) clocked 57 ps earlier, through an SDFHx1 output at a
+116 ps transition and RVT and LVT cells that repair left as they were.
+
+Trial g900_connect_last reproduced
+----------------------------------
+
+``make g900-route`` in run g900_route1's build folder with commit 20a0933 ran global routing
+again (the clock stage's hash was unchanged) and read the same figures as trial
+g900_connect_last: 103 registers in the skew pass, 29 hold buffers after it, route gate +3.6 ps,
+overflow 0, usage 35.56%. Its detailed routing was stopped after 11 minutes for the change below;
+it is not counted as an attempt.
+
+Probe g900_ready_bits (``runs/probes/g900_ready_bits.tcl``) on that database listed the 96
+ready bits of the four ports with their clock arrival, capture and launch slack on the fitted
+estimate. The worst, ``g_port[0].u_port.left_ready[6]``, read +2.9 ps on capture and +33.2 ps on
+launch (+42.9 ps to endpoints other than ready bits), with +71.5 ps of hold at its data pin;
+one more skew buffer (about 13 ps) fits within the pass's own launch rule (launch slack at
+least the capture slack plus twice the planned 15 ps). Every ready bit read at least +24.8 ps on
+launch. The skew pass after repair now runs up to ``LQ_LATE_SKEW_PASSES`` (2) times, with
+legalization and a new estimate between passes.
+
+Trial g900_two_passes (``make g900-grt`` with ``LQ_LATE_SKEW_PASSES`` at 2, in the same build
+folder; the clock stage was not run again) moved 37 more registers behind 25 buffers in the
+second pass::
+
+    grt repair: late useful skew, pass 1
+    Useful skew: 118 registers below 17 ps of setup slack; 9 kept for their launch paths, 2 for hold,
+      4 for the latency range; 103 taken, 59 of them with scan-input hold to repair
+    grt repair: late useful skew, pass 2
+    Useful skew: 47 registers below 17 ps of setup slack; 8 kept for their launch paths, 2 for hold,
+      0 for the latency range; 37 taken, 18 of them with scan-input hold to repair
+    Useful skew: 37 registers behind 25 buffers, 14.4 ps added at the slow corner on average
+    [INFO RSZ-0032] Inserted 32 hold buffers.
+    grt repair: repaired: 0 setup endpoints fail, 0 hold endpoints fail, 0 pins over their transition limit
+    endpoint groups: 9990 of 55888 standard cells are SLVT, 17.88%
+    route gate: setup WNS +2.9 ps, TNS 0.0 ps on the fitted global-route estimate
+
+The gate read +2.9 ps, 0.7 ps below the single pass. Probe g900_kept_register on its database
+showed one register within 5 ps, the same ``g_port[0].u_port.left_ready[6]``: capture +2.9 ps,
+launch +38.1 ps, hold +71.5 ps at its data pin and +7.6 ps at its scan input, clock at 326.7 ps
+against the latest register's 359.4 ps. The second pass had kept it for its launch paths; the
+same pass then delayed ready bits that it launches into, which lifted its launch slack from
++33.2 ps to +38.1 ps, inside the rule. The repair session reads the constraints once, before
+repair, and took ``u_regfile.delay_value[0][414]`` as the reference register of the port
+budgets; the gate's session, after the passes, took ``g_port[1].u_port.entry_payload[144]``
+(``g_port[3].u_port.entry_payload[255]`` after the single pass). The repair session's worst
+setup slack read +4.30 ps against the gate's +2.9 ps; how much of that the reference accounts
+for was not measured. This database was not routed; the pass count is now 4, so that a pass
+runs while the one before has taken registers.
+
+Second attempt: run g900_route2
+-------------------------------
+
+``make g900-grt`` with ``LQ_LATE_SKEW_PASSES`` at 4 in the same build folder (the clock stage's
+hash unchanged). The fourth pass took no register and ended the loop::
+
+    grt repair: late useful skew, pass 3
+    Useful skew: 15 registers below 17 ps of setup slack; 7 kept for their launch paths, 2 for hold,
+      0 for the latency range; 6 taken, 5 of them with scan-input hold to repair
+    Useful skew: 6 registers behind 4 buffers, 14.6 ps added at the slow corner on average
+    grt repair: late useful skew, pass 4
+    Useful skew: 9 registers below 17 ps of setup slack; 7 kept for their launch paths, 2 for hold,
+      0 for the latency range; 0 taken, 0 of them with scan-input hold to repair
+    Useful skew: no register delayed
+    worst slack max 11.20
+    [INFO RSZ-0032] Inserted 34 hold buffers.
+    worst slack min 5.01
+    grt repair: repaired: 0 setup endpoints fail, 0 hold endpoints fail, 0 pins over their transition limit
+    endpoint groups: 9994 of 55894 standard cells are SLVT, 17.88%
+    route gate: overflow 0, usage 35.56%
+    route gate: setup WNS +10.8 ps, TNS 0.0 ps on the fitted global-route estimate
+    route gate: PASS
+
+The gate's +10.8 ps is 9.2 ps above the first attempt's and 5.2 ps above the 5.6 ps by which
+the first attempt's estimate read above sign-off on its worst path. The attempt then ran
+``make signoff-900 SIGNOFF_FLAGS=--record`` from this database (detailed routing, closure,
+final steps, views, own checks and the whole sign-off run).

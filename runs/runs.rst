@@ -434,3 +434,21 @@ grade's trials give slack on the fitted global-route estimate as the routing gat
      - 0 (usage 35.56%)
      - \-
      - \-
+   * - g900_two_passes (900 MHz grade)
+     - commit 20a0933 with the skew pass after repair run twice, global routing again in
+       g900_route1's build folder; passed the routing gate; not routed (``runs/g900_trials.rst``)
+     - +2.9 (fitted estimate)
+     - 0
+     - +5.01 (estimate)
+     - 0 (usage 35.56%)
+     - \-
+     - \-
+   * - g900_route2 (900 MHz grade, second attempt)
+     - skew pass after repair run up to 4 times (3 took registers), global routing in
+       g900_route1's build folder; passed the routing gate at +10.8 ps (``runs/g900_trials.rst``)
+     - +10.8 (fitted estimate)
+     - 0
+     - +5.01 (estimate)
+     - 0 (usage 35.56%)
+     - \-
+     - \-

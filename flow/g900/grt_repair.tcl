@@ -7,7 +7,8 @@
 # follow the global-route estimate, and setup is repaired with LQ_GRT_SETUP_MARGIN, which covers
 # the part of the extraction's error that the layer fit leaves (LQ_RC_FIT).
 
-foreach name {LQ_SDC_FILE LQ_RC_FIT LQ_GRT_SETUP_MARGIN HOLD_SLACK_MARGIN LQ_LATE_SKEW_DELAY_SLOW LQ_LATE_SKEW_THRESHOLD} {
+foreach name {LQ_SDC_FILE LQ_RC_FIT LQ_GRT_SETUP_MARGIN HOLD_SLACK_MARGIN LQ_LATE_SKEW_DELAY_SLOW LQ_LATE_SKEW_THRESHOLD
+              LQ_LATE_SKEW_PASSES} {
     if { ![info exists ::env($name)] || $::env($name) eq "" } {
         error "grt repair: set $name"
     }
@@ -70,14 +71,25 @@ lq_grt_legalize timing
 # probe on g900_skew_scan and trial g900_clean), so the launch check plans 15 ps for it. With the
 # tree's 26 ps, the last failing register (capture -9.9 ps, launch +41.5 ps) was kept for its
 # launch paths by 0.6 ps (probe g900_kept_register).
-estimate_parasitics -global_routing
+# The pass runs up to LQ_LATE_SKEW_PASSES times, and stops early once a pass takes no register.
+# One buffer lifts a register by about 13 ps, and after one pass the worst load-tag register of
+# trial g900_connect_last still read +2.9 ps on capture with +33.2 ps on its launch paths (probe
+# g900_ready_bits), room for a second buffer. A later pass also finds registers whose launch
+# paths the pass before lifted, by delaying the registers that they end at.
 set lq_skew_threshold_before $::env(LQ_SKEW_THRESHOLD)
 set ::env(LQ_SKEW_THRESHOLD) $::env(LQ_LATE_SKEW_THRESHOLD)
 set ::env(LQ_SKEW_DELAY_SLOW) $::env(LQ_LATE_SKEW_DELAY_SLOW)
-source $::env(LQ_GRADE_DIR)/useful_skew.tcl
+for {set lq_skew_pass 1} {$lq_skew_pass <= $::env(LQ_LATE_SKEW_PASSES)} {incr lq_skew_pass} {
+    estimate_parasitics -global_routing
+    puts "grt repair: late useful skew, pass $lq_skew_pass"
+    source $::env(LQ_GRADE_DIR)/useful_skew.tcl
+    if { [llength $delayed] == 0 } {
+        break
+    }
+    lq_grt_legalize late_skew_$lq_skew_pass
+}
 unset ::env(LQ_SKEW_DELAY_SLOW)
 set ::env(LQ_SKEW_THRESHOLD) $lq_skew_threshold_before
-lq_grt_legalize late_skew
 estimate_parasitics -global_routing
 lq_grt_report "late useful skew"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

@@ -15,5 +15,13 @@ export LQ_LATE_SKEW_DELAY_SLOW = 15
 # Useful skew after repair takes the registers still below the repair's setup margin
 export LQ_LATE_SKEW_THRESHOLD = $(LQ_GRT_SETUP_MARGIN)
 
+# Passes of useful skew after repair, each at most one buffer a register. A pass ends the loop
+# when it takes no register. With two passes, the worst load-tag register was kept by the first
+# pass's launch rule at +2.9 ps on capture and +33.2 ps on launch (0.3 ps inside the rule on the
+# gate's reading), and the second pass, by delaying the ready bits that it launches into, lifted
+# its launch slack to +38.1 ps, too late to take it (trial g900_two_passes, probe
+# g900_kept_register).
+export LQ_LATE_SKEW_PASSES = 4
+
 # Closure on the routed database
 export LQ_CLOSE_SETUP_MARGIN = 5
