@@ -81,22 +81,22 @@ The last column names that test or run and its outcome at this revision.
      - A pin check against the 1.0 abstract LEF could not run from a clean checkout, since that LEF is built.
      - Moderate
      - A table of release 1.0's pins and outline (``flow/g900/pins_1_0.txt``) is generated once from the 1.0 base's abstract LEF by ``scripts/pin_table.py`` and committed, and ``scripts/check_pins.py`` holds the grade's LEF to it, pin by pin.
-     - The check passes on the 1.0 LEF and failed on a copy with ``opd_left[0]`` moved by 0.144 um. ``tests/test_check_pins.py`` (17 cases, in CI) writes a LEF from the table and sees a moved shape, a renamed, dropped or added pin, a changed outline, layer or direction and a moved supply strap fail. Drawn on the 1.0 floorplan, the grade's grid gave the same 114 M9 supply pin shapes as the 1.0 final database. Not yet run on a grade LEF, since the grade has no final database.
+     - The check passes on the 1.0 LEF and failed on a copy with ``opd_left[0]`` moved by 0.144 um. ``tests/test_check_pins.py`` (17 cases, in CI) writes a LEF from the table and sees a moved shape, a renamed, dropped or added pin, a changed outline, layer or direction and a moved supply strap fail. Drawn on the 1.0 floorplan, the grade's grid gave the same 114 M9 supply pin shapes as the 1.0 final database. On the grade's LEF of runs g900_route1 and g900_route2 it passed (1,422 pins and 1,534 shapes match release 1.0).
    * - DR-14
      - A miss after three attempts must not stop the hand-off.
      - Moderate
      - A target that three attempts miss is listed in ``signoff/pending`` with its best figure, limiting paths, cause and the RTL change that would close it, and the views, own checks and integration notes go on from the best routed database.
-     - Open. One attempt of three has been routed (run g900_route1). Its views, own checks and whole sign-off run were made from its routed database, the setup miss (-3.97 ps) stands in ``signoff/pending`` with its path and cause, and the README and integration notes say that the grade is not signed off and reaches 1,115 ps.
+     - Run g900_route1, the first attempt, went through views, own checks and the whole sign-off run with its setup miss (-3.97 ps) in ``signoff/pending`` with its path and cause. The second attempt (run g900_route2) passed, so the rule was not needed to the end: ``signoff/pending`` is empty.
    * - DR-15
      - Routing at 5% of the period would end near -50 ps, since closure after routing recovered about 10 ps in 1.0.
      - Serious
      - Detailed routing starts only from a global route with no overflow and setup WNS at or above 0 on the fitted estimate, repaired with a margin (17 ps) sized from the fit's remaining error (run g900_rc_fit).
-     - ``scripts/route_gate.py`` runs ahead of detailed routing in ``make g900-route``, on a timing session that reads the constraints as sign-off does. ``tests/test_route_gate.py`` sees it fail on overflow, negative slack and missing reports. Six trials of ``runs/g900_trials.rst`` stopped at the gate (-8.6 to -12.1 ps). Run g900_route1 passed it at +1.6 ps and ended at -3.97 ps in sign-off after closure: the gate kept the routed miss within the fit's error, but a gate at 0 ps does not by itself give a passing route.
+     - ``scripts/route_gate.py`` runs ahead of detailed routing in ``make g900-route``, on a timing session that reads the constraints as sign-off does. ``tests/test_route_gate.py`` sees it fail on overflow, negative slack and missing reports. Six trials of ``runs/g900_trials.rst`` stopped at the gate (-8.6 to -12.1 ps). Run g900_route1 passed it at +1.6 ps and ended at -3.97 ps in sign-off after closure: the gate kept the routed miss within the fit's error, but a gate at 0 ps does not by itself give a passing route. Run g900_route2 passed it at +10.8 ps, read +11.50 ps on the routed extraction and ended at +11.37 ps in sign-off.
    * - DR-16
      - The grade's chain order differs from 1.0's, so 1.0 scan patterns fail on the grade.
      - Moderate
      - The shift check writes the traced chain map beside the grade's views, and the integration notes tell you to take patterns from the grade's netlist.
-     - ``scripts/scan_shift_sim.py --chain-map``, run by ``make signoff-900``. On release 1.0's netlist it traced 16 chains of 374 or 375 flops (5,989 in all) that agree with the simulated shift. On the netlist of run g900_route1 it passed and wrote the chain map of 5,989 flops beside the grade's views.
+     - ``scripts/scan_shift_sim.py --chain-map``, run by ``make signoff-900``. On release 1.0's netlist it traced 16 chains of 374 or 375 flops (5,989 in all) that agree with the simulated shift. On the netlists of runs g900_route1 and g900_route2 it passed and wrote the chain map of 5,989 flops beside the grade's views.
 
 The review also worked through cases that held: the ALU bypass table at k = 1 to 4, the R1 tag comparison when a source found ready at D1 is granted at k = 2, dispatch racing a wakeup in either order, dependencies inside one group, read sharing, one write per bank per slot, east-edge pin capacity, crossbar tracks in the east band, the macro read path, and the hold-buffer area.
 The result net from its pin to the farthest bank (about 305 of 321 ps by hand estimate) is tight and is watched at placement.

@@ -186,7 +186,7 @@ Not run: DRC on the whole die (the command checks a sample of windows), LVS of t
 
 The 900 MHz grade, ``lugger_iq_900``, is the same block at 1,111 ps, built by its own flow settings (``flow/g900/``) from the same RTL, and judged against its own limits (``signoff/lugger_iq_900.toml``) at the production stepping's rules.
 It is meant to drop into the 850 MHz part's place.
-It is not signed off. Its first attempt (run g900_route1) was routed and closed, and its views were written in ``build/g900/views`` by ``make signoff-900``; its whole sign-off run failed setup by 3.97 ps on two load-tag paths, so the period reached is 1,115 ps, and failed the grid and drop checks on seven skew buffers without supply connections (``runs/g900_trials.rst``). Those views are not for integration: they stand for a database that is not signed off.
+It is signed off and released as 1.1: run g900_route2 (commit 2f50a98) gave SIGNOFF PASS in its whole sign-off run and in its release run, with setup +11.37 ps at SS and hold +3.12 ps at FF with 10 ps of uncertainty. Its views are written in ``build/g900/views`` by ``make signoff-900`` (``runs/g900_trials.rst``).
 What follows is what the grade keeps and changes by its construction.
 
 What is the same as the 850 MHz part:
@@ -227,11 +227,11 @@ What differs:
 
 Because the chain order is the grade's own, scan patterns made for the 850 MHz part fail on the grade.
 Take them from the grade's netlist, with the chain map that the shift check writes beside the grade's views (``lugger_iq_chains.txt``: chain, position, scan input and output, flop, and whether its output is inverted).
-On the first attempt's final database (run g900_route1), figures that will move with the next attempt:
+On the grade's final database (run g900_route2):
 
-- Clock insertion delay at the registers 299.4 ps at SS, 226.0 ps at TT and 195.1 ps at FF, against 271.7 ps at SS in the 850 MHz part, with register skew 75.5, 54.4 and 45.5 ps (``runs/excerpts/g900_route1_clock.txt``). A top level that balances its tree to the block takes these from the grade's own views.
-- Hold slack +4.07 ps at FF with 10 ps of uncertainty, and no endpoint failing at 10 ps at SS or FF in either mode.
-- Power 76.1 mW from the sustained workload at 1,111 ps, with 1.28 mW a macro assumed. Static drop was not measured, since the drop analysis stopped on the seven unconnected buffers; release 1.0's database reads 2.36% on VDD and 2.48% on VSS at these figures.
+- Clock insertion delay at the registers 307.1 ps at SS, 232.8 ps at TT and 196.3 ps at FF, against 271.7 ps at SS in the 850 MHz part, with register skew 82.5, 60.8 and 51.7 ps (``runs/excerpts/g900_route2_clock.txt``). The latest registers are ready bits and wakeup counts that useful skew delays on purpose. A top level that balances its tree to the block takes these from the grade's own views.
+- Hold slack +3.12 ps at FF with 10 ps of uncertainty, and no endpoint failing at 10 ps at SS or FF in either mode.
+- Power 76.2 mW from the sustained workload at 1,111 ps, with 1.28 mW a macro assumed, and static drop 2.25% on VDD and 2.17% on VSS at the assumed bump sites.
 
 Estimates
 ---------

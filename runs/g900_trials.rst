@@ -510,5 +510,50 @@ hash unchanged). The fourth pass took no register and ended the loop::
 
 The gate's +10.8 ps is 9.2 ps above the first attempt's and 5.2 ps above the 5.6 ps by which
 the first attempt's estimate read above sign-off on its worst path. The attempt then ran
-``make signoff-900 SIGNOFF_FLAGS=--record`` from this database (detailed routing, closure,
-final steps, views, own checks and the whole sign-off run).
+``make signoff-900 SIGNOFF_FLAGS=--record`` at commit 2f50a98, which found its global routing
+out of date (a comment in ``flow/g900/grt_repair.tcl`` had changed), ran it again with the same
+gate figures, and went on through detailed routing, the closure stage, the final steps, the
+views, the whole sign-off run and the own checks. Step times on this machine: global routing
+20.5 min, detailed routing 41 min (0 violations after the fourth iteration, peak 28 GB), the
+closure stage 32 min, final steps and views 6 min, sign-off run and own checks 14 min.
+
+Setup and hold through the steps (worst slack at SS and FF, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup
+     - Hold
+   * - global routing, repair session (fitted estimate)
+     - +11.20
+     - +5.01
+   * - routing gate (fitted estimate)
+     - +10.8
+     - \-
+   * - routed, extracted (``5_4_close_extract.log``)
+     - +11.50
+     - -9.77, 4 endpoints
+   * - closure stage: 59 hold buffers, no DRT-1231, routing 347 to 0 violations in four
+       iterations, extracted (``5_4_close_report.log``)
+     - +11.37
+     - +3.12
+   * - whole sign-off run
+     - +11.37
+     - +3.12
+
+The whole sign-off run gave ``SIGNOFF FAIL lugger_iq_900 (not signed off): 25 passed; failed:
+grid, ir, slack``, and each of the three failures was only a pending row with nothing left under
+it ("nothing fails under the pending row ...: remove the row"). With ``signoff/pending`` emptied,
+``signoff run signoff/lugger_iq_900.toml --record`` and ``--release`` were run again on the same
+database, views and SPEF, each in a folder of its own (``runs/excerpts/g900_route2_signoff.txt``).
+Static drop read 2.25% on VDD and 2.17% on VSS, power 76.2 mW, and the worst setup path is now a
+clock-gating check from ``g_port[3].u_port.entry_busy[10]`` into an entry's clock gate
+(``runs/excerpts/g900_route2_setup.txt``); the load-tag paths no longer lead.
+
+Own checks (``build/g900/checks``): all passed but ``clock_ss`` (insertion 307.1 ps against 300,
+register skew 82.5 ps against 55.5) and ``clock_tt`` (skew 60.8 ps). The latest registers at SS,
+``g_port[2].u_port.right_ready[0]`` and ``[9]`` and ``g_port[3].u_port.left_count[2][3]``, hang on
+skew buffers of the pass after repair (``lq_skew_buf_1527148`` and ``lq_skew_buf_2327108``, read
+from the final database); the earliest are payload registers of port 3 on their entry's gated
+branch.

@@ -443,12 +443,15 @@ grade's trials give slack on the fitted global-route estimate as the routing gat
      - 0 (usage 35.56%)
      - \-
      - \-
-   * - g900_route2 (900 MHz grade, second attempt)
-     - skew pass after repair run up to 4 times (3 took registers), global routing in
-       g900_route1's build folder; passed the routing gate at +10.8 ps (``runs/g900_trials.rst``)
-     - +10.8 (fitted estimate)
+   * - g900_route2 (900 MHz grade, second attempt, release 1.1)
+     - commit 2f50a98, skew pass after repair run up to 4 times (3 took registers), global routing
+       through the final steps in g900_route1's build folder by ``make signoff-900
+       SIGNOFF_FLAGS=--record``; gate +10.8 ps; whole sign-off run and release run SIGNOFF PASS
+       once ``signoff/pending`` was emptied; own checks pass but the clock check at SS and TT
+       (``runs/g900_trials.rst``)
+     - +11.37 (sign-off)
      - 0
-     - +5.01 (estimate)
-     - 0 (usage 35.56%)
-     - \-
-     - \-
+     - +3.12 at 10 ps (sign-off)
+     - 0 at global routing
+     - 0 router violations after the closure stage; sign-off routing, DRC and LVS pass
+     - 7,850.7

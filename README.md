@@ -13,7 +13,7 @@ The picture shows the final database of run route_mesh, after the closure stage:
 
 The block is described in the Lugger-IQ specification, its ports and registers in the Lugger-IQ interface specification, and the findings of the plan's review in the Lugger-IQ design review, all in `doc/`.
 
-A 900 MHz speed grade, `lugger_iq_900`, is being built from the same RTL at 1,111 ps, pin for pin interchangeable with the 850 MHz part, with its own flow settings in `flow/g900/` and its own limits in `signoff/lugger_iq_900.limits.toml`. It is **not signed off**: its first attempt (run g900_route1) was routed and run through the whole sign-off, which failed setup by 3.97 ps on load-tag paths (1,115 ps reached) and the grid and drop checks on seven skew buffers without supply connections (see its status below).
+A 900 MHz speed grade, `lugger_iq_900`, is built from the same RTL at 1,111 ps, pin for pin interchangeable with the 850 MHz part, with its own flow settings in `flow/g900/` and its own limits in `signoff/lugger_iq_900.limits.toml`. It is **signed off** (run g900_route2: SIGNOFF PASS in its whole and release runs, setup +11.37 ps at SS), and released as 1.1; the project's own clock insertion and skew limits are still missed at SS (see its status below).
 
 ## Targets
 
@@ -23,25 +23,25 @@ Base figures marked `signoff` come from the whole `signoff run signoff/lugger_iq
 The production column comes from the ECO that `make signoff-prod` then ran on that database in the same build folder, its whole `signoff run signoff/lugger_iq_eco.toml --record`, which gave SIGNOFF PASS, and its own checks (run clean_prod, commit 893b149). Run prod_report_session built it again at commit 6d6f6d6, which times the ECO's routed database in a session of its own, with the same database, GDS and figures.
 Each figure is the same as in runs route_mesh and prod_eco_rerun, on whose databases release 1.0 was signed off.
 
-| Target (specification) | Limit | Base revision | Production revision | 900 MHz grade: limit, best figure so far |
+| Target (specification) | Limit | Base revision | Production revision | 900 MHz grade: limit, figure |
 |---|---|---|---|---|
-| Period, setup at SS | 1,176 ps, WNS 0 | WNS +6.51 ps, TNS 0 (`signoff`) | WNS +5.31 ps, TNS 0 (`signoff`) | 1,111 ps, WNS 0: -3.97 ps in the whole sign-off run of the first attempt (run g900_route1, commit 26b18af), 2 load-tag endpoints, so 1,115 ps reached; not signed off |
-| Hold, every mode and corner | slack 0 at 5 ps (base) and 10 ps (production) uncertainty | +8.47 ps at FF, +17.3 ps at SS (`signoff`) | +1.53 ps at FF, +12.7 ps at SS, with 10 ps (`signoff`) | slack 0 at 10 ps: +4.07 ps at FF (`signoff`, run g900_route1) |
-| Hold margin (DR-5) | 5 ps beyond the 5 ps uncertainty at SS and FF, both modes | no endpoint fails at 10 ps at SS or FF in either mode | no endpoint fails at 10 ps at SS or FF in either mode, no net over 180 ps | the production rules themselves: no endpoint fails at 10 ps at SS or FF in either mode, no net over 180 ps (run g900_route1) |
+| Period, setup at SS | 1,176 ps, WNS 0 | WNS +6.51 ps, TNS 0 (`signoff`) | WNS +5.31 ps, TNS 0 (`signoff`) | 1,111 ps, WNS 0: WNS +11.37 ps, TNS 0 (`signoff`, run g900_route2, commit 2f50a98) |
+| Hold, every mode and corner | slack 0 at 5 ps (base) and 10 ps (production) uncertainty | +8.47 ps at FF, +17.3 ps at SS (`signoff`) | +1.53 ps at FF, +12.7 ps at SS, with 10 ps (`signoff`) | slack 0 at 10 ps: +3.12 ps at FF, +20.3 ps at SS (`signoff`, run g900_route2) |
+| Hold margin (DR-5) | 5 ps beyond the 5 ps uncertainty at SS and FF, both modes | no endpoint fails at 10 ps at SS or FF in either mode | no endpoint fails at 10 ps at SS or FF in either mode, no net over 180 ps | the production rules themselves: no endpoint fails at 10 ps at SS or FF in either mode, no net over 180 ps (run g900_route2) |
 | Port budgets (765, 530, 590 and 470 ps) | no easier than specified | sdc and clocks checks pass (`signoff`) | sdc and clocks checks pass (`signoff`) | 723, 501, 558 and 445 ps: the early sign-off's sdc check passes on the grade's netlist (CI) |
-| Data transition | 250 ps base, 180 ps production | electrical check passes (`signoff`); 93 nets over 180 ps at SS, 2 at FF | worst 175.5 ps at SS, electrical check passes at 180 ps (`signoff`) | 180 ps: electrical check passes (`signoff`, run g900_route1) |
-| Clock transition | 120 ps | electrical and clocks checks pass (`signoff`) | electrical and clocks checks pass (`signoff`), clock tree unchanged | 120 ps: electrical and clocks checks pass (`signoff`, run g900_route1) |
-| SLVT share of cells | 35% at most | 17.15% | 17.14% | 35%: 17.77% final (run g900_route1) |
-| Utilization | 47% (held within 2 points) | 46.84% final | 47.00% | 47% +- 2: 48.34% final (run g900_route1) |
+| Data transition | 250 ps base, 180 ps production | electrical check passes (`signoff`); 93 nets over 180 ps at SS, 2 at FF | worst 175.5 ps at SS, electrical check passes at 180 ps (`signoff`) | 180 ps: electrical check passes (`signoff`, run g900_route2) |
+| Clock transition | 120 ps | electrical and clocks checks pass (`signoff`) | electrical and clocks checks pass (`signoff`), clock tree unchanged | 120 ps: electrical and clocks checks pass (`signoff`, run g900_route2) |
+| SLVT share of cells | 35% at most | 17.15% | 17.14% | 35%: 17.86% final (run g900_route2) |
+| Utilization | 47% (held within 2 points) | 46.84% final | 47.00% | 47% +- 2: 48.37% final (run g900_route2) |
 | Die area (locked) | 21,400 to 21,600 um<sup>2</sup> | 21,573.7 um<sup>2</sup> (117.504 x 183.6 um) | the same | the same outline, by the same floorplan script |
-| Static IR drop per rail | 2.5% | 2.23% VDD, 2.34% VSS (`signoff`) | 2.23% VDD, 2.34% VSS (`signoff`) | 2.5% at 1.28 mW a macro: not measured, the ir check stopped on seven skew buffers without supply connections (run g900_route1); release 1.0 reads 2.36% and 2.48% at these figures (run g900_baseline) |
-| Hold-buffer area | under 8% of cell area | 1.75% (1,810 cells named `hold*`) | 1.75% (1,816 cells) | under 8%: 2.23% final (2,402 cells, run g900_route1) |
+| Static IR drop per rail | 2.5% | 2.23% VDD, 2.34% VSS (`signoff`) | 2.23% VDD, 2.34% VSS (`signoff`) | 2.5% at 1.28 mW a macro: 2.25% VDD, 2.17% VSS (`signoff`, run g900_route2); release 1.0 reads 2.36% and 2.48% at these figures (run g900_baseline) |
+| Hold-buffer area | under 8% of cell area | 1.75% (1,810 cells named `hold*`) | 1.75% (1,816 cells) | under 8%: 2.26% final (2,432 cells, run g900_route2) |
 | Instances changed by the ECO | 3% at most | \- | 273 of 52,672 (0.52%): 250 added, 23 resized (`eco/prod_changes.txt`) | no ECO |
-| Placed cells | about 48,000 | 52,664 standard cells final | 52,914 standard cells | 55,853 standard cells final (run g900_route1) |
-| Clock insertion and skew (own limits) | 300 ps, 58.8 ps | 271.7 ps and 51.8 ps at SS | 270.8 ps and 51.4 ps at SS | 300 ps, 55.5 ps (5% of the period): 299.4 ps and 75.5 ps at SS, fails the skew limit; 226.0 and 54.4 ps at TT, 195.1 and 45.5 ps at FF (run g900_route1) |
-| Issues per cycle, sustained | 3.96 | 4.00 (`signoff`, bench run `test=workload`) | the same RTL | 4.00 (`signoff`, run g900_route1) |
-| Operands per cycle, sustained | 7.92 | 8.00 (`signoff`, bench run `test=workload`) | the same RTL | 8.00 (`signoff`, run g900_route1) |
-| Routing layers | signals M2 to M7, supply M8 and M9 | as set; routing, DRC and LVS pass (`signoff`) | as set; routing, DRC and LVS pass (`signoff`) | the same; routing, DRC and LVS pass (`signoff`, run g900_route1) |
+| Placed cells | about 48,000 | 52,664 standard cells final | 52,914 standard cells | 55,953 standard cells final (run g900_route2) |
+| Clock insertion and skew (own limits) | 300 ps, 58.8 ps | 271.7 ps and 51.8 ps at SS | 270.8 ps and 51.4 ps at SS | 300 ps, 55.5 ps (5% of the period): 307.1 ps and 82.5 ps at SS, fails both; 232.8 and 60.8 ps at TT, fails the skew limit; 196.3 and 51.7 ps at FF, passes (run g900_route2) |
+| Issues per cycle, sustained | 3.96 | 4.00 (`signoff`, bench run `test=workload`) | the same RTL | 4.00 (`signoff`, run g900_route2) |
+| Operands per cycle, sustained | 7.92 | 8.00 (`signoff`, bench run `test=workload`) | the same RTL | 8.00 (`signoff`, run g900_route2) |
+| Routing layers | signals M2 to M7, supply M8 and M9 | as set; routing, DRC and LVS pass (`signoff`) | as set; routing, DRC and LVS pass (`signoff`) | the same; routing, DRC and LVS pass (`signoff`, run g900_route2) |
 
 ## Status
 
@@ -105,33 +105,41 @@ Weaknesses seen and not yet removed:
 
 ### 900 MHz grade
 
-The grade is **not signed off**. It is built by `make g900-synth` through `make g900-final` into `build/g900/`, and `make signoff-900` adds its views, the whole `signoff run signoff/lugger_iq_900.toml` and its own checks, with one verdict line. Run g900_route1 (commit 26b18af, built from an empty build folder) is the first attempt: it passed the routing gate at +1.6 ps on the fitted global-route estimate with no overflow, was routed and closed, and `make signoff-900 SIGNOFF_FLAGS=--record` ran its views, its whole sign-off run and its own checks. The sign-off run gave `SIGNOFF FAIL lugger_iq_900 (not signed off): 25 passed; failed: grid, ir; open: slack`: setup misses by 3.97 ps at two load-tag endpoints, so the period reached is 1,115 ps, and seven skew buffers added after repair at global routing have no supply connection, which fails the grid check and stops the drop analysis. Every other sign-off check passed, and every own check but the clock skew at SS (75.5 ps against the grade's own 55.5 ps). The supply fix and a change to the skew pass after repair are committed; with them trial g900_connect_last passed the routing gate at +3.6 ps with every skew buffer connected, and has not been routed (`runs/g900_trials.rst`).
+The grade is **signed off** by the sign-off command: run g900_route2 (commit 2f50a98) gave `SIGNOFF PASS` in its whole `signoff run signoff/lugger_iq_900.toml --record` (28 passed) and in its release run `signoff run signoff/lugger_iq_900.toml --release` (29 passed, the record's comparison among them), both on the database, views and SPEF that `make signoff-900` built (`runs/excerpts/g900_route2_signoff.txt`). The whole run inside `make signoff-900` came first and failed only on the three rows of `signoff/pending` that the first attempt had left, under which nothing failed any more; the rows were then removed. Setup at SS is +11.37 ps and hold at FF +3.12 ps with 10 ps of uncertainty, static drop 2.25% on VDD and 2.17% on VSS, and every figure of the targets table's last column comes from that run. Of the project's own checks, all pass but the clock check at SS and TT (see Open). `signoff/pending` is empty.
+
+![Layout of the 900 MHz grade](doc/g900_layout.png)
+
+The picture shows the final database of run g900_route2 (`make g900-picture`), on the same outline and pins as the 850 MHz part; `doc/g900_congestion.png` is its global-route congestion map (`make g900-congestion`).
+
+It is built by `make g900-synth` through `make g900-final` into `build/g900/`, and `make signoff-900` adds its views, the whole sign-off run and its own checks, with one verdict line. Run g900_route2 was built in one build folder in steps, each stage from the committed files that its input hash names: synthesis through placement from an empty build folder (run g900_clean, commit 6720cff), the clock stage at commit 26b18af (run g900_route1), and global routing through the final steps at commit 2f50a98 by `make signoff-900 SIGNOFF_FLAGS=--record`; none of those stages' inputs has changed since. Global routing, run twice from the same clock-stage database with the same script, gave the same gate figures both times (trial g900_connect_last and its repeat, and run g900_route2 and the trial before it). `make signoff-900` has not run as one command from an empty build folder.
+
+Release 1.1 is the grade at commit 2f50a98 and its sign-off records (the commit that adds this section). Release 1.0 keeps building as released: the input hash of every 850 MHz stage and of the production ECO is the same as before the grade (`make stage-hashes`, `runs/excerpts/g900_stage_hashes.txt`, at commits 3a71dec, f119048, b5668a4 and 2f50a98), so `make signoff` reads the same stage inputs as release 1.0. 1.0 was not rebuilt in this work, since no shared stage script changed.
 
 Done:
 
-- The grade's own settings file (`flow/g900/config.mk`, which includes the shared one), its own copies of the scripts it changes, its own stage inputs, stamps and targets (`flow/g900.mk`). The input hash of every 850 MHz stage and of the production ECO is the same as before the grade (`make stage-hashes`, `runs/excerpts/g900_stage_hashes.txt`), so `make signoff` reads the same stage inputs as release 1.0. 1.0 was not rebuilt in this work, since no shared stage script changed.
+- The grade's own settings file (`flow/g900/config.mk`, which includes the shared one), its own copies of the scripts it changes, its own stage inputs, stamps and targets (`flow/g900.mk`).
 - Release 1.0 judged at the grade's limits (run g900_baseline): setup -58.5 ps at SS, of which 50 ps is clock skew inside the register groups, 630 pins over 180 ps at SS, and static drop 2.36% on VDD and 2.48% on VSS at 1.28 mW a macro, at cells beside the bank 0 macros (`doc/g900_drop_map_1_0.png`).
 - Layer RC fitted layer by layer to release 1.0's extraction (run g900_rc_fit). The fitted estimate is still up to 16.3 ps optimistic at the 99th percentile of near-critical endpoints, so repair after global routing takes 17 ps of setup margin.
 - The grade's grid draws the final M8 and M9 mesh at the floorplan, with the 850 MHz part's supply pins exactly, and adds M5 straps beside the macro columns and in the east band, where the drop map puts the worst drops.
-- Useful skew after the tree that no longer skips a register for its scan input's hold, and again after repair at global routing for the registers still failing, planned at the 15 ps that a skew buffer on one or two registers gives there. In run g900_route1 that second pass took all 8 failing registers 12.7 ps later, and the gate read +1.6 ps with no failing endpoint in any group.
+- Useful skew after the tree that no longer skips a register for its scan input's hold, and again after repair at global routing for the registers still below the repair's 17 ps margin, planned at the 15 ps that a skew buffer on one or two registers gives there. That pass now runs up to four times, since a pass lifts the launch slack of registers that it kept, by delaying the registers that their paths end at. In run g900_route2 three passes moved 103, 37 and 6 registers, the fourth took none, and the gate read +10.8 ps (+1.6 ps with one pass that stopped at 0 ps, run g900_route1). Every skew buffer is connected to both supplies.
 - The routing gate (`scripts/route_gate.py`), the pin check against release 1.0 (`scripts/check_pins.py` and its committed table), the chain map of the shift check, and CI for the grade's lock and constraints.
+- First attempt (run g900_route1): routed and signed off as far as it went, setup -3.97 ps on a load-tag path and grid and drop failed on seven skew buffers without supplies. Where its slack went is in `runs/g900_trials.rst`: 2.1 ps from the estimate to the routed extraction, and 3.2 ps in the closure stage's second detailed routing.
+- Own checks of run g900_route2 that pass: hold at 10 ps in both modes at SS and FF with no net over 180 ps, utilization 48.37%, SLVT share 17.86%, hold-buffer area 2.26% (2,432 cells), the clock check at FF, the four-state reset simulation of the RTL and the netlist, the shift through all 16 chains with the chain map beside the views, the floorplan check, and the pin check (every pin of release 1.0 at the same place and layer).
 
 Open:
 
-- Setup: -3.97 ps in the whole sign-off run of the first attempt, `ldt_tag[15]` into `g_port[0].u_port.left_ready[6]`, a ten-level tag match and ready update captured by a register that two skew buffers already clock about 32 ps later (`runs/excerpts/g900_route1_setup.txt`). The pass after repair lifted its registers only to 0 ps on the estimate, which keeps none of the margin that covers the fit's error; it now takes registers below the repair's 17 ps margin. Two attempts remain before the RTL change is named. In `signoff/pending`.
-- Grid and IR drop: the seven skew buffers of the pass after repair had VDD and VSS on no net (`insert_buffer` leaves them so, and the closure stage's `global_connect` skips the clock buffers it holds). `flow/g900/grt_repair.tcl` now connects them; not yet rebuilt. In `signoff/pending`.
-- Clock skew at SS, the project's own limit of 5% of the period: 75.5 ps against 55.5 ps (run g900_route1). The sign-off command's clocks check passes.
-- The closure stage's routing stopped on DRT-1231 at a pin that repair did not touch; the script now routes again, which re-routed the whole design and left 247 router violations against clock nets and rails (sign-off's routing, DRC and LVS passed). The second routing costs about 40 minutes.
-- Release 1.1, which needs SIGNOFF PASS from the clean build and the release run.
-- Run time. On the present machine (run g900_route1) the grade reached the routing gate from an empty build folder in about 45 minutes of stage time (clock stage 17 and global routing 19 minutes), detailed routing took 43 minutes, the closure stage 70 minutes with its second routing, and the final steps, views, whole sign-off run and own checks 19 minutes: about 3 h in all. `make signoff-900` has not run as one command from an empty build folder to its verdict.
+- Clock insertion and skew, the project's own limits (300 ps and 5% of the period, 55.5 ps): at SS 307.1 ps and 82.5 ps, at TT 60.8 ps of skew, both over (run g900_route2, `runs/excerpts/g900_route2_clock.txt`); FF passes. The latest registers are ready bits and wakeup counts that the skew passes delayed on purpose, and the earliest are payload registers of port 3. The sign-off command's clocks check passes. The limits were not changed.
+- `make signoff-900` as one uninterrupted command from an empty build folder. On this machine the steps of run g900_route2 took: global routing 20.5 minutes, detailed routing 41, the closure stage 32, final steps and views 6, the whole sign-off run and own checks 14; synthesis through the clock stage about 45 minutes in run g900_clean and g900_route1. About 2 h 40 min in all.
+- The closure stage's detailed routing reports violations between clock nets with a non-default rule and the rails on M1 and M2 in its first iterations (347 in run g900_route2, down to 0 after four iterations; 247 stayed in run g900_route1 after its second routing). The routing check notes that it holds such nets to the LEF's spacing.
 
 Weaknesses seen and not yet removed:
 
 - The fitted layer values make up for the global router's own layer choice. M2 is halved, because the estimate puts twice as much wire on M2 as the detailed router does, so the fit holds only with this flow's layer adjustments, and it was made on release 1.0's databases.
-- The path report of the global-route stage (`flow/g900/report_paths.tcl`) reads the constraints before the parasitics, so its port budgets count from another reference register than sign-off's. It read +2.2 ps where the gate's session reads -10.3 ps (run g900_skew_scan), and +13.5 ps against +1.6 ps in run g900_route1. The gate uses the latter.
+- The path report of the global-route stage (`flow/g900/report_paths.tcl`) reads the constraints before the parasitics, so its port budgets count from another reference register than sign-off's. The repair session reads them once, before the skew passes, so its reference register differs from the gate's too (trial g900_two_passes); its slack read 1.4 ps above the gate's there.
 - The useful skew script's count of registers "with scan-input hold to repair" includes registers that it then keeps off for the latency range.
 - Inserting a skew buffer before a single load crashed the legalizer in a session that had not run `detailed_placement` (probe of run g900_late_skew_probe). In the flow the pass follows a legalization.
-- Utilization is 48.34% final, near the top of the 47% +- 2 window, mostly from 2,402 hold buffers (run g900_route1).
+- Utilization is 48.37% final, near the top of the 47% +- 2 window, mostly from 2,432 hold buffers (run g900_route2).
+- Hold at FF has 3.12 ps of margin beyond the 10 ps of uncertainty, on a dispatch-to-payload register path (`runs/excerpts/g900_route2_hold.txt`).
 
 ## What you need
 
