@@ -17,7 +17,7 @@ G9_SYNTH_INPUTS = design.json $(RTL) constraints/g900_func.sdc flow/g900/config.
 	flow/config.mk flow/setup.tcl flow/synth_report.tcl
 G9_FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/scan_insert.tcl \
 	flow/macros.tcl flow/tapcell.tcl flow/g900/pdn.tcl
-G9_PLACE_GP_INPUTS = flow/scan_insert.tcl
+G9_PLACE_GP_INPUTS = flow/scan_insert.tcl flow/g900/spares.tcl flow/g900/spare_supplies.tcl
 G9_PLACE_INPUTS = flow/place.tcl flow/check_place.tcl flow/check_sdc.tcl \
 	flow/g900/report_paths.tcl constraints/g900_shift.sdc
 G9_CTS_INPUTS = flow/clock.mk flow/g900/clock.mk flow/clock_prepare.tcl flow/g900/clock.tcl flow/scan_reorder.tcl \
@@ -70,10 +70,12 @@ $(G9_STAMPS)/floorplan.done: $(G9_STAMPS)/floorplan.hash $(G9_STAMPS)/synth.done
 	$(G9_ORFS) do-floorplan
 	touch $@
 
-# Global placement and scan stitching
+# Global placement, spare cells and scan stitching
+# The spare script stitches the chains once its flops are in, so it takes the scan script's hook.
 g900-place-gp: $(G9_STAMPS)/place_gp.done
 $(G9_STAMPS)/place_gp.done: $(G9_STAMPS)/place_gp.hash $(G9_STAMPS)/floorplan.done
-	$(G9_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(G9_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
+	$(G9_ORFS) POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/g900/spares.tcl do-3_3_place_gp
 	touch $@
 
 # Resizing, detailed placement and their checks
