@@ -204,6 +204,26 @@ The clock tree is built in three steps.
 
 The constraints are then read again with the tree built, so that the port delays count from the registers' mean clock arrival, and setup, hold (with 10 ps of margin beyond the 5 ps uncertainty) and transitions (to 200 ps) are repaired against the propagated clocks.
 
+Clock insertion delay and skew are checked at SS, TT and FF on the final database's extracted parasitics.
+Each pin's latency is taken midway between its early and late arrival, so the derates widen neither figure.
+Insertion delay, the latest latency at any register or macro clock pin, must stay within 300 ps, and skew within 5% of the period.
+In the 850 MHz part the skew is taken over every register clock pin, and again with the macros' clock pins.
+
+The 900 MHz grade delays some registers on purpose by useful skew, with skew buffers (``lq_skew_buf*``) between a tree leaf and their clock pins, and later passes can stack more buffers on the same registers.
+Its check therefore separates the tree from these offsets:
+
+- The input of a register's first skew buffer is that register's tree sink. Tree skew is measured over these sinks and the clock pins of the registers with no skew buffer, and again with the macros' clock pins. Insertion delay is the latest of all of them.
+- A register's offset is its latency less that of its tree sink. No offset may exceed the tree's skew limit (55.5 ps).
+- The full spread over all registers and the latest register are reported beside these figures but not judged.
+
+A register delayed on purpose is not skew error, but the leaf that feeds it is part of the tree.
+If skewed registers were simply left out, a leaf whose registers are all skewed could be early without being seen.
+A limit for each buffer would not bound stacked buffers, so the offset is measured over the register's whole chain.
+Tree error, such as an early leaf, must be balanced in the clock tree stage and is never counted as an offset.
+
+The grade's flow lists every skew buffer with its input net and loads, and every register's chain of skew buffers, in a file beside its final database (``flow/g900/skew_list.tcl``).
+The check reads that list and fails if the list and the database differ in any buffer, input net, load or chain.
+
 Units and size
 --------------
 
