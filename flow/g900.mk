@@ -21,7 +21,7 @@ G9_PLACE_GP_INPUTS = flow/scan_insert.tcl flow/g900/spares.tcl flow/g900/spare_s
 G9_PLACE_INPUTS = flow/place.tcl flow/check_place.tcl flow/check_sdc.tcl \
 	flow/g900/report_paths.tcl constraints/g900_shift.sdc
 G9_CTS_INPUTS = flow/clock.mk flow/g900/clock.mk flow/clock_prepare.tcl flow/g900/clock.tcl flow/scan_reorder.tcl \
-	flow/g900/useful_skew.tcl flow/hold_census.tcl
+	flow/g900/useful_skew.tcl flow/g900/tree_balance.tcl flow/hold_census.tcl
 G9_GRT_INPUTS = flow/route.mk flow/g900/route.mk flow/route_layers.tcl flow/g900/grt_repair.tcl flow/g900/rc_fit.tcl \
 	flow/g900/report_paths.tcl scripts/endpoint_groups.tcl
 G9_ROUTE_INPUTS = flow/route.mk scripts/route_gate.py scripts/endpoint_groups.tcl

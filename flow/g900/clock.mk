@@ -16,3 +16,12 @@ export SETUP_SLACK_MARGIN = 10
 # Useful skew for the registers that miss setup by up to 60 ps, the 850 MHz part's worst miss at
 # this period
 export LQ_SKEW_THRESHOLD = 60
+
+# Tree balance (flow/g900/tree_balance.tcl): leaves more than 10 ps before the registers' mean at
+# SS get a BUFx4 ahead of their driver, about 8 ps each on the placement estimate
+export LQ_TREE_EARLY = 10
+export LQ_TREE_CELL = BUFx4_ASAP7_75t_SL
+
+# Useful skew keeps each register's planned offset behind its first skew buffer within 45 ps, so
+# that the clock check's cap at the tree's skew limit (55.5 ps) leaves 10 ps for the estimate
+export LQ_SKEW_OFFSET_LIMIT = 45

@@ -100,6 +100,13 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
+# Balance the early leaves, then take the port budgets' reference again
+source $::env(LQ_GRADE_DIR)/tree_balance.tcl
+detailed_placement
+read_sdc $::env(LQ_SDC_FILE)
+estimate_parasitics -placement
+report_clock_skew
+
 # Useful skew for early-clocked capture registers, then the hold census before repair
 source $::env(LQ_GRADE_DIR)/useful_skew.tcl
 source $::env(PROJECT_DIR)/flow/hold_census.tcl

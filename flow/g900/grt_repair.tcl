@@ -90,6 +90,17 @@ for {set lq_skew_pass 1} {$lq_skew_pass <= $::env(LQ_LATE_SKEW_PASSES)} {incr lq
 }
 unset ::env(LQ_SKEW_DELAY_SLOW)
 set ::env(LQ_SKEW_THRESHOLD) $lq_skew_threshold_before
+
+# Constraints again after the passes
+# The passes move clock arrivals, so the reference register of the port budgets is taken again
+# on the final tree, as the routing gate and sign-off take it. Read only before the passes, it
+# left this session's slack 1.4 ps above the gate's in trial g900_two_passes.
+estimate_parasitics -global_routing
+read_sdc $::env(LQ_SDC_FILE)
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    puts "reference register of the port budgets after the passes: $key"
+}
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 lq_grt_report "late useful skew"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

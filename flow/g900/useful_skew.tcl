@@ -25,6 +25,10 @@ set lq_skew_delay_slow [expr { [info exists ::env(LQ_SKEW_DELAY_SLOW)] ? $::env(
 set lq_skew_delay_fast 15.0
 set lq_skew_hold_margin $::env(HOLD_SLACK_MARGIN)
 set lq_skew_max_loads 8
+
+# A register's offset, its delay behind the first skew buffer's input, stays below the tree's skew
+# limit with room for the estimate's error. Stacked passes reached 61.0 ps in release 1.1.
+set lq_skew_offset_limit $::env(LQ_SKEW_OFFSET_LIMIT)
 set lq_skew_max_buffers 400
 
 proc lq_skew_value { pin property } {
@@ -48,7 +52,7 @@ foreach clock_pin [all_registers -clock_pins] {
 
 # Choose the registers
 set candidates [dict create]
-set counts [dict create threshold 0 launch 0 hold 0 range 0 taken 0 scan 0]
+set counts [dict create threshold 0 launch 0 hold 0 range 0 offset 0 taken 0 scan 0]
 foreach db_inst [$block getInsts] {
     if { ![string match SDFH* [[$db_inst getMaster] getName]] } {
         continue
@@ -92,13 +96,42 @@ foreach db_inst [$block getInsts] {
         dict incr counts range
         continue
     }
+
+    # Offset behind earlier skew buffers, from the first one's input
+    set tree_sink [$db_inst findITerm CLK]
+    while { true } {
+        set driver ""
+        foreach iterm [[$tree_sink getNet] getITerms] {
+            if { [[$iterm getMTerm] getIoType] eq "OUTPUT" } {
+                set driver [$iterm getInst]
+            }
+        }
+        if { $driver eq "" || ![string match lq_skew_buf* [$driver getName]] } {
+            break
+        }
+        set tree_sink [$driver findITerm A]
+    }
+    set offset 0.0
+    if { [$tree_sink getInst] ne $db_inst } {
+        set sink_arrival [lq_skew_value [get_pins [[$tree_sink getInst] getName]/A] arrival_max_rise]
+        if { $sink_arrival eq "" } {
+            dict incr counts offset
+            continue
+        }
+        set offset [expr { $late - $sink_arrival }]
+    }
+    if { $offset + $lq_skew_delay_slow > $lq_skew_offset_limit } {
+        dict incr counts offset
+        continue
+    }
     set net [[$db_inst findITerm CLK] getNet]
     dict lappend candidates [$net getName] [list $capture $name $late]
     dict incr counts taken
 }
 puts "Useful skew: [dict get $counts threshold] registers below $lq_skew_threshold ps of setup slack;\
   [dict get $counts launch] kept for their launch paths, [dict get $counts hold] for hold,\
-  [dict get $counts range] for the latency range; [dict get $counts taken] taken,\
+  [dict get $counts range] for the latency range, [dict get $counts offset] for the offset limit;\
+  [dict get $counts taken] taken,\
   [dict get $counts scan] of them with scan-input hold to repair"
 
 # Put each leaf's chosen registers behind buffers, the worst first, at most a few pins a buffer
