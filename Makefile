@@ -175,3 +175,4 @@ include flow/eco.mk
 
 # The 900 MHz grade
 include flow/g900.mk
+include flow/g900b.mk

@@ -340,6 +340,10 @@ A request is one 16-bit word, and each request gets one 16-bit response.
    * - 11:0
      - The register's value after the request. 0 for an address with no register.
 
+The two steppings of the block differ in these registers alone.
+Stepping A is the 850 MHz part and the 900 MHz grade as released.
+Stepping B is the 900 MHz grade's metal-only change, after which a control ring that reads every address to find a block's registers leaves no error behind.
+
 .. list-table:: Registers
    :header-rows: 1
    :widths: 10 16 14 60
@@ -359,15 +363,15 @@ A request is one 16-bit word, and each request gets one 16-bit response.
    * - 2
      - ERROR
      - 0
-     - Sticky error bits. Bits 5:0: write bus mismatch, one per bus. Bit 6: watermark write out of range. Bit 7: request to an address with no register. Bit 8: two load tags on one bank in one cycle. Writing 1 to a bit clears it. An error in the same cycle wins over the clear.
+     - Sticky error bits. Bits 5:0: write bus mismatch, one per bus. Bit 6: watermark write out of range. Bit 7: request to an address with no register (stepping A) or write to one (stepping B). Bit 8: two load tags on one bank in one cycle. Writing 1 to a bit clears it. An error in the same cycle wins over the clear.
    * - 3
      - IDENT
-     - 0x1A7
-     - Read only. A write is ignored and answered with the value.
+     - 0x1A7 or 0x1A8
+     - Read only. Stepping A reads 0x1A7 and stepping B reads 0x1A8. A write is ignored and answered with the value.
    * - 4 to 7
      - none
      -
-     - Answered with bit 15 set, and ERROR bit 7 is set.
+     - Answered with bit 15 set and value 0. In stepping A every request sets ERROR bit 7. In stepping B only a write sets it, and a read leaves ERROR as it was.
 
 A request is taken in a cycle in which ``cfg_in_valid`` and ``cfg_in_ready`` are both 1.
 Its response appears on ``cfg_out`` in the next cycle and stays until ``cfg_out_ready`` is 1.

@@ -163,6 +163,12 @@ Configuration and reset
 
 The configuration link, the packet format, the four registers and the effect of a change on traffic in flight are given under Configuration in the interface specification.
 
+The block has two steppings, which differ in the configuration registers and nowhere else.
+Stepping A is the 850 MHz part and the 900 MHz grade as released.
+Stepping B is the 900 MHz grade's metal-only change, which alters what sets ERROR bit 7 (a write to an address with no register, and no longer a read) and the IDENT value, so that software can tell the steppings apart.
+The interface specification gives the rules of both under Configuration.
+Stepping B's RTL, reference model and testbench are the frozen ones with the patch ``eco/900b/stepping_b.patch`` applied to a copy, and its design file ``design_900b.json`` names those copies.
+
 Reset is synchronous, because no ASAP7 scan flop has an asynchronous reset.
 The logic is reset from a registered copy of ``rst_n``, one cycle after the pin.
 The pin itself makes the ``disp_ready`` and ``cfg_in_ready`` registers load 0, so both are low in every cycle in which the logic is in reset.
