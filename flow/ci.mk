@@ -5,15 +5,16 @@ PLACE_GP_DB = $(WORK_HOME)/results/asap7/lugger_iq/$(FLOW_VARIANT)/3_3_place_gp.
 # A checkout without the locked files next to it gets lock as not applicable, and the
 # other checks still decide the verdict. The placement checks skip cell legality on the
 # global placement, because its cells are legalized only by detailed placement.
-.PHONY: ci ci-model ci-rtl ci-layout ci-check-place ci-early ci-floorplan ci-g900
+.PHONY: ci ci-model ci-rtl ci-layout ci-check-place ci-early ci-floorplan ci-g900 ci-900b
 ci:
-	@echo "ci: reference model and RTL sign-off beside synthesis, floorplan and global placement"
-	$(MAKE) --no-print-directory -j 4 --output-sync=line ci-model ci-rtl ci-layout ci-g900
+	@echo "ci: reference model and RTL sign-off of both steppings beside synthesis, floorplan and global placement"
+	$(MAKE) --no-print-directory -j 5 --output-sync=line ci-model ci-rtl ci-layout ci-g900 ci-900b
 	@echo "ci: placement checks, early sign-off and floorplan check on the global placement"
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-check-place ci-early ci-floorplan
 
 # The production and 900 MHz configurations' locks are checked here with the design check,
-# since a run that judges nothing fails where the locked files are absent
+# since a run that judges nothing fails where the locked files are absent. Stepping B's lock
+# is checked with its bench.
 ci-model:
 	@echo "ci: reference model, script tests and the other configurations' locks"
 	python3 -m pytest -q model/test_model.py tests/test_check_pins.py tests/test_route_gate.py
@@ -51,3 +52,10 @@ ci-g900:
 	@echo "ci: 900 MHz grade synthesis and early sign-off on its netlist"
 	$(MAKE) --no-print-directory -j 1 g900-synth
 	signoff run signoff/lugger_iq_900.toml --early $(G9_RESULTS)/1_2_yosys.v -j 2 --out build/signoff/ci_g900_early
+
+# Apply stepping B's patch to a copy and run its model tests and bench there
+CI_900B_JOBS ?= 2
+ci-900b:
+	@echo "ci: stepping B patch, reference model and bench"
+	$(MAKE) --no-print-directory g900b-source g900b-model
+	signoff run signoff/lugger_iq_900b.toml --only lock,design,bench -j $(CI_900B_JOBS) --out build/signoff/ci_900b
