@@ -21,7 +21,7 @@ G9_PLACE_GP_INPUTS = flow/scan_insert.tcl flow/g900/spares.tcl flow/g900/spare_s
 G9_PLACE_INPUTS = flow/place.tcl flow/check_place.tcl flow/check_sdc.tcl \
 	flow/g900/report_paths.tcl constraints/g900_shift.sdc
 G9_CTS_INPUTS = flow/clock.mk flow/g900/clock.mk flow/clock_prepare.tcl flow/g900/clock.tcl flow/scan_reorder.tcl \
-	flow/g900/useful_skew.tcl flow/g900/tree_balance.tcl flow/hold_census.tcl
+	flow/g900/useful_skew.tcl flow/g900/tree_balance.tcl flow/g900/spare_supplies.tcl flow/hold_census.tcl
 G9_GRT_INPUTS = flow/route.mk flow/g900/route.mk flow/route_layers.tcl flow/g900/grt_repair.tcl flow/g900/rc_fit.tcl \
 	flow/g900/report_paths.tcl scripts/endpoint_groups.tcl
 G9_ROUTE_INPUTS = flow/route.mk scripts/route_gate.py scripts/endpoint_groups.tcl
@@ -175,13 +175,26 @@ G9_CHECK_DIR = build/g900/checks
 G9_VIEW_ARGS = DESIGN_CONFIG=$(G9_CONFIG) WORK_HOME=$(G9_WORK) VIEWS_DIR=$(G9_VIEWS) \
 	VIEWS_WORK=$(G9_VIEWS_WORK) VIEWS_SDC_PREFIX=g900_
 .PHONY: views-900 signoff-900 signoff-900-steps
-views-900: $(G9_STAMPS)/final.done
+
+# The flow's list of skew buffers, their loads and the registers behind them
+G9_SKEW_LIST = $(G9_VIEWS)/lugger_iq_skew_buffers.txt
+$(G9_SKEW_LIST): $(G9_STAMPS)/final.done flow/g900/skew_list.tcl
+	@mkdir -p $(@D)
+	LQ_ODB=$(G9_RESULTS)/6_final.odb LQ_SKEW_LIST=$(CURDIR)/$@ openroad -exit -no_init -threads 1 flow/g900/skew_list.tcl
+
+views-900: $(G9_STAMPS)/final.done $(G9_SKEW_LIST)
 	$(MAKE) --no-print-directory -j $(VIEW_JOBS) views $(G9_VIEW_ARGS)
+
+# The clock check seen to fail on an early skewed leaf, an offset over the cap and a stale list
+.PHONY: clock-cases-900
+clock-cases-900: $(G9_STAMPS)/final.done
+	tests/cases/clock_check_cases.sh $(G9_RESULTS)/6_final.odb build/g900/clock_cases
 
 # Sign-off of the grade
 # The base's sign-off steps run on the grade's database and views, with the grade's
 # constraints, its clock limits, the pin check against release 1.0 and the chain map.
-# The clock check's skew limit is 5% of the period, as in the 850 MHz part.
+# The clock check's skew limit is 5% of the period, as in the 850 MHz part, and it measures the
+# tree at the first skew buffer's input and each register's offset behind it.
 G9_CHECKS = $(BASE_CHECKS) pins
 signoff-900: SHELL = /bin/bash
 signoff-900:
@@ -194,9 +207,9 @@ signoff-900:
 	fi
 	@[ "$$(cat build/g900/signoff.status)" = 0 ]
 
-signoff-900-steps:
-	LQ_SDC_PREFIX=g900_ LQ_SKEW_LIMIT=55.5 LQ_INSERTION_LIMIT=300 \
+signoff-900-steps: $(G9_SKEW_LIST)
+	LQ_SDC_PREFIX=g900_ LQ_SKEW_LIMIT=55.5 LQ_INSERTION_LIMIT=300 LQ_SKEW_LIST=$(CURDIR)/$(G9_SKEW_LIST) \
 	$(MAKE) --no-print-directory signoff-steps $(G9_VIEW_ARGS) CHECK_DIR=$(G9_CHECK_DIR) \
 		'SIGNOFF_RUN=signoff run signoff/lugger_iq_900.toml $(SIGNOFF_FLAGS)' 'BASE_CHECKS=$(G9_CHECKS)' \
-		'BASE_CHECK_scan_shift=python3 scripts/scan_shift_sim.py --work $(G9_CHECK_DIR)/scan_shift --chain-map $(G9_VIEWS)/lugger_iq_chains.txt $(G9_VIEWS)/lugger_iq.v' \
+		'BASE_CHECK_scan_shift=python3 scripts/scan_shift_sim.py --work $(G9_CHECK_DIR)/scan_shift --lengths 374,375 --chain-map $(G9_VIEWS)/lugger_iq_chains.txt $(G9_VIEWS)/lugger_iq.v' \
 		'BASE_CHECK_pins=python3 scripts/check_pins.py $(G9_VIEWS)/lugger_iq.lef flow/g900/pins_1_0.txt'

@@ -151,6 +151,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--chain-map", type=Path, help="write each chain's flops in shift order to this file")
+    parser.add_argument("--lengths", help="shortest and longest chain allowed, as MIN,MAX")
     args = parser.parse_args()
 
     if not args.netlist.is_file():
@@ -320,6 +321,10 @@ endmodule
         verdict = f"the chains hold {sum(lengths)} flops, the netlist has {scan_flops}"
     elif max(lengths) - min(lengths) > 1:
         verdict = f"chain lengths range from {min(lengths)} to {max(lengths)}"
+    elif args.lengths:
+        shortest, longest = (int(value) for value in args.lengths.split(","))
+        if min(lengths) < shortest or max(lengths) > longest:
+            verdict = f"chain lengths range from {min(lengths)} to {max(lengths)}, outside {shortest} to {longest}"
 
     # Compare the traced chains with the shift, then write the map
     if args.chain_map:

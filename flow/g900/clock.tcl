@@ -88,8 +88,39 @@ dict for {name iterms} $macros {
 global_connect
 detailed_placement
 
+# Take the spare buffers out while the chains are reordered
+# The reorder removes every buffer without loads, which a spare buffer is by design, so each
+# one is put back afterwards in its place and on its tie.
+set spare_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match spare_*_buf [$inst getName]]} {
+        set tie [[$inst findITerm A] getNet]
+        lappend spare_buffers [list [$inst getName] [$inst getMaster] [$inst getLocation] [$inst getOrient] $tie]
+        $tie setDoNotTouch 0
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+    }
+}
+
 # Reorder the scan chains by clock leaf
 source $::env(PROJECT_DIR)/flow/scan_reorder.tcl
+
+# Put the spare buffers back
+foreach entry $spare_buffers {
+    lassign $entry name master location orient tie
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $tie
+}
+global_connect
+foreach entry $spare_buffers {
+    [$block findInst [lindex $entry 0]] setDoNotTouch 1
+    [lindex $entry 4] setDoNotTouch 1
+}
+puts "Clock tree completion: [llength $spare_buffers] spare buffers put back"
+source $::env(LQ_GRADE_DIR)/spare_supplies.tcl
 
 # Read the constraints again with the tree built
 # Port budgets now count from the registers' mean clock arrival at each corner.
