@@ -9,11 +9,13 @@ cell_dir="$flow_home/platforms/asap7/verilog/stdcell"
 step() { echo "reset sim: $*"; }
 fail() { echo "reset sim: FAIL $*"; exit 1; }
 
-usage="usage: scripts/reset_sim.sh [--work DIR] rtl|NETLIST"
+usage="usage: scripts/reset_sim.sh [--work DIR] [--design FILE] rtl|NETLIST"
 work=""
+design_file=design.json
 while [ $# -gt 1 ]; do
     case "$1" in
         --work) work="$2"; shift 2 ;;
+        --design) design_file="$2"; shift 2 ;;
         *) fail "$usage" ;;
     esac
 done
@@ -50,8 +52,8 @@ step "simulating $design in $work"
 # The assertions are removed, because they judge only traffic and fire on X before reset.
 if [ "$design" = rtl ]; then
     command -v yosys >/dev/null || fail "yosys is not installed"
-    files=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-        || fail "design.json names no RTL files"
+    files=$(cd "$root" && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design_file") \
+        || fail "$design_file names no RTL files"
     files=$(for file in $files; do echo -n "$root/$file "; done)
     {
         echo "(* blackbox *) module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK); endmodule"
