@@ -76,6 +76,11 @@ $(G9E_STAMPS)/eco.done: $(G9E_ECO_DIR)/eco.odb $(G9E_START_GDS)
 	cp $(G9_RESULTS)/6_final.sdc $(G9E_RESULTS)/6_final.sdc
 	$(G9E_ORFS) do-6_report
 	$(G9E_ORFS) do-gds
+
+# Report slack on an extraction of the result, for the record of the run; sign-off judges it
+	LQ_EXTRACT_ODB=$(G9E_RESULTS)/6_final.odb LQ_EXTRACT_SPEF=$(G9E_ECO_DIR)/timing.spef \
+		LQ_EXTRACT_REPORT=stepping_b $(G9E_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_timing
 	test -f $(G9E_RESULTS)/6_final.odb -a -f $(G9E_RESULTS)/6_final.gds -a -f $(G9E_RESULTS)/6_final.v
 	set -o pipefail; $(G9E_PYTHON) eco/900b/check_masks.py --start $(G9E_START_GDS) --final $(G9E_RESULTS)/6_final.gds \
 		--lyt $(G9E_LYT) --held $(G9E_HELD_LAYERS) --report $(G9E_ECO_DIR)/masks.txt \

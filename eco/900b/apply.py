@@ -391,21 +391,20 @@ def main():
                 sources[net] = {inst.findITerm("D").getNet().getName(): 0}
 
     # Fixed points of each patch net
+    # A leaf that buffers copy across the block is anchored at its pin nearest the changed
+    # registers, not at the middle of its copies.
     anchors = {}
-    for net, candidates in sources.items():
-        points = []
-        for name in candidates:
-            for iterm in block.findNet(name).getITerms():
-                points.append(centre(iterm.getBBox()))
-        anchors[net] = [centre_of(points)]
     for gate in gates:
         for net in gate["pins"].values():
             if net.startswith("q:"):
                 anchors[net] = [centre(design.registers[net[2:]].findITerm("D").getBBox())]
+    aim = centre_of([point for points in anchors.values() for point in points])
+    for net, candidates in sources.items():
+        points = [centre(iterm.getBBox()) for name in candidates for iterm in block.findNet(name).getITerms()]
+        anchors[net] = [min(points, key=lambda point: manhattan(point, aim))]
 
     # Place the patch on the nearest clusters
     clusters, centres = spare_clusters(design)
-    aim = centre_of([point for points in anchors.values() for point in points])
     pool = sorted(centres, key=lambda number: manhattan(centres[number], aim))[:CLUSTER_POOL]
     log(f"{len(clusters)} clusters free; pool {' '.join(f'spare_{n}' for n in pool)} around "
         f"({aim[0] / design.dbu:.2f}, {aim[1] / design.dbu:.2f}) um")

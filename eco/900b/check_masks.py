@@ -23,6 +23,24 @@ def layer_map(lyt):
     return result
 
 
+def read_layout(path):
+    """A GDS file, or a shape list of lines 'layer/datatype x1 y1 x2 y2' in um for a test case."""
+    layout = kdb.Layout()
+    if not path.endswith(".txt"):
+        layout.read(path)
+        return layout
+    layout.dbu = 0.001
+    cell = layout.create_cell("case")
+    for line in open(path):
+        fields = line.split("#")[0].split()
+        if not fields:
+            continue
+        layer, datatype = (int(value) for value in fields[0].split("/"))
+        box = kdb.DBox(*(float(value) for value in fields[1:5]))
+        cell.shapes(layout.layer(layer, datatype)).insert(box)
+    return layout
+
+
 def region(layout, cell, layer, datatype):
     index = layout.find_layer(layer, datatype)
     if index is None:
@@ -43,8 +61,7 @@ def main():
     # Read both layouts
     layouts = []
     for path in (args.start, args.final):
-        layout = kdb.Layout()
-        layout.read(path)
+        layout = read_layout(path)
         layouts.append((layout, layout.top_cell()))
         log(f"read {path}: top cell {layout.top_cell().name}")
     if layouts[0][1].name != layouts[1][1].name:
