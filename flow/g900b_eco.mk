@@ -88,7 +88,7 @@ $(G9E_STAMPS)/eco.done: $(G9E_ECO_DIR)/eco.odb $(G9E_START_GDS)
 	grep -q '^result PASS' $(G9E_ECO_DIR)/masks.txt
 	python3 eco/900b/record.py --patch $(G9E_ECO_DIR)/patch.json --plan $(G9E_ECO_DIR)/plan.json \
 		--route $(G9E_ECO_DIR)/route.json --check $(G9E_ECO_DIR)/check.txt --masks $(G9E_ECO_DIR)/masks.txt \
-		--start $(patsubst $(CURDIR)/%,%,$(G9E_START)) --out eco/900b/changes.txt
+		--start $(G9E_START) --out eco/900b/changes.txt
 	touch $@
 
 g900b-eco-clean:
