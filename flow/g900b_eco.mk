@@ -9,6 +9,7 @@ G9E_STAMPS = $(G9E_WORK)/stamps/900b
 G9E_ECO_DIR ?= $(CURDIR)/build/900b_eco/work
 G9E_START ?= $(G9_RESULTS)/6_final.odb
 G9E_START_GDS ?= $(G9_RESULTS)/6_final.gds
+G9E_START_NETLIST ?= $(G9_RESULTS)/6_final.v
 G9E_OLD_NETLIST ?= $(G9_RESULTS)/1_2_yosys.v
 G9E_NEW_NETLIST ?= $(CURDIR)/build/900b/synth/results/asap7/lugger_iq/base/1_2_yosys.v
 G9E_THREADS = 4
@@ -31,7 +32,7 @@ G9E_ROUTE_BOTTOM = M2
 G9E_ROUTE_TOP = M4
 
 G9E_SCRIPTS = eco/900b/netlist.py eco/900b/derive.py eco/900b/wires.py eco/900b/apply.py \
-	eco/900b/route.py eco/900b/splice.py eco/900b/check.py eco/900b/check_masks.py eco/900b/record.py \
+	eco/900b/route.py eco/900b/splice.py eco/900b/check.py eco/900b/check_masks.py eco/900b/record.py eco/900b/prove.py \
 	flow/g900b_eco.mk
 
 .PHONY: g900b-derive g900b-eco g900b-eco-clean
@@ -49,8 +50,12 @@ $(G9E_ECO_DIR)/patch.json: $(G9E_OLD_NETLIST) $(G9E_NEW_NETLIST) eco/900b/netlis
 
 # Spare gates rewired, changed nets routed on M2 to M4 with every other net held, and the
 # result checked against the grade's database
-$(G9E_ECO_DIR)/eco.odb: $(G9E_ECO_DIR)/patch.json $(G9E_START) $(G9E_SCRIPTS)
+# The old D nets that the patch reads must carry the old netlist's next state in the database.
+$(G9E_ECO_DIR)/eco.odb: $(G9E_ECO_DIR)/patch.json $(G9E_START) $(G9E_START_NETLIST) $(G9E_SCRIPTS)
 	rm -f $@
+	set -o pipefail; python3 eco/900b/prove.py --netlist $(G9E_START_NETLIST) --reference $(G9E_OLD_NETLIST) \
+		--patch $< --liberty $(G9E_LIBERTY) --work $(G9E_ECO_DIR)/prove_start \
+		--report $(G9E_ECO_DIR)/prove_start.txt 2>&1 | tee $(G9E_ECO_DIR)/prove_start.log
 	set -o pipefail; openroad -python -exit -no_init eco/900b/apply.py --start $(G9E_START) --patch $< \
 		--work $(G9E_ECO_DIR) --top $(G9E_ROUTE_TOP) 2>&1 | tee $(G9E_ECO_DIR)/apply.log
 	set -o pipefail; openroad -python -exit -no_init eco/900b/route.py --def $(G9E_ECO_DIR)/patched.def --lef $(G9E_LEFS) \
@@ -82,12 +87,16 @@ $(G9E_STAMPS)/eco.done: $(G9E_ECO_DIR)/eco.odb $(G9E_START_GDS)
 		LQ_EXTRACT_REPORT=stepping_b $(G9E_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_timing
 	test -f $(G9E_RESULTS)/6_final.odb -a -f $(G9E_RESULTS)/6_final.gds -a -f $(G9E_RESULTS)/6_final.v
+	set -o pipefail; python3 eco/900b/prove.py --netlist $(G9E_RESULTS)/6_final.v --reference $(G9E_NEW_NETLIST) \
+		--patch $(G9E_ECO_DIR)/patch.json --liberty $(G9E_LIBERTY) --work $(G9E_ECO_DIR)/prove_final \
+		--report $(G9E_ECO_DIR)/prove_final.txt 2>&1 | tee $(G9E_ECO_DIR)/prove_final.log
 	set -o pipefail; $(G9E_PYTHON) eco/900b/check_masks.py --start $(G9E_START_GDS) --final $(G9E_RESULTS)/6_final.gds \
 		--lyt $(G9E_LYT) --held $(G9E_HELD_LAYERS) --report $(G9E_ECO_DIR)/masks.txt \
 		2>&1 | tee $(G9E_ECO_DIR)/masks.log
 	grep -q '^result PASS' $(G9E_ECO_DIR)/masks.txt
 	python3 eco/900b/record.py --patch $(G9E_ECO_DIR)/patch.json --plan $(G9E_ECO_DIR)/plan.json \
 		--route $(G9E_ECO_DIR)/route.json --check $(G9E_ECO_DIR)/check.txt --masks $(G9E_ECO_DIR)/masks.txt \
+		--proofs $(G9E_ECO_DIR)/prove_start.txt $(G9E_ECO_DIR)/prove_final.txt \
 		--start $(G9E_START) --out eco/900b/changes.txt
 	touch $@
 
