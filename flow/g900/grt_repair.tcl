@@ -8,7 +8,7 @@
 # the part of the extraction's error that the layer fit leaves (LQ_RC_FIT).
 
 foreach name {LQ_SDC_FILE LQ_RC_FIT LQ_GRT_SETUP_MARGIN HOLD_SLACK_MARGIN LQ_LATE_SKEW_DELAY_SLOW LQ_LATE_SKEW_THRESHOLD
-              LQ_LATE_SKEW_PASSES} {
+              LQ_LATE_SKEW_PASSES LQ_LATE_SKEW_MAX_LOADS LQ_LATE_SKEW_OFFSET_LIMIT} {
     if { ![info exists ::env($name)] || $::env($name) eq "" } {
         error "grt repair: set $name"
     }
@@ -79,6 +79,9 @@ lq_grt_legalize timing
 set lq_skew_threshold_before $::env(LQ_SKEW_THRESHOLD)
 set ::env(LQ_SKEW_THRESHOLD) $::env(LQ_LATE_SKEW_THRESHOLD)
 set ::env(LQ_SKEW_DELAY_SLOW) $::env(LQ_LATE_SKEW_DELAY_SLOW)
+set lq_skew_offset_limit_before $::env(LQ_SKEW_OFFSET_LIMIT)
+set ::env(LQ_SKEW_OFFSET_LIMIT) $::env(LQ_LATE_SKEW_OFFSET_LIMIT)
+set ::env(LQ_SKEW_MAX_LOADS) $::env(LQ_LATE_SKEW_MAX_LOADS)
 for {set lq_skew_pass 1} {$lq_skew_pass <= $::env(LQ_LATE_SKEW_PASSES)} {incr lq_skew_pass} {
     estimate_parasitics -global_routing
     puts "grt repair: late useful skew, pass $lq_skew_pass"
@@ -88,14 +91,16 @@ for {set lq_skew_pass 1} {$lq_skew_pass <= $::env(LQ_LATE_SKEW_PASSES)} {incr lq
     }
     lq_grt_legalize late_skew_$lq_skew_pass
 }
-unset ::env(LQ_SKEW_DELAY_SLOW)
+unset ::env(LQ_SKEW_DELAY_SLOW) ::env(LQ_SKEW_MAX_LOADS)
 set ::env(LQ_SKEW_THRESHOLD) $lq_skew_threshold_before
+set ::env(LQ_SKEW_OFFSET_LIMIT) $lq_skew_offset_limit_before
 
 # Constraints again after the passes
 # The passes move clock arrivals, so the reference register of the port budgets is taken again
 # on the final tree, as the routing gate and sign-off take it. Read only before the passes, it
 # left this session's slack 1.4 ps above the gate's in trial g900_two_passes.
 estimate_parasitics -global_routing
+array unset ::clock_arrival::chosen
 read_sdc $::env(LQ_SDC_FILE)
 foreach key [lsort [array names ::clock_arrival::chosen]] {
     puts "reference register of the port budgets after the passes: $key"

@@ -25,3 +25,12 @@ export LQ_LATE_SKEW_PASSES = 4
 
 # Closure on the routed database
 export LQ_CLOSE_SETUP_MARGIN = 5
+
+# Offsets of the passes after repair
+# The passes keep each register's late offset behind its first skew buffer, with the planned
+# 15 ps, within 54 ps. The late offset read 4.4 ps above the mid-latency offset that the clock
+# check caps at 55.5 ps, and the estimate 0.8 ps below the extraction, on release 1.1's worst
+# register (probe g900_offset_estimate). A buffer takes at most two registers, whose 12.7 to
+# 12.9 ps stays within the plan, since three to a buffer gave 22.9 ps in run g900_spares_grt.
+export LQ_LATE_SKEW_OFFSET_LIMIT = 54
+export LQ_LATE_SKEW_MAX_LOADS = 2

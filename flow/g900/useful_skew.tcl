@@ -24,7 +24,7 @@ set lq_skew_cell [expr { [info exists ::env(LQ_SKEW_CELL)] ? $::env(LQ_SKEW_CELL
 set lq_skew_delay_slow [expr { [info exists ::env(LQ_SKEW_DELAY_SLOW)] ? $::env(LQ_SKEW_DELAY_SLOW) : 26.0 }]
 set lq_skew_delay_fast 15.0
 set lq_skew_hold_margin $::env(HOLD_SLACK_MARGIN)
-set lq_skew_max_loads 8
+set lq_skew_max_loads [expr { [info exists ::env(LQ_SKEW_MAX_LOADS)] ? $::env(LQ_SKEW_MAX_LOADS) : 8 }]
 
 # A register's offset, its delay behind the first skew buffer's input, stays below the tree's skew
 # limit with room for the estimate's error. Stacked passes reached 61.0 ps in release 1.1.
