@@ -27,9 +27,14 @@ G9E_LYT = $(G9E_PLATFORM)/KLayout/asap7.lyt
 G9E_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Layers of the reused masks, and the layers that the change may route on
-G9E_HELD_LAYERS = V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
-G9E_ROUTE_BOTTOM = M2
-G9E_ROUTE_TOP = M4
+# Where the change cannot be routed below M5, G9E_ROUTE_TOP=M7 with G9E_HELD_LAYERS="V7 M8 V8 M9"
+# frees every signal layer and keeps the base layers. The sign-off configuration's [frozen]
+# layers must then follow. Run g900b-eco-clean after changing any of these.
+G9E_HELD_LAYERS ?= V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
+G9E_ROUTE_BOTTOM ?= M2
+G9E_ROUTE_TOP ?= M4
+# Nets below the top layer that may be routed again beside the changed ones
+G9E_REROUTE ?=
 
 G9E_SCRIPTS = eco/900b/netlist.py eco/900b/derive.py eco/900b/wires.py eco/900b/apply.py \
 	eco/900b/route.py eco/900b/splice.py eco/900b/check.py eco/900b/check_masks.py eco/900b/record.py eco/900b/prove.py \
@@ -57,7 +62,7 @@ $(G9E_ECO_DIR)/eco.odb: $(G9E_ECO_DIR)/patch.json $(G9E_START) $(G9E_START_NETLI
 		--patch $< --liberty $(G9E_LIBERTY) --work $(G9E_ECO_DIR)/prove_start \
 		--report $(G9E_ECO_DIR)/prove_start.txt 2>&1 | tee $(G9E_ECO_DIR)/prove_start.log
 	set -o pipefail; openroad -python -exit -no_init eco/900b/apply.py --start $(G9E_START) --patch $< \
-		--work $(G9E_ECO_DIR) --top $(G9E_ROUTE_TOP) 2>&1 | tee $(G9E_ECO_DIR)/apply.log
+		--work $(G9E_ECO_DIR) --top $(G9E_ROUTE_TOP) --reroute $(G9E_REROUTE) 2>&1 | tee $(G9E_ECO_DIR)/apply.log
 	set -o pipefail; openroad -python -exit -no_init eco/900b/route.py --def $(G9E_ECO_DIR)/patched.def --lef $(G9E_LEFS) \
 		--plan $(G9E_ECO_DIR)/plan.json --out $(G9E_ECO_DIR)/routed.def --drc $(G9E_ECO_DIR)/route_drc.rpt \
 		--summary $(G9E_ECO_DIR)/route.json --bottom $(G9E_ROUTE_BOTTOM) --top $(G9E_ROUTE_TOP) \

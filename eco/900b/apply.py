@@ -356,6 +356,8 @@ def main():
     parser.add_argument("--patch", required=True, help="derived patch")
     parser.add_argument("--work", required=True)
     parser.add_argument("--top", default="M4")
+    parser.add_argument("--reroute", nargs="*", default=[],
+                        help="more nets to route again whole, to give the changed nets room")
     args = parser.parse_args()
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -491,6 +493,10 @@ def main():
     log(f"{len(edits)} pin changes on {len(used)} spare gates and {len(patch['registers'])} registers")
 
     # Plan the routing of the changed nets
+    for name in args.reroute:
+        if block.findNet(name) is None or design.upper(name, top_level):
+            sys.exit(f"apply: {name} is not a net held below {args.top}, so it cannot be routed again")
+        changed_pins.setdefault(name, {"gained": [], "lost": []})
     plan = plan_routes(design, changed_pins, top_level)
     plan.update({"edits": edits, "spares": used,
                  "nets": {key: net.getName() for key, net in new_nets.items()} | chosen})
