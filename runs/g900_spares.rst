@@ -1,0 +1,103 @@
+900 MHz grade with spare cells
+==============================
+
+The grade was built again from global placement with the spare cells in, a balanced clock
+tree and a cap on the useful-skew offsets. Synthesis and the floorplan were reused at their
+input hashes. Each stage ran from committed files on 8 threads (detailed routing on 14).
+
+Spare cells (run g900_spares_place, commit c568174)
+---------------------------------------------------
+
+``flow/g900/spares.tcl`` runs as the hook after global placement and places 88 clusters, then
+stitches the chains with the spare flops in::
+
+    spares: supplies of 803 spare cells connected
+    spares: 88 clusters, 792 gates and ties, 75.7 um2, 11 scan flops
+    scan: chain  0 has  375 flops
+    scan: 6000 flops on 16 chains, 11242 um between neighbours
+
+The clusters are 0.96% of release 1.1's 7,850.7 um2 of cells. The supply check stops on an open
+pin (``tests/cases/spare_open_supply.tcl`` on the placed database)::
+
+    spare test: spare_0_nand2/VDD disconnected
+    [ERROR FLW-0762] 1 spare supply pins are open: spare_0_nand2/VDD
+
+Clock stage, first attempt (commit 847e54c)
+-------------------------------------------
+
+The stage stopped at the scan reorder::
+
+    [ERROR ODB-0362] Attempt to destroy dont_touch instance spare_29_buf
+
+The reorder removes every buffer without loads, which every spare buffer is. The 850 MHz
+part's reorder script is a stage input of release 1.0, so the grade's clock script takes the
+spare buffers out around it and puts them back on their ties in their places, then checks the
+spare supplies again (commit 8878c91)::
+
+    Clock tree completion: 88 spare buffers put back
+    spares: supplies of 803 spare cells connected
+
+Tree balance
+------------
+
+Under the new clock rule, release 1.1 read 51.7 ps of tree skew at SS and 61.8 ps with the
+macros, with the leaves of six port 3 entry gates 18 to 29 ps before the tree's mean
+(``runs/excerpts/g900_route2_clock_tree.txt``). ``flow/g900/tree_balance.tcl`` puts a
+BUFx4 ahead of each leaf driver whose registers arrive more than 10 ps before the registers'
+mean, in up to three rounds::
+
+    tree balance: round 1, registers' mean 289.7 ps, 40 of 417 leaves more than 10 ps before 289.7 ps
+    tree balance: round 2, registers' mean 291.6 ps, 9 of 417 leaves more than 10 ps before 289.7 ps
+    tree balance: round 3, registers' mean 292.1 ps, 4 of 417 leaves more than 10 ps before 289.7 ps
+    tree balance: 53 buffers added
+    Useful skew: 1188 registers behind 225 buffers, 27.2 ps added at the slow corner on average
+
+Global routing with an offset cap of 45 ps (run g900_spares_grt, commit 8878c91)
+----------------------------------------------------------------------------------
+
+The skew passes after repair kept each register's planned offset behind its first skew buffer
+within 45 ps. Routing had no overflow, but the passes kept 24, 68, 61 and 61 registers for the
+cap, and the routing gate stopped::
+
+    grt repair: late useful skew, pass 1
+    Useful skew: 123 registers below 17 ps of setup slack; 7 kept for their launch paths, 0 for hold, 2 for the latency range, 24 for the offset limit; 90 taken, 78 of them with scan-input hold to repair
+    Useful skew: 90 registers behind 29 buffers, 22.9 ps added at the slow corner on average
+    grt repair: repaired: 4 setup endpoints fail, 0 hold endpoints fail, 0 pins over their transition limit
+    load_tag               -6.7  ldt_tag[9] -> g_port[2].u_port.left_ready[10]$_DFF_P_/D
+    wns_ps -7.0 tns_ps -21.4
+
+The failing paths run from the load-tag inputs into ready bits and wakeup counts. The balance
+raised the registers' mean by 2.4 ps, and with it the input budgets' reference, and the cap
+kept the ready bits from a second or third buffer. Three registers to a buffer also gave
+22.9 ps against the 15 ps planned.
+
+The cap had been set without a reading of the estimate's error on offsets. Probe
+g900_offset_estimate (``runs/probes/g900_offset_estimate.tcl``) read release 1.1's worst
+register on its global-route database::
+
+    offset late 64.6 mid 60.2
+
+against 61.0 ps in the clock check on the extracted views. The passes measure the late offset,
+4.4 ps above the mid-latency offset that the check caps, and the estimate reads within 1 ps of
+the extraction. The passes after repair therefore take a late-offset limit of 54 ps with at
+most two registers a buffer, whose 12.7 to 12.9 ps stay within the 15 ps planned
+(commit f9d1de0). The clock stage's pass is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (g900_route2)
+     - g900_spares_grt
+   * - Cells
+     - 55,953 (final)
+     - 56,639 (global routing)
+   * - Setup on the fitted estimate (ps)
+     - +10.8
+     - -7.0
+   * - Overflow
+     - 0
+     - 0
+   * - SLVT share
+     - 17.86% (final)
+     - 17.76%
