@@ -101,3 +101,29 @@ most two registers a buffer, whose 12.7 to 12.9 ps stay within the 15 ps planned
    * - SLVT share
      - 17.86% (final)
      - 17.76%
+
+Closure's first routing (probe ndr_fix)
+---------------------------------------
+
+The closure's detailed routing began with 347 violations in run g900_route2 (M1 71, M2 171
+spacing) and 382 in run g900_route1. The tree builder gives each tree a rule (CTS_NDR_0 to
+CTS_NDR_57 here) that doubles the spacing on every layer, 36 nm on M1 and M2 where the first M2
+track beside a rail is 27 nm away. The first routing meets it by tapering the pin wires and
+V1 vias of the 121 root nets, and stores the tapered shapes without the rule. Read back from the
+database, those shapes are judged at the rule's spacing: on run g900_route2's filled database
+340 root-net shapes lay 18 to 35 nm from a rail (150 via enclosures on M1, 150 on M2, 40 tapered
+M2 wires). The first marker of run g900_route1's report, an M2 stub of
+``clknet_0_g_port[0].u_port.g_entry[0].gated_clk`` against VSS, is one of them.
+
+Probe ndr_fix (``runs/probes/g900_ndr_fix.tcl``, 2 threads) repeated the closure's routing
+calls on a copy of run g900_route2's ``5_3_fillcell.odb`` with the rules' M1 and M2 spacing set
+to the layers' own::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    Total number of vias = 717774.
+
+The via count and the wire length on every layer equal the first routing's, so no net moved.
+The closure stage now sets that spacing before it routes (``flow/g900/close.tcl``). The double
+spacing stays on M3 to M7, where 3.63 mm of the 3.66 mm of root wire runs. The probe ran no
+repair, so the hold buffers' own nets were not routed with the change, and a baseline run with
+the rules as built was stopped at 20% of its first iteration for memory.

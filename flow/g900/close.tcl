@@ -205,6 +205,22 @@ foreach net [$block getNets] {
 }
 puts "close: removed the wires of $cleared nets"
 
+# Give the tree's rules the layers' own spacing on M1 and M2
+# The tree builder doubles the spacing on every layer. Beside the rails the first routing meets
+# it on M1 and M2 only by tapering the pin wires, and the router loses the taper when it reads a
+# routed database, so this routing began with 347 violations at the root nets' pins in run
+# g900_route2 (none with the change, probe ndr_fix). The double spacing stays on M3 and above.
+set tech [ord::get_db_tech]
+foreach rule [$block getNonDefaultRules] {
+  foreach name {M1 M2} {
+    set layer [$tech findLayer $name]
+    set layer_rule [$rule getLayerRule $layer]
+    if { $layer_rule ne "NULL" } {
+      $layer_rule setSpacing [$layer getSpacing]
+    }
+  }
+}
+
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_close_congestion.rpt
 set_thread_count $::env(NUM_CORES)
