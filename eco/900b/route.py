@@ -193,6 +193,8 @@ def main():
     tcl(design, f"set_routing_layers -signal {args.bottom}-{args.top} -clock {args.bottom}-{args.top}")
     tcl(design, "global_route -verbose")
     tcl(design, f"detailed_route -output_drc {args.drc} -droute_end_iter {args.iterations} -verbose 1")
+    tcl(design, "set ::eco_antennas [check_antennas]")
+    antennas = int(design.evalTclString("set ::eco_antennas") or 0)
     design.writeDef(args.out)
 
     # Count the router's violations
@@ -200,13 +202,14 @@ def main():
     # violations are counted apart.
     violations = read_violations(args.drc)
     own = [item for item in violations if own_net(item["sources"])]
-    summary = {"violations": len(violations) - len(own), "own_net": len(own),
+    summary = {"violations": len(violations) - len(own), "own_net": len(own), "antenna_nets": antennas,
                "items": violations, "nets": sorted(route_nets), "seconds": round(time.time() - started)}
     Path(args.summary).write_text(json.dumps(summary, indent=1) + "\n")
     for item in violations:
         log(f"violation {item['type']} on {item['layer']} at {item['box']}: {' '.join(item['sources'])}"
             + (" (one net in the final database)" if item in own else ""))
-    log(f"{summary['violations']} violations, {len(own)} more between a branch and its own net")
+    log(f"{summary['violations']} violations, {len(own)} more between a branch and its own net; "
+        f"{antennas} nets break the antenna rule")
     log(f"wrote {args.out} in {summary['seconds']} s")
 
 
