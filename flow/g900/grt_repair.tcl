@@ -8,7 +8,7 @@
 # the part of the extraction's error that the layer fit leaves (LQ_RC_FIT).
 
 foreach name {LQ_SDC_FILE LQ_RC_FIT LQ_GRT_SETUP_MARGIN HOLD_SLACK_MARGIN LQ_LATE_SKEW_DELAY_SLOW LQ_LATE_SKEW_THRESHOLD
-              LQ_LATE_SKEW_PASSES LQ_LATE_SKEW_MAX_LOADS LQ_LATE_SKEW_OFFSET_LIMIT} {
+              LQ_LATE_SKEW_PASSES LQ_LATE_SKEW_MAX_LOADS LQ_LATE_SKEW_OFFSET_LIMIT LQ_LATE_SKEW_LAUNCH_MARGIN} {
     if { ![info exists ::env($name)] || $::env($name) eq "" } {
         error "grt repair: set $name"
     }
@@ -82,6 +82,7 @@ set ::env(LQ_SKEW_DELAY_SLOW) $::env(LQ_LATE_SKEW_DELAY_SLOW)
 set lq_skew_offset_limit_before $::env(LQ_SKEW_OFFSET_LIMIT)
 set ::env(LQ_SKEW_OFFSET_LIMIT) $::env(LQ_LATE_SKEW_OFFSET_LIMIT)
 set ::env(LQ_SKEW_MAX_LOADS) $::env(LQ_LATE_SKEW_MAX_LOADS)
+set ::env(LQ_SKEW_LAUNCH_MARGIN) $::env(LQ_LATE_SKEW_LAUNCH_MARGIN)
 for {set lq_skew_pass 1} {$lq_skew_pass <= $::env(LQ_LATE_SKEW_PASSES)} {incr lq_skew_pass} {
     estimate_parasitics -global_routing
     puts "grt repair: late useful skew, pass $lq_skew_pass"
@@ -91,7 +92,7 @@ for {set lq_skew_pass 1} {$lq_skew_pass <= $::env(LQ_LATE_SKEW_PASSES)} {incr lq
     }
     lq_grt_legalize late_skew_$lq_skew_pass
 }
-unset ::env(LQ_SKEW_DELAY_SLOW) ::env(LQ_SKEW_MAX_LOADS)
+unset ::env(LQ_SKEW_DELAY_SLOW) ::env(LQ_SKEW_MAX_LOADS) ::env(LQ_SKEW_LAUNCH_MARGIN)
 set ::env(LQ_SKEW_THRESHOLD) $lq_skew_threshold_before
 set ::env(LQ_SKEW_OFFSET_LIMIT) $lq_skew_offset_limit_before
 

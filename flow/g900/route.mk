@@ -34,3 +34,9 @@ export LQ_CLOSE_SETUP_MARGIN = 5
 # 12.9 ps stays within the plan, since three to a buffer gave 22.9 ps in run g900_spares_grt.
 export LQ_LATE_SKEW_OFFSET_LIMIT = 54
 export LQ_LATE_SKEW_MAX_LOADS = 2
+
+# A failing register whose launch paths keep 5 ps, the closure's setup margin, after the planned
+# delay is taken even where they would end below its capture slack. The last failing endpoint of
+# run g900_spares_grt2 (ldt_tag[9] to g_port[2] left_ready[8], -5.3 ps) was kept with +23.1 ps
+# on its launch paths, 1.6 ps inside the rule.
+export LQ_LATE_SKEW_LAUNCH_MARGIN = 5

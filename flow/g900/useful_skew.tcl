@@ -29,6 +29,10 @@ set lq_skew_max_loads [expr { [info exists ::env(LQ_SKEW_MAX_LOADS)] ? $::env(LQ
 # A register's offset, its delay behind the first skew buffer's input, stays below the tree's skew
 # limit with room for the estimate's error. Stacked passes reached 61.0 ps in release 1.1.
 set lq_skew_offset_limit $::env(LQ_SKEW_OFFSET_LIMIT)
+
+# A register is kept for its launch paths unless they keep the capture's slack after the buffer,
+# or, where the caller sets LQ_SKEW_LAUNCH_MARGIN, at least that margin
+set lq_skew_launch_margin [expr { [info exists ::env(LQ_SKEW_LAUNCH_MARGIN)] ? $::env(LQ_SKEW_LAUNCH_MARGIN) : 1e9 }]
 set lq_skew_max_buffers 400
 
 proc lq_skew_value { pin property } {
@@ -71,7 +75,8 @@ foreach db_inst [$block getInsts] {
     }
     dict incr counts threshold
     set launch [lq_skew_value [get_pins $name/QN] slack_max]
-    if { $launch eq "" || $launch < $capture + 2 * $lq_skew_delay_slow } {
+    if { $launch eq "" || ($launch < $capture + 2 * $lq_skew_delay_slow
+                           && $launch - $lq_skew_delay_slow < $lq_skew_launch_margin) } {
         dict incr counts launch
         continue
     }
