@@ -175,4 +175,5 @@ include flow/eco.mk
 
 # The 900 MHz grade
 include flow/g900.mk
+include flow/g900b_eco.mk
 include flow/g900b.mk

@@ -200,12 +200,19 @@ signoff-900: SHELL = /bin/bash
 signoff-900:
 	$(MAKE) g900-final
 	$(MAKE) signoff-900-steps; echo $$? > build/g900/signoff.status
+	mkdir -p build/900b
+	$(MAKE) g900b-final && $(MAKE) signoff-900b-steps; echo $$? > build/900b/signoff.status
 	@if [ "$$(cat build/g900/signoff.status)" = 0 ]; then \
 		echo "signoff: 900 MHz grade: SIGNOFF PASS and every own check passed"; \
 	else \
 		echo "signoff: 900 MHz grade: not signed off, see $(G9_CHECK_DIR)/failed"; \
 	fi
-	@[ "$$(cat build/g900/signoff.status)" = 0 ]
+	@if [ "$$(cat build/900b/signoff.status)" = 0 ]; then \
+		echo "signoff: stepping B: SIGNOFF PASS and every own check passed"; \
+	else \
+		echo "signoff: stepping B: not signed off, see $(G9B_CHECK_DIR)/failed"; \
+	fi
+	@[ "$$(cat build/g900/signoff.status)$$(cat build/900b/signoff.status)" = 00 ]
 
 signoff-900-steps: $(G9_SKEW_LIST)
 	LQ_SDC_PREFIX=g900_ LQ_SKEW_LIMIT=55.5 LQ_INSERTION_LIMIT=300 LQ_SKEW_LIST=$(CURDIR)/$(G9_SKEW_LIST) \

@@ -56,3 +56,34 @@ $(G9B_STAMPS)/synth.done: $(G9B_STAMPS)/synth.hash $(G9B_STAMPS)/source.done
 	$(G9B_ORFS) clean_synth
 	$(G9B_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
+
+# Hand-off views of stepping B, from the grade's constraints
+G9B_VIEWS = build/900b/views
+G9B_CHECK_DIR = build/900b/checks
+G9B_VIEW_ARGS = DESIGN_CONFIG=$(G9_CONFIG) WORK_HOME=$(CURDIR)/build/900b/flow VIEWS_DIR=$(G9B_VIEWS) \
+	VIEWS_WORK=build/900b/views_work VIEWS_SDC_PREFIX=g900_
+G9B_SKEW_LIST = $(G9B_VIEWS)/lugger_iq_skew_buffers.txt
+.PHONY: g900b-final views-900b signoff-900b-steps
+
+# Stepping B from the grade's final database
+g900b-final:
+	$(MAKE) --no-print-directory g900b-source g900b-synth
+	$(MAKE) --no-print-directory g900b-eco
+
+$(G9B_SKEW_LIST): $(G9E_STAMPS)/eco.done flow/g900/skew_list.tcl
+	@mkdir -p $(@D)
+	LQ_ODB=$(G9E_RESULTS)/6_final.odb LQ_SKEW_LIST=$(CURDIR)/$@ openroad -exit -no_init -threads 1 flow/g900/skew_list.tcl
+
+views-900b: $(G9E_STAMPS)/eco.done $(G9B_SKEW_LIST)
+	$(MAKE) --no-print-directory -j $(VIEW_JOBS) views $(G9B_VIEW_ARGS)
+
+# Sign-off of stepping B
+# The grade's steps, with stepping B's configuration and RTL. Its chains must equal the grade's,
+# so the shift check's chain map is compared with the grade's, comment lines aside.
+signoff-900b-steps: $(G9B_SKEW_LIST)
+	LQ_SDC_PREFIX=g900_ LQ_SKEW_LIMIT=55.5 LQ_INSERTION_LIMIT=300 LQ_SKEW_LIST=$(CURDIR)/$(G9B_SKEW_LIST) \
+	$(MAKE) --no-print-directory signoff-steps $(G9B_VIEW_ARGS) CHECK_DIR=$(G9B_CHECK_DIR) \
+		'SIGNOFF_RUN=signoff run signoff/lugger_iq_900b.toml $(SIGNOFF_FLAGS)' 'BASE_CHECKS=$(G9_CHECKS)' \
+		'BASE_CHECK_scan_shift=python3 scripts/scan_shift_sim.py --work $(G9B_CHECK_DIR)/scan_shift --lengths 374,375 --chain-map $(G9B_VIEWS)/lugger_iq_chains.txt $(G9B_VIEWS)/lugger_iq.v && diff <(grep -v "^\#" $(G9_VIEWS)/lugger_iq_chains.txt) <(grep -v "^\#" $(G9B_VIEWS)/lugger_iq_chains.txt) && echo "scan shift: chain map equal to the grade'"'"'s"' \
+		'BASE_CHECK_reset_rtl=scripts/reset_sim.sh --design design_900b.json --work $(G9B_CHECK_DIR)/reset_rtl rtl' \
+		'BASE_CHECK_pins=python3 scripts/check_pins.py $(G9B_VIEWS)/lugger_iq.lef flow/g900/pins_1_0.txt'
