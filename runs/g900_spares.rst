@@ -102,6 +102,70 @@ most two registers a buffer, whose 12.7 to 12.9 ps stay within the 15 ps planned
      - 17.86% (final)
      - 17.76%
 
+Global routing with a late-offset limit of 54 ps (run g900_spares_grt2, commit f9d1de0)
+---------------------------------------------------------------------------------------
+
+The clock stage ran again on the changed input hash and gave the same tree and the same 1,188
+registers behind 225 skew buffers. The passes after repair now kept 0, 0, 3 and 3 registers for
+the offset limit, and one endpoint was left::
+
+    grt repair: repaired: 1 setup endpoints fail, 0 hold endpoints fail, 0 pins over their transition limit
+    load_tag               -5.3  ldt_tag[9] -> g_port[2].u_port.left_ready[8]$_DFF_P_/D
+    wns_ps -4.4 tns_ps -4.4
+
+The path runs from the west edge through 16 cells to a ready bit of port 2, whose clock arrives
+at 282.2 ps against the budgets' reference at 311.8 ps. Its launch paths had +23.1 ps, and the
+pass's launch rule asks for the capture slack plus twice the planned 15 ps (24.7 ps), so it was
+kept by 1.6 ps. The passes after repair now also take a failing register whose launch paths keep
+the closure's 5 ps setup margin after the planned delay (commit 91ca001).
+
+Global routing with the launch margin (run g900_spares_grt3, commit 91ca001)
+----------------------------------------------------------------------------
+
+The clock stage ran once more (22 min, same result), and global routing with repair took 23 min::
+
+    Useful skew: 123 registers below 17 ps of setup slack; 0 kept for their launch paths, 0 for hold, 2 for the latency range, 0 for the offset limit; 121 taken, 81 of them with scan-input hold to repair
+    Useful skew: 180 registers behind 106 buffers, 13.0 ps added at the slow corner on average
+    Useful skew: 12 registers behind 9 buffers, 15.8 ps added at the slow corner on average
+    Useful skew: 71 registers behind 46 buffers, 14.6 ps added at the slow corner on average
+    grt repair: repaired: 0 setup endpoints fail, 0 hold endpoints fail, 0 pins over their transition limit
+    wns_ps 5.9 tns_ps 0.0
+
+The second and fourth passes found more registers below the threshold than the one before
+(188 and 104), because the registers that the wider launch rule delays launch into others that
+then fail. The loop ends after four passes with every endpoint met, at +3.8 ps in the repair
+session and +5.9 ps at the routing gate, against +10.8 ps in release 1.1. Routing had no
+overflow (35.55% of the resources used), and the gate passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at the routing gate
+     - g900_route2 (release 1.1)
+     - g900_spares_grt
+     - g900_spares_grt2
+     - g900_spares_grt3
+   * - Setup WNS (ps)
+     - +10.8
+     - -7.0
+     - -4.4
+     - +5.9
+   * - Failing endpoints
+     - 0
+     - 4
+     - 1
+     - 0
+   * - Skew buffers added by the passes after repair
+     - 77
+     - 70
+     - 97
+     - 232
+   * - SLVT share
+     - 17.86% (final)
+     - 17.76%
+     - 17.80%
+     - 17.99%
+
 Closure's first routing (probe ndr_fix)
 ---------------------------------------
 
