@@ -233,6 +233,43 @@ On the grade's final database (run g900_route2):
 - Hold slack +3.12 ps at FF with 10 ps of uncertainty, and no endpoint failing at 10 ps at SS or FF in either mode.
 - Power 76.2 mW from the sustained workload at 1,111 ps, with 1.28 mW a macro assumed, and static drop 2.25% on VDD and 2.17% on VSS at the assumed bump sites.
 
+Spare cells of the 900 MHz grade
+--------------------------------
+
+From release 1.2 the grade's base layers hold spare gates, so that a change after its masks can be made in metal alone.
+They are placed right after global placement by ``flow/g900/spares.tcl``, in 88 clusters on regular grids:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+     - Grid (um)
+   * - Configuration unit by the west edge
+     - 11
+     - one column at x = 4.5, every 8 um from y = 58 to 138
+   * - Issue queue (west part)
+     - 55
+     - x = 16, 28, 40, 52 and 62, every 16 um from y = 8 to 168
+   * - Operand band by the east edge
+     - 22
+     - x = 99 and 108, every 16 um from y = 8 to 168
+
+Detailed placement then moves each cell by a few sites at most.
+A cluster ``spare_N`` holds one each of NAND2, NOR2, AOI21, OAI21, XOR2, an inverter, a buffer and AO22, all LVT, named ``spare_N_nand2`` and so on, with a ``TIELOx1`` (``spare_N_tie``) whose net ``spare_N_tie_lo`` ties every input.
+Outputs are left open.
+The 792 gates and ties take 75.7 um\ :sup:`2`, 0.96% of the grade's cell area.
+The mix covers most small logic changes in one or two levels: the NAND, NOR and inverter give any function, the AOI21 and OAI21 fold a gate and an inversion into one stage, the XOR2 corrects a bit by an XOR with a condition (as stepping B does), and AO22 with the inverter serves as the 2:1 multiplexer that the library lacks.
+The clusters are densest in the configuration unit, where a change of a register rule is likeliest.
+
+Each configuration cluster also holds a spare scan flop (``spare_flop_N``, 11 in all), with D on the tie, on the clock tree and in the scan chains.
+The chains hold 375 flops each with them, 6,000 in all, so the length rule (374 or 375) and the inversion rule stay as published.
+A spare flop can be used once its D is disconnected from the tie, and its scan position stays as the chain map gives it.
+
+Every spare gate, tie and tie net is ``dont_touch``, so that repair and the tree builder leave them alone.
+To use a spare in a metal-only change, clear ``dont_touch`` on the cells that you take, disconnect their inputs from the tie net, connect the new nets, and route only the changed nets, with every other net held, on the layers that you may change.
+Stepping B's script (``eco/900b/``) does this and can serve as an example.
+
 Estimates
 ---------
 
