@@ -37,7 +37,7 @@ G9E_ROUTE_TOP ?= M4
 G9E_REROUTE ?=
 
 G9E_SCRIPTS = eco/900b/netlist.py eco/900b/derive.py eco/900b/wires.py eco/900b/apply.py \
-	eco/900b/route.py eco/900b/splice.py eco/900b/check.py eco/900b/check_masks.py eco/900b/record.py eco/900b/prove.py \
+	eco/900b/route.py eco/900b/splice.py eco/900b/check.py eco/900b/check_masks.py eco/900b/record.py eco/900b/prove.py eco/900b/run.py \
 	flow/g900b_eco.mk
 
 .PHONY: g900b-derive g900b-eco g900b-eco-clean
@@ -53,28 +53,17 @@ $(G9E_ECO_DIR)/patch.json: $(G9E_OLD_NETLIST) $(G9E_NEW_NETLIST) eco/900b/netlis
 		--liberty $(G9E_LIBERTY) --work $(G9E_ECO_DIR)/derive --out $@.tmp 2>&1 | tee $(G9E_ECO_DIR)/derive.log
 	mv $@.tmp $@
 
-# Spare gates rewired, changed nets routed on M2 to M4 with every other net held, and the
-# result checked against the grade's database
+# Spare gates rewired, changed nets routed below M5 in up to three attempts with every other net
+# held, and the result checked against the grade's database
 # The old D nets that the patch reads must carry the old netlist's next state in the database.
 $(G9E_ECO_DIR)/eco.odb: $(G9E_ECO_DIR)/patch.json $(G9E_START) $(G9E_START_NETLIST) $(G9E_SCRIPTS)
 	rm -f $@
 	set -o pipefail; python3 eco/900b/prove.py --netlist $(G9E_START_NETLIST) --reference $(G9E_OLD_NETLIST) \
 		--patch $< --liberty $(G9E_LIBERTY) --work $(G9E_ECO_DIR)/prove_start \
 		--report $(G9E_ECO_DIR)/prove_start.txt 2>&1 | tee $(G9E_ECO_DIR)/prove_start.log
-	set -o pipefail; openroad -python -exit -no_init eco/900b/apply.py --start $(G9E_START) --patch $< \
-		--work $(G9E_ECO_DIR) --top $(G9E_ROUTE_TOP) --reroute $(G9E_REROUTE) 2>&1 | tee $(G9E_ECO_DIR)/apply.log
-	set -o pipefail; openroad -python -exit -no_init eco/900b/route.py --def $(G9E_ECO_DIR)/patched.def --lef $(G9E_LEFS) \
-		--plan $(G9E_ECO_DIR)/plan.json --out $(G9E_ECO_DIR)/routed.def --drc $(G9E_ECO_DIR)/route_drc.rpt \
-		--summary $(G9E_ECO_DIR)/route.json --bottom $(G9E_ROUTE_BOTTOM) --top $(G9E_ROUTE_TOP) \
-		--threads $(G9E_THREADS) 2>&1 | tee $(G9E_ECO_DIR)/route.log
-	set -o pipefail; openroad -python -exit -no_init eco/900b/splice.py --odb $(G9E_ECO_DIR)/patched.odb \
-		--routed $(G9E_ECO_DIR)/routed.def --plan $(G9E_ECO_DIR)/plan.json --top $(G9E_ROUTE_TOP) \
-		--out $@.tmp 2>&1 | tee $(G9E_ECO_DIR)/splice.log
-	set -o pipefail; openroad -python -exit -no_init eco/900b/check.py --start $(G9E_START) --final $@.tmp \
-		--changed $(G9E_ECO_DIR)/plan.json --top $(G9E_ROUTE_TOP) --report $(G9E_ECO_DIR)/check.txt \
-		2>&1 | tee $(G9E_ECO_DIR)/check.log
-	grep -q '^result PASS' $(G9E_ECO_DIR)/check.txt
-	mv $@.tmp $@
+	set -o pipefail; python3 eco/900b/run.py --start $(G9E_START) --patch $< --work $(G9E_ECO_DIR) \
+		--lef $(G9E_LEFS) --bottom $(G9E_ROUTE_BOTTOM) --top $(G9E_ROUTE_TOP) --threads $(G9E_THREADS) \
+		--reroute $(G9E_REROUTE) --out $@ 2>&1 | tee $(G9E_ECO_DIR)/run.log
 
 # Final database, reports, GDS, mask check and change record
 g900b-eco: $(G9E_STAMPS)/eco.done
@@ -100,7 +89,8 @@ $(G9E_STAMPS)/eco.done: $(G9E_ECO_DIR)/eco.odb $(G9E_START_GDS)
 		2>&1 | tee $(G9E_ECO_DIR)/masks.log
 	grep -q '^result PASS' $(G9E_ECO_DIR)/masks.txt
 	python3 eco/900b/record.py --patch $(G9E_ECO_DIR)/patch.json --plan $(G9E_ECO_DIR)/plan.json \
-		--route $(G9E_ECO_DIR)/route.json --check $(G9E_ECO_DIR)/check.txt --masks $(G9E_ECO_DIR)/masks.txt \
+		--route $(G9E_ECO_DIR)/route.json --attempts $(G9E_ECO_DIR)/attempts.json \
+		--check $(G9E_ECO_DIR)/check.txt --masks $(G9E_ECO_DIR)/masks.txt \
 		--proofs $(G9E_ECO_DIR)/prove_start.txt $(G9E_ECO_DIR)/prove_final.txt \
 		--start $(G9E_START) --out eco/900b/changes.txt
 	touch $@

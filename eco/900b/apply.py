@@ -86,12 +86,12 @@ def equivalent_nets(design, net):
     return found
 
 
-def spare_clusters(design):
+def spare_clusters(design, avoid=()):
     """Free spare gates by cluster: {cluster: {kind: instance}} and cluster centres."""
     clusters = {}
     for inst in design.block.getInsts():
         match = re.fullmatch(r"spare_(\d+)_(\w+)", inst.getName())
-        if not match or match.group(2) not in SPARE_TYPES:
+        if not match or match.group(2) not in SPARE_TYPES or inst.getName() in avoid:
             continue
         if inst.getMaster().getName() != SPARE_TYPES[match.group(2)]:
             continue
@@ -356,6 +356,7 @@ def main():
     parser.add_argument("--patch", required=True, help="derived patch")
     parser.add_argument("--work", required=True)
     parser.add_argument("--top", default="M4")
+    parser.add_argument("--avoid", nargs="*", default=[], help="spare gates not to use")
     parser.add_argument("--reroute", nargs="*", default=[],
                         help="more nets to route again whole, to give the changed nets room")
     args = parser.parse_args()
@@ -406,7 +407,9 @@ def main():
         anchors[net] = [min(points, key=lambda point: manhattan(point, aim))]
 
     # Place the patch on the nearest clusters
-    clusters, centres = spare_clusters(design)
+    clusters, centres = spare_clusters(design, set(args.avoid))
+    if args.avoid:
+        log(f"not using {' '.join(args.avoid)}")
     pool = sorted(centres, key=lambda number: manhattan(centres[number], aim))[:CLUSTER_POOL]
     log(f"{len(clusters)} clusters free; pool {' '.join(f'spare_{n}' for n in pool)} around "
         f"({aim[0] / design.dbu:.2f}, {aim[1] / design.dbu:.2f}) um")

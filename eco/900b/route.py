@@ -202,8 +202,11 @@ def main():
     # violations are counted apart.
     violations = read_violations(args.drc)
     own = [item for item in violations if own_net(item["sources"])]
+    blocked, neighbours = blockers(block, vias, nets, route_nets,
+                                   [item for item in violations if item not in own], args.top)
     summary = {"violations": len(violations) - len(own), "own_net": len(own), "antenna_nets": antennas,
-               "items": violations, "nets": sorted(route_nets), "seconds": round(time.time() - started)}
+               "items": violations, "nets": sorted(route_nets), "blocked_spares": blocked,
+               "held_neighbours": neighbours, "seconds": round(time.time() - started)}
     Path(args.summary).write_text(json.dumps(summary, indent=1) + "\n")
     for item in violations:
         log(f"violation {item['type']} on {item['layer']} at {item['box']}: {' '.join(item['sources'])}"
@@ -211,6 +214,39 @@ def main():
     log(f"{summary['violations']} violations, {len(own)} more between a branch and its own net; "
         f"{antennas} nets break the antenna rule")
     log(f"wrote {args.out} in {summary['seconds']} s")
+
+
+def blockers(block, vias, nets, route_nets, violations, top):
+    """Spare gates at the violations, and the held nets in them with whether they stay below top.
+
+    These are what a further attempt can change: another spare gate, or a held net routed again.
+    """
+    tech = block.getDataBase().getTech()
+    top_level = tech.findLayer(top).getRoutingLevel()
+    dbu = block.getDbUnitsPerMicron()
+    margin = dbu // 5
+    spares = [inst for inst in block.getInsts()
+              if re.fullmatch(r"spare_\d+_\w+", inst.getName()) and any(
+                  iterm.getNet() is not None and iterm.getNet().getName() in route_nets
+                  for iterm in inst.getITerms())]
+    blocked = set()
+    neighbours = {}
+    for item in violations:
+        x1, y1, x2, y2 = (round(float(value) * dbu) for value in re.findall(r"-?[\d.]+", item["box"])[:4])
+        for inst in spares:
+            box = inst.getBBox()
+            if box.xMin() <= x2 + margin and x1 - margin <= box.xMax() and \
+                    box.yMin() <= y2 + margin and y1 - margin <= box.yMax():
+                blocked.add(inst.getName())
+        for source in item["sources"]:
+            entry = nets.get(source)
+            if source in route_nets or entry is None:
+                continue
+            levels = [tech.findLayer(rect[0]).getRoutingLevel() if tech.findLayer(rect[0]).getType() == "ROUTING"
+                      else tech.findLayer(rect[0]).getLowerLayer().getRoutingLevel() + 1
+                      for piece in wires.elements(block, vias, entry) for rect in piece["rects"]]
+            neighbours[source] = bool(levels) and max(levels) <= top_level
+    return sorted(blocked), neighbours
 
 
 def read_violations(path):
