@@ -26,6 +26,7 @@ G9_GRT_INPUTS = flow/route.mk flow/g900/route.mk flow/route_layers.tcl flow/g900
 	flow/g900/report_paths.tcl scripts/endpoint_groups.tcl
 G9_ROUTE_INPUTS = flow/route.mk scripts/route_gate.py scripts/endpoint_groups.tcl
 G9_CLOSE_INPUTS = flow/g900/route.mk flow/g900/close.tcl flow/extract.tcl flow/setup.tcl
+G9_CLOSE2_INPUTS = flow/g900/close.tcl flow/extract.tcl scripts/close_slack.py
 G9_FINAL_INPUTS =
 
 # Hash each stage's inputs, chained to the stage before
@@ -37,7 +38,8 @@ G9_CTS_HASH := $(call digest,$(G9_CTS_INPUTS),$(G9_PLACE_HASH))
 G9_GRT_HASH := $(call digest,$(G9_GRT_INPUTS),$(G9_CTS_HASH))
 G9_ROUTE_HASH := $(call digest,$(G9_ROUTE_INPUTS),$(G9_GRT_HASH) $(ROUTE_CORES))
 G9_CLOSE_HASH := $(call digest,$(G9_CLOSE_INPUTS),$(G9_ROUTE_HASH) $(ROUTE_CORES))
-G9_FINAL_HASH := $(call digest,$(G9_FINAL_INPUTS),$(G9_CLOSE_HASH))
+G9_CLOSE2_HASH := $(call digest,$(G9_CLOSE2_INPUTS),$(G9_CLOSE_HASH))
+G9_FINAL_HASH := $(call digest,$(G9_FINAL_INPUTS),$(G9_CLOSE2_HASH))
 
 define g9_hash_rule
 $(G9_STAMPS)/$(1).hash: FORCE
@@ -52,10 +54,11 @@ $(eval $(call g9_hash_rule,cts,$(G9_CTS_HASH)))
 $(eval $(call g9_hash_rule,grt,$(G9_GRT_HASH)))
 $(eval $(call g9_hash_rule,route,$(G9_ROUTE_HASH)))
 $(eval $(call g9_hash_rule,close,$(G9_CLOSE_HASH)))
+$(eval $(call g9_hash_rule,close2,$(G9_CLOSE2_HASH)))
 $(eval $(call g9_hash_rule,final,$(G9_FINAL_HASH)))
 
 .PHONY: g900-synth g900-floorplan g900-place-gp g900-place g900-cts g900-grt g900-route \
-	g900-close g900-final g900-picture g900-congestion g900-spare-picture stage-hashes
+	g900-close g900-close2 g900-final g900-picture g900-congestion g900-spare-picture stage-hashes
 
 # Synthesis at the grade's clock
 g900-synth: $(G9_STAMPS)/synth.done
@@ -129,9 +132,36 @@ $(G9_STAMPS)/close.done: $(G9_STAMPS)/close.hash $(G9_STAMPS)/route.done
 	cp $(G9_RESULTS)/5_4_close.sdc $(G9_RESULTS)/5_route.sdc
 	touch $@
 
+# A second closing round where the closed extraction still fails
+# The hold buffers that the closure adds are repaired on an estimate of their own wires. In run
+# g900_spares_route their routed wires left a macro write input at -0.45 ps of hold at FF, so a
+# closed database that fails setup or hold is closed once more from its own extraction.
+g900-close2: $(G9_STAMPS)/close2.done
+$(G9_STAMPS)/close2.done: $(G9_STAMPS)/close2.hash $(G9_STAMPS)/close.done
+	status=0; python3 scripts/close_slack.py $(G9_WORK)/logs/asap7/lugger_iq/base/5_4_close_report.log || status=$$?; \
+	if [ $$status = 2 ]; then \
+		exit 2; \
+	elif [ $$status = 0 ]; then \
+		echo "close2: the closed extraction meets setup and hold, so no second round"; \
+	else \
+		set -e; \
+		cp $(G9_RESULTS)/5_4_close.odb $(G9_RESULTS)/5_4_close_round1.odb; \
+		cp $(G9_RESULTS)/5_4_close_before.spef $(G9_RESULTS)/5_4_close_before_round1.spef; \
+		cp $(G9_RESULTS)/5_4_close.spef $(G9_RESULTS)/5_4_close_before.spef; \
+		rm -f $(G9_RESULTS)/5_4_close.odb $(G9_RESULTS)/5_4_close.spef; \
+		LQ_CLOSE_ODB=$(G9_RESULTS)/5_4_close_round1.odb $(G9_ORFS) NUM_CORES=$(ROUTE_CORES) \
+			run RUN_SCRIPT=$(CURDIR)/flow/g900/close.tcl RUN_LOG_NAME_STEM=5_5_close2; \
+		test -f $(G9_RESULTS)/5_4_close.odb; \
+		LQ_EXTRACT_ODB=$(G9_RESULTS)/5_4_close.odb LQ_EXTRACT_SPEF=$(G9_RESULTS)/5_4_close.spef \
+			LQ_EXTRACT_REPORT=closed $(G9_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_5_close2_report; \
+		cp $(G9_RESULTS)/5_4_close.odb $(G9_RESULTS)/5_route.odb; \
+		cp $(G9_RESULTS)/5_4_close.sdc $(G9_RESULTS)/5_route.sdc; \
+	fi
+	touch $@
+
 # Final database, reports and GDS
 g900-final: $(G9_STAMPS)/final.done
-$(G9_STAMPS)/final.done: $(G9_STAMPS)/final.hash $(G9_STAMPS)/close.done
+$(G9_STAMPS)/final.done: $(G9_STAMPS)/final.hash $(G9_STAMPS)/close2.done
 	$(G9_ORFS) do-finish
 	$(G9_ORFS) do-gds
 	touch $@
