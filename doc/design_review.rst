@@ -2,7 +2,7 @@ Lugger-IQ design review
 =======================
 
 The plan of Lugger-IQ was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets.
-The plan of the 900 MHz grade was reviewed the same way, and its findings are DR-12 to DR-16.
+The plan of the 900 MHz grade was reviewed the same way, and its findings are DR-12 to DR-16. The plan of its spare cells, clock check and stepping B gave DR-17 to DR-21.
 Each finding below has a failing case, and the plan and the specification were changed to fix it.
 
 A finding is closed when the test or run in its last column exists and passes.
@@ -97,6 +97,31 @@ The last column names that test or run and its outcome at this revision.
      - Moderate
      - The shift check writes the traced chain map beside the grade's views, and the integration notes tell you to take patterns from the grade's netlist.
      - ``scripts/scan_shift_sim.py --chain-map``, run by ``make signoff-900``. On release 1.0's netlist it traced 16 chains of 374 or 375 flops (5,989 in all) that agree with the simulated shift. On the netlists of runs g900_route1 and g900_route2 it passed and wrote the chain map of 5,989 flops beside the grade's views.
+   * - DR-17
+     - Spare scan flops, one a cluster, would lengthen the 16 chains to 378 or 379 flops and change their inversion.
+     - Moderate
+     - At most 11 spare scan flops, all in the configuration unit's clusters, so that the 16 chains hold 6,000 flops, 375 each, and the shift check is held to 374 and 375 flops and the published inversion rule.
+     - ``flow/g900/spares.tcl`` placed 11 spare flops and stitched 16 chains of 375 (run g900_spares_place). ``scripts/scan_shift_sim.py --lengths 374,375``, run by ``make signoff-900`` on the grade and on stepping B, whose chain map must equal the grade's. The length rule was seen to fail on release 1.1's netlist held to 375 (``runs/excerpts/g900_shift_lengths_case.txt``).
+   * - DR-18
+     - A metal-only route could move wires on the reused masks unseen, since the router moves neighbours and clock trunks and base layers check no wire.
+     - Serious
+     - Stepping B's changed nets are routed on M2 to M4 alone in a scratch database in which every other net is held as special wiring, and spliced back. Its sign-off configuration keeps V4 to M9 in its ``[frozen]`` layers, and the ECO's own mask check compares those layers of the two GDS files.
+     - ``eco/900b/route.py``, ``splice.py``, ``check.py`` and ``check_masks.py``, run by ``make g900b-eco``, and the sign-off command's frozen check in ``make signoff-900``.
+   * - DR-19
+     - Leaving skewed registers out of the tree measure would hide early leaves on the issue loop (one about 33 ps before the mean in run g900_route1).
+     - Serious
+     - The clock check takes the input of each register's first skew buffer as the tree's sink, from the flow's own list of skew buffers, and judges the tree's skew and insertion over those sinks and the registers with no skew buffer. The clock stage delays the leaves that arrive more than 10 ps before the registers' mean.
+     - ``scripts/check_clock.tcl`` with ``LQ_SKEW_LIST`` at SS, TT and FF in ``make signoff-900``. On release 1.1 it fails at SS (61.8 ps with the macros). The case of an early leaf whose registers are all skewed fails it at 72.2 ps, where the old rule passed (``runs/excerpts/g900_clock_check_cases.txt``, ``make clock-cases-900``).
+   * - DR-20
+     - A budget per skew buffer would not bound stacked offsets (46 ps for an eight-load buffer, up to about 98 ps with four late passes).
+     - Serious
+     - Each register's offset behind its first skew buffer is measured and capped at the tree's skew limit (55.5 ps). The skew passes plan within 45 ps after the tree and 54 ps of late offset after repair, with at most two registers a buffer.
+     - The clock check's offset item, which fails on release 1.1 (61.0 ps) and on the case of eight stacked buffers (71.8 ps).
+   * - DR-21
+     - The spare cluster could not be built and powered as first written (no mux cell, and global connect skips ``dont_touch`` cells).
+     - Moderate
+     - AO22 with an inverter serves as the mux. Supplies and ties are connected before ``dont_touch`` is set, and the script stops on any spare with an open supply pin.
+     - ``flow/g900/spare_supplies.tcl``, run after placement and again after the clock stage puts back the spare buffers (803 spare cells connected in run g900_spares_place). It stopped with FLW-762 on a placed database with one spare's VDD opened (``tests/cases/spare_open_supply.tcl``).
 
 The review also worked through cases that held: the ALU bypass table at k = 1 to 4, the R1 tag comparison when a source found ready at D1 is granted at k = 2, dispatch racing a wakeup in either order, dependencies inside one group, read sharing, one write per bank per slot, east-edge pin capacity, crossbar tracks in the east band, the macro read path, and the hold-buffer area.
 The result net from its pin to the farthest bank (about 305 of 321 ps by hand estimate) is tight and is watched at placement.
