@@ -26,7 +26,7 @@ G9_GRT_INPUTS = flow/route.mk flow/g900/route.mk flow/route_layers.tcl flow/g900
 	flow/g900/report_paths.tcl scripts/endpoint_groups.tcl
 G9_ROUTE_INPUTS = flow/route.mk scripts/route_gate.py scripts/endpoint_groups.tcl
 G9_CLOSE_INPUTS = flow/g900/route.mk flow/g900/close.tcl flow/extract.tcl flow/setup.tcl
-G9_CLOSE2_INPUTS = flow/g900/close.tcl flow/extract.tcl scripts/close_slack.py
+G9_CLOSE2_INPUTS = flow/g900/hold_mend.tcl flow/extract.tcl scripts/close_slack.py
 G9_FINAL_INPUTS =
 
 # Hash each stage's inputs, chained to the stage before
@@ -132,30 +132,31 @@ $(G9_STAMPS)/close.done: $(G9_STAMPS)/close.hash $(G9_STAMPS)/route.done
 	cp $(G9_RESULTS)/5_4_close.sdc $(G9_RESULTS)/5_route.sdc
 	touch $@
 
-# A second closing round where the closed extraction still fails
-# The hold buffers that the closure adds are repaired on an estimate of their own wires. In run
-# g900_spares_route their routed wires left a macro write input at -0.45 ps of hold at FF, so a
-# closed database that fails setup or hold is closed once more from its own extraction.
+# A hold mend where the closed extraction still fails
+# The closure's repair times the whole design on an estimate once the routed database is opened
+# for changes. In run g900_spares_route a macro write input read -0.45 ps of hold at FF on the
+# closed extraction, and a second closing round read it at +5 ps on that estimate and changed
+# nothing. Each endpoint below 2 ps on the extraction gets a buffer of its own instead, and the
+# closed database is extracted and judged again.
 g900-close2: $(G9_STAMPS)/close2.done
 $(G9_STAMPS)/close2.done: $(G9_STAMPS)/close2.hash $(G9_STAMPS)/close.done
 	status=0; python3 scripts/close_slack.py $(G9_WORK)/logs/asap7/lugger_iq/base/5_4_close_report.log || status=$$?; \
 	if [ $$status = 2 ]; then \
 		exit 2; \
 	elif [ $$status = 0 ]; then \
-		echo "close2: the closed extraction meets setup and hold, so no second round"; \
+		echo "mend: the closed extraction meets setup and hold, so nothing is mended"; \
 	else \
 		set -e; \
-		cp $(G9_RESULTS)/5_4_close.odb $(G9_RESULTS)/5_4_close_round1.odb; \
-		cp $(G9_RESULTS)/5_4_close_before.spef $(G9_RESULTS)/5_4_close_before_round1.spef; \
-		cp $(G9_RESULTS)/5_4_close.spef $(G9_RESULTS)/5_4_close_before.spef; \
-		rm -f $(G9_RESULTS)/5_4_close.odb $(G9_RESULTS)/5_4_close.spef; \
-		LQ_CLOSE_ODB=$(G9_RESULTS)/5_4_close_round1.odb $(G9_ORFS) NUM_CORES=$(ROUTE_CORES) \
-			run RUN_SCRIPT=$(CURDIR)/flow/g900/close.tcl RUN_LOG_NAME_STEM=5_5_close2; \
-		test -f $(G9_RESULTS)/5_4_close.odb; \
-		LQ_EXTRACT_ODB=$(G9_RESULTS)/5_4_close.odb LQ_EXTRACT_SPEF=$(G9_RESULTS)/5_4_close.spef \
-			LQ_EXTRACT_REPORT=closed $(G9_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_5_close2_report; \
-		cp $(G9_RESULTS)/5_4_close.odb $(G9_RESULTS)/5_route.odb; \
-		cp $(G9_RESULTS)/5_4_close.sdc $(G9_RESULTS)/5_route.sdc; \
+		rm -f $(G9_RESULTS)/5_5_mend.odb $(G9_RESULTS)/5_5_mend.spef; \
+		LQ_CLOSE_ODB=$(G9_RESULTS)/5_4_close.odb LQ_MEND_SPEF=$(G9_RESULTS)/5_4_close.spef \
+			LQ_MEND_HOLD_MARGIN=2 LQ_MEND_CELL=BUFx2_ASAP7_75t_R $(G9_ORFS) NUM_CORES=$(ROUTE_CORES) \
+			run RUN_SCRIPT=$(CURDIR)/flow/g900/hold_mend.tcl RUN_LOG_NAME_STEM=5_5_mend; \
+		test -f $(G9_RESULTS)/5_5_mend.odb; \
+		LQ_EXTRACT_ODB=$(G9_RESULTS)/5_5_mend.odb LQ_EXTRACT_SPEF=$(G9_RESULTS)/5_5_mend.spef \
+			LQ_EXTRACT_REPORT=closed $(G9_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_5_mend_report; \
+		python3 scripts/close_slack.py $(G9_WORK)/logs/asap7/lugger_iq/base/5_5_mend_report.log; \
+		cp $(G9_RESULTS)/5_5_mend.odb $(G9_RESULTS)/5_route.odb; \
+		cp $(G9_RESULTS)/5_5_mend.sdc $(G9_RESULTS)/5_route.sdc; \
 	fi
 	touch $@
 
