@@ -206,7 +206,8 @@ def main():
                                    [item for item in violations if item not in own], args.top)
     summary = {"violations": len(violations) - len(own), "own_net": len(own), "antenna_nets": antennas,
                "items": violations, "nets": sorted(route_nets), "blocked_spares": blocked,
-               "held_neighbours": neighbours, "seconds": round(time.time() - started)}
+               "held_neighbours": neighbours, "layers": f"{args.bottom} to {args.top}",
+               "seconds": round(time.time() - started)}
     Path(args.summary).write_text(json.dumps(summary, indent=1) + "\n")
     for item in violations:
         log(f"violation {item['type']} on {item['layer']} at {item['box']}: {' '.join(item['sources'])}"
