@@ -166,6 +166,38 @@ overflow (35.55% of the resources used), and the gate passed.
      - 17.80%
      - 17.99%
 
+Detailed routing and closure (run g900_spares_route, commit 91ca001)
+--------------------------------------------------------------------
+
+Detailed routing took 45.9 min on 14 threads (22,569, 4,144, 3,573, 129 and 0 violations in
+five iterations). On the routed extraction setup read +6.20 ps and hold -2.35 ps at FF. The
+closure added 44 hold buffers and routed them, now from 67 violations instead of 347 at the end
+of its first iteration (the rule fix below), to 0 in four iterations. Its closed extraction read::
+
+    close slack: setup +6.20 ps, hold -0.45 ps on the closed extraction
+
+The path runs from ``u_regfile.g_bank[1].pending_data[35]`` through a hold buffer and an
+inverter to the macro's ``wdata_in[35]`` (required 249.48 ps, arrival 249.03 ps at FF). The
+closure's repair had read it at +5.04 ps: once it opens the routed database for changes it times
+every net on the placement estimate, not only the changed ones. A second closing round on the
+closed extraction read the same endpoint at -0.448 ps before repair and at +5.04 ps after it,
+with no cell changed, so it was stopped.
+
+Hold mend (run g900_spares_mend, commit c063b02)
+------------------------------------------------
+
+A stage after the closure (``flow/g900/hold_mend.tcl``) runs only when the closed extraction
+fails. It reads the closed database with its own extraction, takes each hold endpoint below
+2 ps from there, and gives it a buffer of its own, then routes the changed net::
+
+    mend: 1 hold endpoints below 2 ps
+    mend: u_regfile.g_bank[1].u_left.u_macro/wdata_in[35] at -0.45 ps, buffer lq_mend_buf_0 on u_regfile.g_bank\[1\].pending_data\[35\]
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 0.
+    close slack: setup +6.20 ps, hold +5.04 ps on the closed extraction
+
+The router's two iterations over the whole block took 19 minutes for one buffer.
+
 Closure's first routing (probe ndr_fix)
 ---------------------------------------
 
