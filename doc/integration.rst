@@ -270,6 +270,24 @@ Every spare gate, tie and tie net is ``dont_touch``, so that repair and the tree
 To use a spare in a metal-only change, clear ``dont_touch`` on the cells that you take, disconnect their inputs from the tie net, connect the new nets, and route only the changed nets, with every other net held, on the layers that you may change.
 Stepping B's script (``eco/900b/``) does this and can serve as an example.
 
+Stepping B of the 900 MHz grade
+-------------------------------
+
+Stepping B, ``lugger_iq_900b``, is the 900 MHz grade with two rules of the configuration registers changed, and nothing at the ports.
+ERROR bit 7 is set only by a write to an address with no register (4 to 7). A read of those addresses is answered as before (bit 15 set, value 0) and leaves ERROR as it was, so a control ring can read every address to find the block's registers.
+IDENT reads 0x1A8, so that software can tell stepping B from the parts that read 0x1A7.
+The interface specification gives both steppings' rules.
+
+It is made from the grade's final database by a metal-only change.
+``make g900b-eco`` derives the change from the grade's synthesized netlist and stepping B's (five registers change: ``cfg_out_data[3:0]`` and ``error_q[7]``, each now its old next state XOR a condition), maps it onto 16 spare gates of clusters 1, 2, 3 and 39 in the configuration unit, and rewires them and their tie nets.
+No cell is added, removed, moved or resized.
+The 33 changed nets are routed on M2 to M4, with every other net held as it was, so the masks from V4 up are the grade's.
+The script checks that no shape on V4 to M9 changed in the GDS, and proves the changed registers against the old netlist before the change and the new one after it.
+Its record, with each spare used, its place, and each net connected or disconnected, is ``eco/900b/changes.txt``.
+
+Stepping B's views come from ``make views-900b`` in ``build/900b/views``, with the grade's constraints.
+Its chain map equals the grade's, so the grade's scan patterns serve it.
+
 Estimates
 ---------
 

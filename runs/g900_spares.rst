@@ -223,3 +223,56 @@ The closure stage now sets that spacing before it routes (``flow/g900/close.tcl`
 spacing stays on M3 to M7, where 3.63 mm of the 3.66 mm of root wire runs. The probe ran no
 repair, so the hold buffers' own nets were not routed with the change, and a baseline run with
 the rules as built was stopped at 20% of its first iteration for memory.
+
+Sign-off of the grade (run g900_spares, commit c063b02)
+-------------------------------------------------------
+
+``make signoff-900-steps SIGNOFF_FLAGS=--record`` wrote the views and ran the whole sign-off run
+and every own check (``runs/excerpts/g900_spares_signoff.txt``)::
+
+    FAIL  clocks       8 of 10 items passed, 786 s
+            fail slew/func/TT: 60.625 ps (at most 60), g_port[0].u_port.entry_payload[236]$_DFF_P_/CLK; 1 of 6000 pins over
+    SIGNOFF FAIL lugger_iq_900 (not signed off): 27 passed; failed: clocks
+
+The pin hangs on ``lq_skew_net_2023793``, the output of a BUFx2 that the clock stage's skew pass
+gives up to eight registers. The fix (a stronger skew cell or fewer registers a buffer in that
+pass) needs the clock stage and everything after it again, and was not tried in this run.
+Every own check passed: the clock check at SS (insertion 283.5 ps, tree skew 39.1 ps and 46.7 ps
+with the macros, worst offset 54.1 ps), TT and FF (``runs/excerpts/g900_spares_clock.txt``),
+hold at 10 ps at SS and FF in both modes with no net over 180 ps, utilization 48.82%, SLVT
+17.98%, hold-buffer area 2.14%, the reset simulations, the shift through 16 chains of 375 flops,
+the floorplan check and the pin check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (g900_route2)
+     - g900_spares
+   * - Setup at SS (sign-off)
+     - +11.37 ps
+     - +6.07 ps
+   * - Hold at FF, 10 ps uncertainty (sign-off)
+     - +3.12 ps
+     - +5.04 ps
+   * - Clock check at SS, new rule: tree skew with macros, worst offset
+     - 61.8 ps, 61.0 ps (fail)
+     - 46.7 ps, 54.1 ps (pass)
+   * - Static drop (sign-off)
+     - 2.25%
+     - 2.25%
+   * - Power (sign-off)
+     - 76.2 mW
+     - 76.4 mW
+   * - Utilization
+     - 48.37%
+     - 48.82%
+   * - SLVT share
+     - 17.86%
+     - 17.98%
+   * - Hold-buffer area
+     - 2.26% (2,432 cells)
+     - 2.14% (2,330 cells)
+   * - Standard-cell area, spares counted
+     - 7,850.7 um2
+     - 7,942.0 um2

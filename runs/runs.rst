@@ -455,3 +455,43 @@ grade's trials give slack on the fitted global-route estimate as the routing gat
      - 0 at global routing
      - 0 router violations after the closure stage; sign-off routing, DRC and LVS pass
      - 7,850.7
+   * - g900_spares_grt (``runs/g900_spares.rst``, spare cells, tree balance, offset cap 45 ps)
+     - global routing, stopped at the routing gate
+     - -7.0
+     - -21.4
+     - \-
+     - 0
+     - \-
+     - \-
+   * - g900_spares_grt2 (late offset limit 54 ps)
+     - global routing, stopped at the routing gate
+     - -4.4
+     - -4.4
+     - \-
+     - 0
+     - \-
+     - \-
+   * - g900_spares_grt3 (launch margin 5 ps)
+     - global routing, gate passed
+     - +5.9
+     - 0
+     - \-
+     - 0
+     - \-
+     - \-
+   * - g900_spares_route (routing and closure)
+     - closure stage
+     - +6.20 (closed extraction)
+     - 0
+     - -0.45 at FF (closed extraction)
+     - 0 at global routing
+     - 0 router violations after the closure
+     - \-
+   * - g900_spares (hold mend, final steps and whole sign-off run)
+     - whole sign-off run, SIGNOFF FAIL on one clock-pin slew at TT
+     - +6.07 (sign-off)
+     - 0
+     - +5.04 at 10 ps (sign-off)
+     - 0 at global routing
+     - 0 router violations; sign-off routing, DRC and LVS pass
+     - 7,942.0
