@@ -111,12 +111,12 @@ The last column names that test or run and its outcome at this revision.
      - Leaving skewed registers out of the tree measure would hide early leaves on the issue loop (one about 33 ps before the mean in run g900_route1).
      - Serious
      - The clock check takes the input of each register's first skew buffer as the tree's sink, from the flow's own list of skew buffers, and judges the tree's skew and insertion over those sinks and the registers with no skew buffer. The clock stage delays the leaves that arrive more than 10 ps before the registers' mean.
-     - ``scripts/check_clock.tcl`` with ``LQ_SKEW_LIST`` at SS, TT and FF in ``make signoff-900``. On release 1.1 it fails at SS (61.8 ps with the macros). The case of an early leaf whose registers are all skewed fails it at 72.2 ps, where the old rule passed (``runs/excerpts/g900_clock_check_cases.txt``, ``make clock-cases-900``).
+     - ``scripts/check_clock.tcl`` with ``LQ_SKEW_LIST`` at SS, TT and FF in ``make signoff-900``. On release 1.1 it fails at SS (61.8 ps with the macros). The case of an early leaf whose registers are all skewed fails it at 72.2 ps, where the old rule passed (``runs/excerpts/g900_clock_check_cases.txt``, ``make clock-cases-900``). On the grade with spares and the balanced tree it passes at SS, TT and FF (39.1 ps of tree skew and 46.7 ps with the macros at SS, run g900_spares).
    * - DR-20
      - A budget per skew buffer would not bound stacked offsets (46 ps for an eight-load buffer, up to about 98 ps with four late passes).
      - Serious
      - Each register's offset behind its first skew buffer is measured and capped at the tree's skew limit (55.5 ps). The skew passes plan within 45 ps after the tree and 54 ps of late offset after repair, with at most two registers a buffer.
-     - The clock check's offset item, which fails on release 1.1 (61.0 ps) and on the case of eight stacked buffers (71.8 ps).
+     - The clock check's offset item, which fails on release 1.1 (61.0 ps) and on the case of eight stacked buffers (71.8 ps), and passes on the grade with spares (54.1 ps at SS, run g900_spares).
    * - DR-21
      - The spare cluster could not be built and powered as first written (no mux cell, and global connect skips ``dont_touch`` cells).
      - Moderate
