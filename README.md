@@ -13,7 +13,7 @@ The picture shows the final database of run route_mesh, after the closure stage:
 
 The block is described in the Lugger-IQ specification, its ports and registers in the Lugger-IQ interface specification, and the findings of the plan's review in the Lugger-IQ design review, all in `doc/`.
 
-A 900 MHz speed grade, `lugger_iq_900`, is built from the same RTL at 1,111 ps, pin for pin interchangeable with the 850 MHz part, with its own flow settings in `flow/g900/` and its own limits in `signoff/lugger_iq_900.limits.toml`. It is **signed off** (run g900_route2: SIGNOFF PASS in its whole and release runs, setup +11.37 ps at SS), and released as 1.1; the project's own clock insertion and skew limits are still missed at SS (see its status below).
+A 900 MHz speed grade, `lugger_iq_900`, is built from the same RTL at 1,111 ps, pin for pin interchangeable with the 850 MHz part, with its own flow settings in `flow/g900/` and its own limits in `signoff/lugger_iq_900.limits.toml`. It was **signed off** and released as 1.1 (run g900_route2, commit 2f50a98: SIGNOFF PASS in its whole and release runs). Since then it carries spare cells and a new clock check, and stepping B (`lugger_iq_900b`) is made from it by a metal-only change; that version is not signed off (see its status below).
 
 ## Targets
 
@@ -105,41 +105,50 @@ Weaknesses seen and not yet removed:
 
 ### 900 MHz grade
 
-The grade is **signed off** by the sign-off command: run g900_route2 (commit 2f50a98) gave `SIGNOFF PASS` in its whole `signoff run signoff/lugger_iq_900.toml --record` (28 passed) and in its release run `signoff run signoff/lugger_iq_900.toml --release` (29 passed, the record's comparison among them), both on the database, views and SPEF that `make signoff-900` built (`runs/excerpts/g900_route2_signoff.txt`). The whole run inside `make signoff-900` came first and failed only on the three rows of `signoff/pending` that the first attempt had left, under which nothing failed any more; the rows were then removed. Setup at SS is +11.37 ps and hold at FF +3.12 ps with 10 ps of uncertainty, static drop 2.25% on VDD and 2.17% on VSS, and every figure of the targets table's last column comes from that run. Of the project's own checks, all pass but the clock check at SS and TT (see Open). `signoff/pending` is empty.
+Release 1.1 signed the grade off with the sign-off command at commit 2f50a98 (run g900_route2: SIGNOFF PASS in its whole and release runs, setup +11.37 ps at SS, hold +3.12 ps at FF). It stays buildable: check out commit 2f50a98 (or d05e0e6, which adds its records) into a clean checkout and run `make signoff-900`; its stage inputs are the files of that commit.
 
-![Layout of the 900 MHz grade](doc/g900_layout.png)
+The grade after release 1.1 (run g900_spares) carries spare cells, a balanced clock tree and a capped useful skew, and its own clock check measures the tree at the first skew buffer's input:
 
-The picture shows the final database of run g900_route2 (`make g900-picture`), on the same outline and pins as the 850 MHz part; `doc/g900_congestion.png` is its global-route congestion map (`make g900-congestion`).
+- Spare cells (`flow/g900/spares.tcl`): 88 clusters of NAND2, NOR2, AOI21, OAI21, XOR2, an inverter, a buffer and AO22 with a tie each, 792 cells and 75.7 um<sup>2</sup> (0.96% of the cell area), densest in the configuration unit, and 11 spare scan flops there, in the chains, which now hold 375 flops each (`doc/integration.rst`, picture `doc/g900_spares.png`).
+- The clock stage delays the leaves that arrive more than 10 ps before the registers' mean (53 buffers in run g900_spares), and useful skew keeps each register within 45 ps of its first skew buffer after the tree and 54 ps of late offset after repair.
+- The repair after global routing reads the constraints again after its skew passes.
+- The closure gives the tree's clock rules the layers' own spacing on M1 and M2, since the first routing's tapered pin wires are judged at double spacing when read back (probe ndr_fix: 347 violations to 0).
+- A hold mend after the closure buffers each endpoint below 2 ps on the closed extraction, since the closure's repair times the opened database on an estimate (run g900_spares_route: -0.45 ps at a macro write input).
+- The clock check (`scripts/check_clock.tcl` with the flow's skew buffer list, `flow/g900/skew_list.tcl`) judges the tree's skew and insertion over the tree's sinks and caps each register's offset at the skew limit. The rule is in the specification's clock section.
 
-It is built by `make g900-synth` through `make g900-final` into `build/g900/`, and `make signoff-900` adds its views, the whole sign-off run and its own checks, with one verdict line. Run g900_route2 was built in one build folder in steps, each stage from the committed files that its input hash names: synthesis through placement from an empty build folder (run g900_clean, commit 6720cff), the clock stage at commit 26b18af (run g900_route1), and global routing through the final steps at commit 2f50a98 by `make signoff-900 SIGNOFF_FLAGS=--record`; none of those stages' inputs has changed since. Global routing, run twice from the same clock-stage database with the same script, gave the same gate figures both times (trial g900_connect_last and its repeat, and run g900_route2 and the trial before it). `make signoff-900` has not run as one command from an empty build folder.
+Stepping B (`lugger_iq_900b`) sets ERROR bit 7 only on a write to addresses 4 to 7 and reads IDENT 0x1A8. Its RTL, model and testbench are the frozen ones with the patch `eco/900b/stepping_b.patch` applied to copies under `build/900b/src` (`make g900b-source`), its design file is `design_900b.json`, and `make g900b-synth` resynthesizes it with the grade's settings. `make g900b-eco` derives the change from the two resynthesized netlists, rewires spare gates and tie nets only on the grade's final database, routes the changed nets on M2 to M4 with every other net held, and writes the change record `eco/900b/changes.txt`. `signoff/lugger_iq_900b.toml` keeps base layers, placement, clock tree, pins and outline of the grade's final database, and V4 to M9 in its frozen layers. CI applies the patch and runs stepping B's design and bench checks, and the lock of all four configurations.
 
-Release 1.1 is the grade at commit 2f50a98 and its sign-off records (the commit that adds this section). Release 1.0 keeps building as released: the input hash of every 850 MHz stage and of the production ECO is the same as before the grade (`make stage-hashes`, `runs/excerpts/g900_stage_hashes.txt`, at commits 3a71dec, f119048, b5668a4 and 2f50a98), so `make signoff` reads the same stage inputs as release 1.0. 1.0 was not rebuilt in this work, since no shared stage script changed.
+`make signoff-900` builds the grade and then stepping B, and runs the views, the whole `signoff run ... --record` and every own check of each, with one verdict line each.
 
-Done:
+Release 1.2 is **not** named. The grade with spares (run g900_spares, stages from commit c063b02 in one build folder, `make signoff-900-steps SIGNOFF_FLAGS=--record`) gives `SIGNOFF FAIL` on one item of the clocks check, with 27 checks passed:
 
-- The grade's own settings file (`flow/g900/config.mk`, which includes the shared one), its own copies of the scripts it changes, its own stage inputs, stamps and targets (`flow/g900.mk`).
-- Release 1.0 judged at the grade's limits (run g900_baseline): setup -58.5 ps at SS, of which 50 ps is clock skew inside the register groups, 630 pins over 180 ps at SS, and static drop 2.36% on VDD and 2.48% on VSS at 1.28 mW a macro, at cells beside the bank 0 macros (`doc/g900_drop_map_1_0.png`).
-- Layer RC fitted layer by layer to release 1.0's extraction (run g900_rc_fit). The fitted estimate is still up to 16.3 ps optimistic at the 99th percentile of near-critical endpoints, so repair after global routing takes 17 ps of setup margin.
-- The grade's grid draws the final M8 and M9 mesh at the floorplan, with the 850 MHz part's supply pins exactly, and adds M5 straps beside the macro columns and in the east band, where the drop map puts the worst drops.
-- Useful skew after the tree that no longer skips a register for its scan input's hold, and again after repair at global routing for the registers still below the repair's 17 ps margin, planned at the 15 ps that a skew buffer on one or two registers gives there. That pass now runs up to four times, since a pass lifts the launch slack of registers that it kept, by delaying the registers that their paths end at. In run g900_route2 three passes moved 103, 37 and 6 registers, the fourth took none, and the gate read +10.8 ps (+1.6 ps with one pass that stopped at 0 ps, run g900_route1). Every skew buffer is connected to both supplies.
-- The routing gate (`scripts/route_gate.py`), the pin check against release 1.0 (`scripts/check_pins.py` and its committed table), the chain map of the shift check, and CI for the grade's lock and constraints.
-- First attempt (run g900_route1): routed and signed off as far as it went, setup -3.97 ps on a load-tag path and grid and drop failed on seven skew buffers without supplies. Where its slack went is in `runs/g900_trials.rst`: 2.1 ps from the estimate to the routed extraction, and 3.2 ps in the closure stage's second detailed routing.
-- Own checks of run g900_route2 that pass: hold at 10 ps in both modes at SS and FF with no net over 180 ps, utilization 48.37%, SLVT share 17.86%, hold-buffer area 2.26% (2,432 cells), the clock check at FF, the four-state reset simulation of the RTL and the netlist, the shift through all 16 chains with the chain map beside the views, the floorplan check, and the pin check (every pin of release 1.0 at the same place and layer).
+    FAIL  clocks       8 of 10 items passed, 786 s
+            fail slew/func/TT: 60.625 ps (at most 60), g_port[0].u_port.entry_payload[236]$_DFF_P_/CLK; 1 of 6000 pins over
+
+That register hangs on a skew buffer of the clock stage (`lq_skew_net_2023793`), a BUFx2 that useful skew gives up to eight registers. Every other check passes: setup +6.07 ps at SS, hold +5.04 ps at FF with 10 ps of uncertainty, static drop 2.25%, power 76.4 mW, routing, DRC and LVS (`runs/excerpts/g900_spares_signoff.txt`). Every own check passes on it, the new clock check among them (SS: insertion 283.5 ps, tree skew 39.1 ps, 46.7 ps with the macros, worst offset 54.1 ps against 55.5; `runs/excerpts/g900_spares_clock.txt`), with utilization 48.82%, SLVT 17.98%, hold-buffer area 2.14% (2,330 cells), 56,845 placed cells, hold at 10 ps at SS and FF in both modes with no net over 180 ps, the reset simulations, the shift through 16 chains of 375 flops, and the pin check against release 1.0. `runs/signoff.csv` holds this run's figures for `lugger_iq_900`, and release 1.1's are in its commit.
+
+![Layout of the 900 MHz grade with spares](doc/g900_layout.png)
+
+The picture shows the final database of run g900_spares (`make g900-picture`), `doc/g900_spares.png` the spare clusters over it (`make g900-spare-picture`), and `doc/g900_congestion.png` its global-route congestion map (`make g900-congestion`). The runs are recorded in `runs/g900_spares.rst`.
+
+Stepping B is **not** signed off either. `make g900b-final` built it on run g900_spares's final database: 16 spare gates of clusters 1, 2, 3 and 39 rewired for five registers, no cell added, removed, moved or resized, 33 nets routed on M2 to M4 with every other net held (0 router violations in the second attempt, which left out a spare gate under another net's wire), V4 to M9 unchanged in the GDS, and the changed registers proved (`eco/900b/changes.txt`). Its whole `signoff run signoff/lugger_iq_900b.toml --record` passed 28 checks, the frozen check (base layers, placement, clock tree, pins, outline and V4 to M9: 0 cells changed, 33 nets rerouted), equivalence with its resynthesized netlist, the RTL check against the patched RTL and its bench among them, and failed only on the grade's clock-pin slew at TT, which it inherits (`runs/excerpts/g900b_signoff.txt`). Setup is +7.37 ps at SS and hold +5.04 ps at FF. Every own check passed: hold at 10 ps, the clock check, the reset simulations on the patched RTL and its netlist, the shift through 16 chains with its chain map equal to the grade's, the targets, the floorplan and the pin check.
+
+Release 1.0 keeps building as released: the input hash of every 850 MHz stage and of the production ECO is unchanged (`make stage-hashes`, `runs/excerpts/g900_stage_hashes.txt`).
 
 Open:
 
-- Clock insertion and skew, the project's own limits (300 ps and 5% of the period, 55.5 ps): at SS 307.1 ps and 82.5 ps, at TT 60.8 ps of skew, both over (run g900_route2, `runs/excerpts/g900_route2_clock.txt`); FF passes. The latest registers are ready bits and wakeup counts that the skew passes delayed on purpose, and the earliest are payload registers of port 3. The sign-off command's clocks check passes. The limits were not changed.
-- `make signoff-900` as one uninterrupted command from an empty build folder. On this machine the steps of run g900_route2 took: global routing 20.5 minutes, detailed routing 41, the closure stage 32, final steps and views 6, the whole sign-off run and own checks 14; synthesis through the clock stage about 45 minutes in run g900_clean and g900_route1. About 2 h 40 min in all.
-- The closure stage's detailed routing reports violations between clock nets with a non-default rule and the rails on M1 and M2 in its first iterations (347 in run g900_route2, down to 0 after four iterations; 247 stayed in run g900_route1 after its second routing). The routing check notes that it holds such nets to the LEF's spacing.
+- The clocks check's slew at TT on one register clock pin behind a clock-stage skew buffer (60.625 ps against 60). The likely fix is a stronger skew cell or fewer registers a buffer in the clock stage's pass, followed by a rebuild from the clock stage; it was not tried.
+- The worst register offset at SS is 54.1 ps against the 55.5 ps cap, 1.4 ps of margin.
+- Setup at SS has 6.07 ps of margin, against 11.37 ps in release 1.1: the tree balance raised the registers' mean, and with it the port budgets' reference, by 2.4 ps, and the capped offsets hold back the load-tag registers.
+- `make signoff-900` has not run as one command from an empty build folder. The grade was built in one build folder in steps: synthesis and floorplan reused at their unchanged input hashes, placement at commit c568174, the clock stage and global routing at 91ca001, routing and closure at 91ca001, the hold mend and the final steps at c063b02. On this machine the stages took: placement 7 min, clock stage 22, global routing 23, detailed routing 46, closure about 35, hold mend 19, final steps 6, views with the sign-off run and own checks about 20.
+- Release 1.1 was not rebuilt from its commit in this work.
 
 Weaknesses seen and not yet removed:
 
-- The fitted layer values make up for the global router's own layer choice. M2 is halved, because the estimate puts twice as much wire on M2 as the detailed router does, so the fit holds only with this flow's layer adjustments, and it was made on release 1.0's databases.
-- The path report of the global-route stage (`flow/g900/report_paths.tcl`) reads the constraints before the parasitics, so its port budgets count from another reference register than sign-off's. The repair session reads them once, before the skew passes, so its reference register differs from the gate's too (trial g900_two_passes); its slack read 1.4 ps above the gate's there.
-- The useful skew script's count of registers "with scan-input hold to repair" includes registers that it then keeps off for the latency range.
-- Inserting a skew buffer before a single load crashed the legalizer in a session that had not run `detailed_placement` (probe of run g900_late_skew_probe). In the flow the pass follows a legalization.
-- Utilization is 48.37% final, near the top of the 47% +- 2 window, mostly from 2,432 hold buffers (run g900_route2).
-- Hold at FF has 3.12 ps of margin beyond the 10 ps of uncertainty, on a dispatch-to-payload register path (`runs/excerpts/g900_route2_hold.txt`).
+- The closure's repair times the opened routed database on the placement estimate, so its own "repaired" figures are estimates; the hold mend judges the extraction instead.
+- With the wider launch rule, later skew passes after repair find registers that the earlier ones made fail (188 and 104 in passes 2 and 4 of run g900_spares_grt3).
+- The path report of the global-route stage reads the constraints before the parasitics, so its port budgets count from another reference register than sign-off's.
+- Utilization is 48.82%, near the top of the 47% +- 2 window.
 
 ## What you need
 
