@@ -23,7 +23,7 @@ Base figures marked `signoff` come from the whole `signoff run signoff/lugger_iq
 The production column comes from the ECO that `make signoff-prod` then ran on that database in the same build folder, its whole `signoff run signoff/lugger_iq_eco.toml --record`, which gave SIGNOFF PASS, and its own checks (run clean_prod, commit 893b149). Run prod_report_session built it again at commit 6d6f6d6, which times the ECO's routed database in a session of its own, with the same database, GDS and figures.
 Each figure is the same as in runs route_mesh and prod_eco_rerun, on whose databases release 1.0 was signed off.
 
-| Target (specification) | Limit | Base revision | Production revision | 900 MHz grade: limit, figure |
+| Target (specification) | Limit | Base revision | Production revision | 900 MHz grade, release 1.1: limit, figure |
 |---|---|---|---|---|
 | Period, setup at SS | 1,176 ps, WNS 0 | WNS +6.51 ps, TNS 0 (`signoff`) | WNS +5.31 ps, TNS 0 (`signoff`) | 1,111 ps, WNS 0: WNS +11.37 ps, TNS 0 (`signoff`, run g900_route2, commit 2f50a98) |
 | Hold, every mode and corner | slack 0 at 5 ps (base) and 10 ps (production) uncertainty | +8.47 ps at FF, +17.3 ps at SS (`signoff`) | +1.53 ps at FF, +12.7 ps at SS, with 10 ps (`signoff`) | slack 0 at 10 ps: +3.12 ps at FF, +20.3 ps at SS (`signoff`, run g900_route2) |
@@ -132,6 +132,20 @@ That register hangs on a skew buffer of the clock stage (`lq_skew_net_2023793`),
 The picture shows the final database of run g900_spares (`make g900-picture`), `doc/g900_spares.png` the spare clusters over it (`make g900-spare-picture`), and `doc/g900_congestion.png` its global-route congestion map (`make g900-congestion`). The runs are recorded in `runs/g900_spares.rst`.
 
 Stepping B is **not** signed off either. `make g900b-final` built it on run g900_spares's final database: 16 spare gates of clusters 1, 2, 3 and 39 rewired for five registers, no cell added, removed, moved or resized, 33 nets routed on M2 to M4 with every other net held (0 router violations in the second attempt, which left out a spare gate under another net's wire), V4 to M9 unchanged in the GDS, and the changed registers proved (`eco/900b/changes.txt`). Its whole `signoff run signoff/lugger_iq_900b.toml --record` passed 28 checks, the frozen check (base layers, placement, clock tree, pins, outline and V4 to M9: 0 cells changed, 33 nets rerouted), equivalence with its resynthesized netlist, the RTL check against the patched RTL and its bench among them, and failed only on the grade's clock-pin slew at TT, which it inherits (`runs/excerpts/g900b_signoff.txt`). Setup is +7.37 ps at SS and hold +5.04 ps at FF. Every own check passed: hold at 10 ps, the clock check, the reset simulations on the patched RTL and its netlist, the shift through 16 chains with its chain map equal to the grade's, the targets, the floorplan and the pin check.
+
+| Target (grade's limits) | Limit | Grade with spares (run g900_spares, commit c063b02) | Stepping B (ECO on run g900_spares) |
+|---|---|---|---|
+| Setup at SS | 1,111 ps, WNS 0 | +6.07 ps (`signoff`) | +7.37 ps (`signoff`) |
+| Hold at 10 ps | slack 0 | +5.04 ps at FF (`signoff`) | +5.04 ps at FF (`signoff`) |
+| Clock-pin slew at TT (`signoff` clocks) | 60 ps | 60.625 ps at one pin, **fails** | 60.625 ps at one pin, **fails** |
+| Clock check at SS (own: 300 ps, 55.5 ps) | insertion, tree skew, offset | 283.5 ps, 46.7 ps with macros, 54.1 ps | the same |
+| Static IR drop | 2.5% | 2.25% (`signoff`) | 2.25% (`signoff`) |
+| Power | | 76.4 mW (`signoff`) | 76.4 mW (`signoff`) |
+| Utilization | 47% +- 2 | 48.82% | 48.82% |
+| SLVT share | 35% | 17.98% | 17.98% |
+| Hold-buffer area | under 8% | 2.14% (2,330 cells) | 2.14% |
+| Spare cells | about 1% | 75.7 um<sup>2</sup> (0.96%), 792 gates and ties, 11 flops | 16 gates used |
+| Frozen base layers, V4 to M9 | unchanged | \- | 0 cells changed, 33 nets rerouted, V4 to M9 unchanged (`signoff` frozen) |
 
 Release 1.0 keeps building as released: the input hash of every 850 MHz stage and of the production ECO is unchanged (`make stage-hashes`, `runs/excerpts/g900_stage_hashes.txt`).
 
