@@ -121,11 +121,11 @@ module lq_config #(
         endcase
     end
 
-    // Hold the response until the ring takes it.
-    // The pin clears the valid bit as well, so that a request taken in the
-    // cycle in which the pin falls gets no response while the logic is in reset.
+    // Hold the response until the ring takes it. Only the logic reset clears it, so the
+    // response to a request taken as the pin falls, or one still waiting then, shows in the
+    // first cycle in reset.
     always_ff @(posedge clk) begin
-        if (!rst_n || logic_reset) begin
+        if (logic_reset) begin
             cfg_out_valid <= 1'b0;
         end else if (request_taken) begin
             cfg_out_valid <= 1'b1;

@@ -192,9 +192,10 @@ module lq_read_addr (
         assign next_pipe[operand*2 +: 2]     = take_alu1 ? {alu1_match[3] | alu1_match[2], alu1_match[3] | alu1_match[1]} : 2'd0;
         assign next_load[operand]            = source_valid[operand] && !take_alu1;
         assign next_late[operand*4 +: 4]     = take_alu2 ? alu2_match : 4'd0;
-        assign next_delay[operand*6 + 0 +: 2] = take_load1 ? load1_match : 2'd0;
-        assign next_delay[operand*6 + 2 +: 2] = take_load2 ? load2_match : 2'd0;
-        assign next_delay[operand*6 + 4 +: 2] = take_load3 ? load3_match : 2'd0;
+        // Where both load ports name the register, port 0's data is taken, as the bank keeps it
+        assign next_delay[operand*6 + 0 +: 2] = take_load1 ? {load1_match[1] && !load1_match[0], load1_match[0]} : 2'd0;
+        assign next_delay[operand*6 + 2 +: 2] = take_load2 ? {load2_match[1] && !load2_match[0], load2_match[0]} : 2'd0;
+        assign next_delay[operand*6 + 4 +: 2] = take_load3 ? {load3_match[1] && !load3_match[0], load3_match[0]} : 2'd0;
 
         for (genvar bank = 0; bank < 4; bank++) begin : g_bank
             assign next_bank[operand*4 + bank] = take_bank && tag[1:0] == 2'(bank);

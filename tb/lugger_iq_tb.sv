@@ -463,7 +463,6 @@ module lugger_iq_tb;
     bit [8:0]    m_resp_mask = '0;
     bit          m_resp_valid = 1'b0;
     logic [15:0] m_resp_data = '0;
-    bit          m_resp_lenient = 1'b0;
     bit          m_resp_check = 1'b0;
     logic [15:0] m_resp_expect = '0;
     write_t      load_writes [$];
@@ -533,7 +532,6 @@ module lugger_iq_tb;
         m_error_open = '0;
         m_resp_mask = '0;
         m_resp_valid = 1'b0;
-        m_resp_lenient = 1'b0;
         m_resp_check = 1'b0;
     endfunction
 
@@ -950,10 +948,13 @@ module lugger_iq_tb;
                 if (!s_res_valid[4 + j] || int'(s_res_tag[4 + j]) != expect_tag) begin
                     error_new[4 + j] = 1'b1;
                 end
-                // A lost write still feeds the consumers granted one to three cycles after its tag
+                // A lost write still feeds the consumers granted one to three cycles after its tag,
+                // unless load port 0 names the same register, whose data then feeds every consumer
                 if (j == 1 && m_load_lost) begin
-                    reg_early_value[expect_tag] = s_res_data[4 + j];
-                    reg_early_last[expect_tag] = cyc + 2;
+                    if (!(m_load_valid[0] && m_load_tag[0] == m_load_tag[1])) begin
+                        reg_early_value[expect_tag] = s_res_data[4 + j];
+                        reg_early_last[expect_tag] = cyc + 2;
+                    end
                 end else begin
                     reg_value[expect_tag] = s_res_data[4 + j];
                     reg_known[expect_tag] = 1'b1;
@@ -1027,7 +1028,6 @@ module lugger_iq_tb;
         end else if (resp_taken) begin
             m_resp_check = 1'b0;
         end
-        m_resp_lenient = !s_pin;
         m_resp_valid = cfg_taken || (m_resp_valid && !s_cfg_out_ready);
 
         // Dispatch ready from occupancy after this D1 and the group at the pins
@@ -1141,12 +1141,8 @@ module lugger_iq_tb;
             fail($sformatf("cfg_in_ready is %b, expected %b", cfg_in_ready, m_cfg_in_ready));
         end
 
-        // The response register may already be clear in the first cycle in reset
-        if (m_resp_lenient) begin
-            if (cfg_out_valid === 1'b1 && ((cfg_out_data ^ m_resp_data) & ~{7'd0, m_resp_mask}) != 0) begin
-                fail($sformatf("cfg_out_data is %h, expected %h", cfg_out_data, m_resp_data));
-            end
-        end else if (cfg_out_valid !== m_resp_valid) begin
+        // The response register holds its response in the first cycle in reset as in any other
+        if (cfg_out_valid !== m_resp_valid) begin
             fail($sformatf("cfg_out_valid is %b, expected %b", cfg_out_valid, m_resp_valid));
         end else if (m_resp_valid) begin
             if (((cfg_out_data ^ m_resp_data) & ~{7'd0, m_resp_mask}) != 0) begin
@@ -1843,6 +1839,84 @@ module lugger_iq_tb;
         cfg_random = 1'b1;
     endtask
 
+    // A request taken in the cycle in which the pin falls (a read of IDENT), or a response still
+    // waiting then (a read of WATERMARK with cfg_out_ready held at 0), shows on cfg_out in the first
+    // cycle in reset. The ring takes the first in that cycle; it leaves the second, which the logic
+    // reset then clears.
+    task automatic reset_response(bit waiting);
+        longint      fall;
+        logic [15:0] expected;
+        string       what;
+        drain(3000);
+        settle();
+        what = "request taken as the pin fell";
+        if (waiting) begin
+            what = "waiting response";
+        end
+        expected = {4'h3, IDENT_VALUE};
+        if (waiting) begin
+            expected = 16'h1004;
+            out_ready_force = 0;
+            post(1'b0, 1, 0, expected);
+        end else begin
+            out_ready_force = 1;
+        end
+
+        fall = NEVER;
+        for (int waited = 0; waited < 100 && fall == NEVER; waited++) begin
+            begin_cycle();
+            if (waiting && m_resp_valid && request_queue.size() == 0 && cyc > last_cfg_taken_cycle + 2) begin
+                fall = cyc;
+            end else if (!waiting && m_cfg_in_ready && request_queue.size() == 0 && !m_resp_valid) begin
+                post(1'b0, 3, 0, expected);
+                fall = cyc;
+            end
+            if (fall != NEVER) begin
+                pin_request = 1'b0;
+                hold_active = 1'b1;
+            end
+            end_cycle();
+        end
+        if (fall == NEVER) begin
+            fail("no cycle found to drop the reset pin");
+            stop_on_error();
+        end
+        if (!waiting && last_cfg_taken_cycle != fall) begin
+            fail("the request at the falling pin was not taken");
+        end
+
+        // First cycle in reset: the response shows
+        begin_cycle();
+        if (cfg_out_valid !== 1'b1 || cfg_out_data !== expected) begin
+            fail($sformatf("first cycle in reset: cfg_out_valid %b and cfg_out_data %h, expected 1 and %h (%s)",
+                           cfg_out_valid, cfg_out_data, expected, what));
+        end
+        end_cycle();
+
+        // Second cycle in reset: the response register is clear
+        begin_cycle();
+        if (cfg_out_valid !== 1'b0) begin
+            fail("second cycle in reset: cfg_out_valid is not 0");
+        end
+        end_cycle();
+        run(2);
+        pin_request = 1'b1;
+        cycle();
+        out_ready_force = -1;
+        hold_active = 1'b0;
+
+        // No response is left over, and the link takes a request in the first cycle out of reset
+        begin_cycle();
+        if (cfg_out_valid !== 1'b0 || cfg_in_ready !== 1'b1) begin
+            fail("first cycle out of reset: cfg_out_valid must be 0 and cfg_in_ready 1");
+        end
+        end_cycle();
+        post(1'b0, 1, 0, 16'h1004);
+        post(1'b0, 2, 0, 16'h2000);
+        settle();
+        $display("bench: %s answered in the first cycle in reset (pin fell in cycle %0d)", what, fall);
+    endtask
+
     task automatic test_reset();
         int lengths [6] = '{1, 4, 1, 2, 7, 1};
         k_load = 150;
@@ -1854,6 +1928,10 @@ module lugger_iq_tb;
             run(40 + rnd(60));
             reset_episode(lengths[episode], episode == 3);
         end
+        reset_response(1'b0);
+        reset_response(1'b1);
+        gen_mode = GEN_RANDOM;
+        cfg_random = 1'b1;
         run(100);
     endtask
 
@@ -2347,6 +2425,77 @@ module lugger_iq_tb;
         end
     endtask
 
+    // Both load ports name one register in one cycle: port 0 writes the bank, ERROR bit 8 is set,
+    // and consumers granted one to eight cycles after the tags all get port 0's data
+    task automatic same_register_loads();
+        int        loaded;
+        longint    tags;
+        bit [23:0] consumer [1:8];
+        bit [8:1]  placed;
+        bit [8:1]  met;
+        group_t    group;
+        lane_t     op;
+        drain(3000);
+        post(1'b0, 2, 0, 16'h2000);
+        settle();
+
+        // Two load marks of the register, and a consumer that waits in its entry for k = 1
+        loaded = allocate_dest(rnd(4), 1'b1);
+        group = idle_group();
+        group[0] = make_mark(loaded);
+        group[1] = make_mark(loaded);
+        op = make_op(rnd(4), loaded, -1, -1);
+        group[2] = op;
+        consumer[1] = op.func;
+        placed = 8'b1;
+        group_queue.push_back(group);
+        dispatch_all();
+        run(2);
+
+        // Both tags in one cycle, then a consumer dispatched for each k from 2 to 8
+        tags = NEVER;
+        met = '0;
+        for (int waited = 0; waited < 14; waited++) begin
+            begin_cycle();
+            if (tags == NEVER) begin
+                force_ldt_valid = 2'b11;
+                force_ldt_tag[0] = 8'(loaded);
+                force_ldt_tag[1] = 8'(loaded);
+                tags = cyc;
+            end
+            for (int k = 2; k <= 8; k++) begin
+                if (cyc == tags + k - 2) begin
+                    group = idle_group();
+                    op = make_op(rnd(4), loaded, chance(500) ? loaded : -1, -1);
+                    group[rnd(4)] = op;
+                    consumer[k] = op.func;
+                    placed[k] = 1'b1;
+                    group_queue.push_back(group);
+                end
+            end
+            for (int p = 0; p < PORTS; p++) begin
+                for (int k = 1; k <= 8; k++) begin
+                    if (c_grant[p] && placed[k] && m_queue[p][c_winner[p]].op.func == consumer[k] && cyc == tags + k) begin
+                        met[k] = 1'b1;
+                    end
+                end
+            end
+            end_cycle();
+        end
+        run(6);
+        for (int k = 1; k <= 8; k++) begin
+            if (!met[k]) begin
+                fail($sformatf("both load ports on r%0d: no consumer granted at k = %0d", loaded, k));
+            end
+        end
+
+        // ERROR bit 8 shows the lost write
+        post(1'b0, 2, 0, 16'h2100);
+        post(1'b1, 2, 'h100, 16'h2000);
+        settle();
+        $display("bench: both load ports on r%0d in cycle %0d, consumers at k = 1 to 8 checked", loaded, tags);
+    endtask
+
     task automatic test_loads();
         // Load-heavy traffic
         k_group = 900;
@@ -2368,6 +2517,7 @@ module lugger_iq_tb;
         for (int index = 0; index < 2 * (last_k - 1); index++) begin
             scenario_late(index % 2 == 0 ? LOAD : ALU, 2 + index / 2);
         end
+        same_register_loads();
         drain(3000);
 
         // Every case occurred
