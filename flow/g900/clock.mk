@@ -25,3 +25,7 @@ export LQ_TREE_CELL = BUFx4_ASAP7_75t_SL
 # Useful skew keeps each register's planned offset behind its first skew buffer within 45 ps, so
 # that the clock check's cap at the tree's skew limit (55.5 ps) leaves 10 ps for the estimate
 export LQ_SKEW_OFFSET_LIMIT = 45
+
+# Useful skew gives a skew buffer at most six registers. With eight, a BUFx2 drove one register
+# clock pin at 60.625 ps at TT, over the grade's 60 ps clock-pin slew limit (run g900_spares).
+export LQ_SKEW_MAX_LOADS = 6
