@@ -10,7 +10,7 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from lugger_iq_model import INPUT_WIDTHS, OUTPUT_WIDTHS, LuggerIqModel, ModelError, get_field  # noqa: E402
+from lugger_iq_model import IDENT, INPUT_WIDTHS, OUTPUT_WIDTHS, LuggerIqModel, ModelError, get_field  # noqa: E402
 
 TOP = Path(__file__).resolve().parent.parent / "rtl" / "lugger_iq.sv"
 
@@ -469,6 +469,57 @@ def test_reset_timing():
     assert get_field(error, 0, 12) == 0
     assert harness.values[90] == value_before
     assert 91 not in harness.values
+
+
+
+def test_reset_response():
+    print("reset: a request taken as the pin falls is answered in the first cycle in reset")
+    harness = started()
+    harness.run(2)
+    harness.rst_n = 0
+    harness.request(0, 3)
+    fall = harness.cycle
+    out = harness.step()
+    assert out["cfg_in_ready"] == 1 and not harness.requests
+    out = harness.step()
+    print(f"  pin falls in cycle {fall}, response {out['cfg_out_data']:#06x} in cycle {fall + 1}")
+    assert out["cfg_out_valid"] == 1 and out["cfg_out_data"] == 0x3000 | IDENT
+    out = harness.step()
+    assert out["cfg_out_valid"] == 0
+
+    print("reset: a waiting response shows in the first cycle in reset, and the reset clears it")
+    harness = started()
+    harness.cfg_out_ready = 0
+    harness.request(0, 1)
+    harness.run(4)
+    harness.rst_n = 0
+    fall = harness.cycle
+    outputs = harness.run(3)
+    print(f"  pin falls in cycle {fall}: cfg_out_valid {[out['cfg_out_valid'] for out in outputs]}")
+    assert [(out["cfg_out_valid"], out["cfg_out_data"]) for out in outputs[:2]] == [(1, 0x1004)] * 2
+    assert outputs[2]["cfg_out_valid"] == 0
+
+
+def test_both_load_ports_one_register():
+    print("load tags: both load ports name one register, and every consumer gets load port 0's data")
+    harness = started()
+    waiting, = [func for func in harness.group({"load": True, "dest": 128}, {"load": True, "dest": 128},
+                                                {"port": 1, "left": 128}) if func is not None]
+    harness.run(3)
+    tags = harness.cycle
+    # The harness expects the value of the load that it drives last, so port 0's is driven last
+    harness.load(tags, 1, 128, 0x2AE15E57154BC377)
+    harness.load(tags, 0, 128, 0x6A50A73D20799E5A)
+    consumers = {1: waiting}
+    for k in range(2, 9):
+        consumers[k], = harness.group({"port": k % 4, "left": 128, "right": 128})
+        harness.step()
+    harness.run(12)
+    ks = {k: harness.grant_cycle(func) - tags for k, func in consumers.items()}
+    print(f"  tags in cycle {tags}, consumers granted at k = {sorted(ks.values())}, {harness.checked} operands checked")
+    assert ks == {k: k for k in range(1, 9)}
+    assert harness.values[128] == 0x6A50A73D20799E5A
+    assert cfg_read(harness, 2) == 0x2100
 
 
 def test_configuration_format():
