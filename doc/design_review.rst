@@ -30,8 +30,8 @@ The last column names that test or run and its outcome at this revision.
    * - DR-3
      - ``rst_n`` falls in cycle r while the registered ``disp_ready`` and ``cfg_in_ready`` still show 1. A request taken in r is cleared by the reset and never answered, and the control ring hangs. Gating the readies with the pin instead makes a 141 ps path across the block.
      - Serious
-     - The logic is reset from a registered copy of the pin, and the pin makes both ready registers load 0, so they are low in every cycle of reset. ``rst_n`` enters on the west edge.
-     - Bench run ``test=reset`` passes. The four-state reset simulation (``scripts/reset_sim.sh``) runs on the RTL and on the final netlist in ``make signoff``.
+     - The logic is reset from a registered copy of the pin, and the pin makes both ready registers load 0, so they are low in every cycle of reset. The response register is cleared by the logic reset alone, so a request taken as the pin falls, or a response still waiting then, is answered in the first cycle in reset, and the interface specification's Reset section gives what a ring that is not reset with the block must do. ``rst_n`` enters on the west edge.
+     - Bench run ``test=reset`` passes: it checks the response register in every cycle of each reset, a read of IDENT taken as the pin falls and a waiting WATERMARK response in the first cycle in reset, and ``cfg_in_ready`` in the first cycle out of reset, and it fails on the RTL that cleared the response with the pin. The four-state reset simulation (``scripts/reset_sim.sh``) runs on the RTL and on the final netlist in ``make signoff``.
    * - DR-4
      - A 92 x 148 um outline less 1,873 um\ :sup:`2` of macros leaves 4,527 um\ :sup:`2` for cells at 47%, while 4,700 scan flops and 43,000 other cells need about 5,400 um\ :sup:`2`.
      - Moderate

@@ -105,6 +105,8 @@ The block registers the pin before using it, so the logic is in reset in each cy
 ``disp_ready`` and ``cfg_in_ready`` are forced to 0 at once.
 The register file is not reset.
 Reset the pipes and the load unit together with the block, as the interface specification explains.
+A response to a request taken as the pin falls, or one still waiting then, shows only in the first cycle in reset.
+A control ring that is not reset with the block must take it in that cycle, which holding ``cfg_out_ready`` at 1 while it waits does, or else send the request again once ``cfg_in_ready`` is 1, as the interface specification's Reset section gives.
 A four-state simulation of the netlist shows no unknown control output after reset.
 
 Scan

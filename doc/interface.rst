@@ -393,14 +393,15 @@ The data arrives on bus 4+j one cycle after the tag.
 The load unit must keep two rules:
 
 - A tag must not arrive before the load mark (or op) that names its register as destination has reached D1. A tag that breaks this rule is overridden by the clear at D1, and the consumers of that register wait until the register is set again.
-- The two load ports must not name one bank in the same cycle. If they do, load port 0 writes the bank, the write of load port 1 is lost, and ERROR bit 8 is set. Both tags still wake their consumers, and consumers granted one to three cycles after the tags still get the data of their own load port from the delay line. A read of ERROR taken two cycles or more after the tags shows the bit.
+- The two load ports must not name one bank in the same cycle. If they do, load port 0 writes the bank, the write of load port 1 is lost, and ERROR bit 8 is set. Both tags still wake their consumers, and consumers granted one to three cycles after the tags still get the data of their own load port from the delay line. Where both tags name one register, every consumer gets load port 0's data, the data that the bank keeps. A read of ERROR taken two cycles or more after the tags shows the bit.
 
 Reset
 -----
 
 ``rst_n`` is sampled on the clock. The block logic is reset from a registered copy of the pin, so it is in reset in each cycle after a cycle in which the pin was 0.
 The pin also forces ``disp_ready`` and ``cfg_in_ready`` to load 0, so both are 0 in every cycle in which the logic is in reset.
-A group or request taken in the cycle in which the pin falls is discarded with the rest of the state.
+A group taken in the cycle in which the pin falls is discarded with the rest of the state.
+A request taken in that cycle is carried out and answered as in any other cycle, and the reset then undoes what it wrote.
 
 In reset the block empties every queue, sets every ready bit, clears the pipelines, ERROR and the response register, and loads PORT_ENABLE and WATERMARK with their reset values.
 Results and load tags are ignored while the logic is in reset.
@@ -409,8 +410,11 @@ The register file keeps its contents.
 The logic leaves reset at the edge after the first cycle in which the pin is 1.
 ``disp_ready`` and ``cfg_in_ready`` are 1 in that first cycle out of reset, and a group or request can be taken in it.
 
-In the first cycle in reset the other outputs still show the registers loaded at the end of the cycle before, so ``cfg_out_valid`` (the response to a request taken as the pin fell) and ``pay_valid`` can be 1 in that cycle.
-From the second cycle in reset on, ``cfg_out_valid`` and ``pay_valid`` are 0.
+In the first cycle in reset the other outputs still show the registers loaded at the end of the cycle before, so ``pay_valid`` can be 1 in that cycle.
+``cfg_out_valid`` is 1 in that cycle if a request was taken in the cycle in which the pin fell or a response was still waiting then, with that response on ``cfg_out_data``, and the ring can take it there as in any other cycle.
+From the second cycle in reset on, ``cfg_out_valid`` and ``pay_valid`` are 0, so a response that is not taken in the first cycle in reset is lost.
+A control ring that is not reset with the block sees ``cfg_out_valid`` fall without its response taken in that case.
+It must either take the response in the first cycle in reset, which a ring that holds ``cfg_out_ready`` at 1 while it waits does, or count the request as unanswered and send it again once ``cfg_in_ready`` is 1, against registers that hold their reset values.
 Note that a result or load data that arrives after the logic has left reset is checked like any other.
 If the pin is 0 for one cycle only, the result of an op shown in the first cycle in reset arrives in the first cycle out of reset, where no result is expected, and sets the bit of its bus in ERROR.
 Load data that follows a tag sent in the last cycle in reset does the same.

@@ -173,7 +173,8 @@ Reset is synchronous, because no ASAP7 scan flop has an asynchronous reset.
 The logic is reset from a registered copy of ``rst_n``, one cycle after the pin.
 The pin itself makes the ``disp_ready`` and ``cfg_in_ready`` registers load 0, so both are low in every cycle in which the logic is in reset.
 This keeps the pin off every other path, and no transfer is accepted while the logic behind it is in reset.
-The interface specification gives the cycle-by-cycle outcome under Reset.
+The response register is cleared by the logic reset alone, so the response to a request taken as the pin falls, or one still waiting then, shows in the first cycle in reset.
+The interface specification gives the cycle-by-cycle outcome under Reset, with what a control ring that is not reset with the block must do.
 
 Clocks, modes and test
 ----------------------

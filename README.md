@@ -99,7 +99,6 @@ Weaknesses seen and not yet removed:
 - The 300 ps insertion limit and the 58.8 ps skew limit of the clock check are the project's own choices. The specification gives neither. The register skew at SS is 50.9 ps.
 - Every figure that passes through the macro rests on its typical view, with a 10% derate at every corner, and is an estimate.
 - DRC ran on 46 of the die's 228 windows, drawn by the command, and LVS traces the cells' pins only.
-- `cfg_out_valid` may fall in the first cycle of reset with a response pending, as the interface specification allows.
 - The power sources stand where a bump array is assumed to fall on the block's M9 straps, which the chip level decides.
 - The placement leaves the north-west and south-west corners of the west part light. The congestion picture and the issue-loop paths gave no reason to spread the queue logic into them (run route_closure).
 
