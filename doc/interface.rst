@@ -175,7 +175,7 @@ Lane ``n`` of ``disp_func`` is ``disp_func[24n+23:24n]``, tag ``n`` of an 8-bit 
 
 Every ``pay_`` and ``opd_`` output is a register output.
 ``pay_valid`` is 0 after reset.
-Where ``pay_valid`` of a pipe is 0, the other ``pay_`` fields of that pipe are not specified, and ``pay_left_pipe`` or ``pay_right_pipe`` is meaningful only where its bypass bit is 1.
+Where ``pay_valid`` of a pipe is 0, the other ``pay_`` fields of that pipe are not specified, and ``pay_left_pipe`` or ``pay_right_pipe`` is meaningful only where its bypass bit is 1. ``pay_dest_tag`` is meaningful only where ``pay_dest_valid`` is 1, and ``pay_left_bypass`` or ``pay_right_bypass`` is 0 for a source that is not valid.
 An operand bus whose operand is not loaded in a cycle keeps its previous value, so ``opd_left`` and ``opd_right`` are meaningful only where ``pay_valid`` is 1, the source is valid and its bypass bit is 0.
 
 Timing at the pins
@@ -233,7 +233,7 @@ A winner that is not granted stays in its entry and competes again in the next c
 Every granted op issues, and its result always has its slot.
 
 A source needs a bank read when it has been ready for three cycles or more at the grant.
-A source that was already ready when its op was written at D1 counts as ready for three cycles, even if its producer was granted only one cycle before.
+A source that was already ready when its op was written at D1 counts as ready for three cycles, even if its producer was granted only one cycle before, unless its register is also broadcast in that cycle, when the count starts at the broadcast.
 Such a source can spend a read port that a bypass then makes unnecessary.
 
 Operand sources
@@ -265,7 +265,7 @@ The operand of a source whose producer was granted (or whose load tag arrived) k
      - The register file.
 
 In every case the operand on ``opd_*`` (or on the named bypass) is the value that the producer wrote.
-If a register has two producers within this window, the one with the smaller k decides, and an ALU producer wins over a load at equal k.
+If a register has two producers within this window, the one with the smaller k decides, and an ALU producer wins over a load at equal k of 1 or 2, and the load wins from k = 3 on.
 Rename never lets this happen to a register that a waiting op reads, so it matters only to a testbench that reuses registers quickly.
 
 Dispatch flow control
@@ -359,7 +359,7 @@ Stepping B is the 900 MHz grade's metal-only change, after which a control ring 
    * - 1
      - WATERMARK
      - 4
-     - Free entries that every port must keep for ``disp_ready``, bits 4:0. The whole 12-bit write data is compared with the range. A write below 4 stores 4, and a write above 12 (the entries of one port) stores 12, and either sets ERROR bit 6.
+     - Free entries that every port must keep for ``disp_ready``, bits 4:0. The whole 12-bit write data is compared with the range. A write below 4 stores 4, and a write above the entries of one port (``QUEUE_DEPTH``/4, 12 at depth 48) stores that number, and either sets ERROR bit 6.
    * - 2
      - ERROR
      - 0
@@ -375,7 +375,7 @@ Stepping B is the 900 MHz grade's metal-only change, after which a control ring 
 
 A request is taken in a cycle in which ``cfg_in_valid`` and ``cfg_in_ready`` are both 1.
 Its response appears on ``cfg_out`` in the next cycle and stays until ``cfg_out_ready`` is 1.
-``cfg_in_ready`` is 0 from the cycle after a request is taken until the cycle after its response is taken, so one request is in flight at a time.
+``cfg_in_ready`` is 0 from the cycle after a request is taken through the cycle in which its response is taken, so one request is in flight at a time.
 
 A write taken in cycle c changes the register at the end of c.
 A new PORT_ENABLE acts on the select from cycle c+1.
@@ -406,6 +406,8 @@ A request taken in that cycle is carried out and answered as in any other cycle,
 In reset the block empties every queue, sets every ready bit, clears the pipelines, ERROR and the response register, and loads PORT_ENABLE and WATERMARK with their reset values.
 Results and load tags are ignored while the logic is in reset.
 The register file keeps its contents.
+An ALU result that arrives before the first cycle in reset is written.
+Load data is written four cycles after it arrives, so load data that arrives in the four cycles before the first cycle in reset is not written.
 
 The logic leaves reset at the edge after the first cycle in which the pin is 1.
 ``disp_ready`` and ``cfg_in_ready`` are 1 in that first cycle out of reset, and a group or request can be taken in it.

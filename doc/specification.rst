@@ -107,7 +107,7 @@ The distance k found there chooses the source.
      - Bank read
 
 The wake count only decides whether the grant claims a read port, and the R1 comparison alone decides where the operand comes from.
-A source that the scoreboard shows ready at D1 starts with its count at 3, even when its producer was granted only one cycle before.
+A source that the scoreboard shows ready at D1 starts with its count at 3, even when its producer was granted only one cycle before, unless its register is also broadcast in that cycle, when the count starts at the broadcast.
 Such a source can take a read port that the bypass then makes unnecessary, but a source that needs a read always has its port.
 A load at k = 3 also spends its read for the same reason.
 
