@@ -15,18 +15,18 @@ lugger_iq,timed_endpoints,26724
 lugger_iq,wire_length_um,541484
 lugger_iq_900,bench_issues_per_cycle,4
 lugger_iq_900,bench_operands_per_cycle,8
-lugger_iq_900,cell_area_um2,7941.99
+lugger_iq_900,cell_area_um2,7870.6
 lugger_iq_900,core_area_um2,20291.6
 lugger_iq_900,die_area_um2,21573.7
 lugger_iq_900,excepted_endpoints,0
 lugger_iq_900,exceptions,2
-lugger_iq_900,hold_slack_ns,0.005038
+lugger_iq_900,hold_slack_ns,0.003869
 lugger_iq_900,period_ns,1.111
-lugger_iq_900,power_mw,76.4257
-lugger_iq_900,setup_slack_ns,0.006071
-lugger_iq_900,synth_cells,49349
+lugger_iq_900,power_mw,75.6819
+lugger_iq_900,setup_slack_ns,0.004476
+lugger_iq_900,synth_cells,49227
 lugger_iq_900,timed_endpoints,26746
-lugger_iq_900,wire_length_um,550939
+lugger_iq_900,wire_length_um,538531
 lugger_iq_900b,bench_issues_per_cycle,4
 lugger_iq_900b,bench_operands_per_cycle,8
 lugger_iq_900b,cell_area_um2,7941.99
