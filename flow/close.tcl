@@ -208,7 +208,51 @@ puts "close: removed the wires of $cleared nets"
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_close_congestion.rpt
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_close_drc.rpt -verbose 1
+# The router can stop with DRT-1231 on a pin without an access point, on a net that repair did not
+# touch (run mend_base: the scan-enable pin of a payload register, in the first iteration). As
+# 'signoff help closing' advises, that pin's instance has the wires of its signal nets removed,
+# and those nets are routed globally and in detail again, as in the 900 MHz grade's closure.
+proc route_changed { } {
+  global block
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    if { ![catch {tee -variable route_log \
+                    "detailed_route -output_drc $::env(REPORTS_DIR)/5_4_close_drc.rpt -verbose 1"} message] } {
+      return
+    }
+    if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name] } {
+      utl::error FLW 776 "detailed_route failed: $message"
+    }
+    set inst_name [string range $pin_name 0 [expr { [string last / $pin_name] - 1 }]]
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if { $inst eq "NULL" } {
+      utl::error FLW 777 "detailed_route stopped on DRT-1231 at $pin_name, whose instance is not found"
+    }
+    global_route -start_incremental
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL} } {
+        continue
+      }
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      foreach net_iterm [$net getITerms] {
+        $net_iterm disconnect
+        $net_iterm connect $net
+      }
+      lappend nets [$net getName]
+    }
+    puts "close: detailed routing stopped on DRT-1231 at $pin_name; routing again the nets of\
+      [$inst getName]: $nets"
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_close_congestion_$attempt.rpt
+  }
+  utl::error FLW 778 "detailed_route stopped on DRT-1231 $attempt times"
+}
+route_changed
 if { ![design_is_routed] } {
   utl::error FLW 772 "the design has unrouted nets"
 }
