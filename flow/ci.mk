@@ -17,7 +17,7 @@ ci:
 # is checked with its bench.
 ci-model:
 	@echo "ci: reference model, script tests and the other configurations' locks"
-	python3 -m pytest -q model/test_model.py tests/test_check_pins.py tests/test_route_gate.py
+	python3 -m pytest -q model/test_model.py tests/test_check_pins.py tests/test_route_gate.py tests/test_name_like.py
 	signoff run signoff/lugger_iq_eco.toml --only lock,design --out build/signoff/ci_lock_eco
 	signoff run signoff/lugger_iq_900.toml --only lock,design --out build/signoff/ci_lock_900
 

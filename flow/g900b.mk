@@ -77,10 +77,18 @@ $(G9B_SKEW_LIST): $(G9E_STAMPS)/eco.done flow/g900/skew_list.tcl
 views-900b: $(G9E_STAMPS)/eco.done $(G9B_SKEW_LIST)
 	$(MAKE) --no-print-directory -j $(VIEW_JOBS) views $(G9B_VIEW_ARGS)
 
+# Stepping B's synthesized netlist with its register arrays named as in the grade's netlist, which
+# the routed netlist keeps; the sign-off command matches registers by name (eco/900b/name_like.py)
+G9B_SYNTH_NETLIST = $(G9B_SYNTH_WORK)/results/asap7/lugger_iq/base/1_2_yosys.v
+G9B_NAMED_NETLIST = $(G9B_SYNTH_WORK)/results/asap7/lugger_iq/base/1_2_yosys_grade_names.v
+$(G9B_NAMED_NETLIST): $(G9B_SYNTH_NETLIST) $(G9_RESULTS)/1_2_yosys.v eco/900b/name_like.py
+	python3 eco/900b/name_like.py --like $(G9_RESULTS)/1_2_yosys.v --netlist $(G9B_SYNTH_NETLIST) --out $@.tmp
+	mv $@.tmp $@
+
 # Sign-off of stepping B
 # The grade's steps, with stepping B's configuration and RTL. Its chains must equal the grade's,
 # so the shift check's chain map is compared with the grade's, comment lines aside.
-signoff-900b-steps: $(G9B_SKEW_LIST)
+signoff-900b-steps: $(G9B_SKEW_LIST) $(G9B_NAMED_NETLIST)
 	LQ_SDC_PREFIX=g900_ LQ_SKEW_LIMIT=55.5 LQ_INSERTION_LIMIT=300 LQ_SKEW_LIST=$(CURDIR)/$(G9B_SKEW_LIST) \
 	$(MAKE) --no-print-directory signoff-steps $(G9B_VIEW_ARGS) CHECK_DIR=$(G9B_CHECK_DIR) \
 		'SIGNOFF_RUN=signoff run signoff/lugger_iq_900b.toml $(SIGNOFF_FLAGS)' 'BASE_CHECKS=$(G9_CHECKS)' \

@@ -5,9 +5,11 @@ design = "design_900b.json"
 patience = 2
 
 # Stepping B is a metal-only change on the grade's final database. Its netlist is proved against
-# the patched RTL resynthesized with the grade's settings.
+# the patched RTL resynthesized with the grade's settings, whose register arrays are named as in
+# the grade's netlist (make builds the copy with eco/900b/name_like.py), since the routed netlist
+# keeps the grade's names.
 [files]
-synth = "build/900b/synth/results/asap7/lugger_iq/base/1_2_yosys.v"
+synth = "build/900b/synth/results/asap7/lugger_iq/base/1_2_yosys_grade_names.v"
 odb = "build/900b/flow/results/asap7/lugger_iq/base/6_final.odb"
 gds = "build/900b/flow/results/asap7/lugger_iq/base/6_final.gds"
 

@@ -20,6 +20,64 @@ def log(message):
     print(f"derive: {message}", flush=True)
 
 
+ARRAY_BIT = re.compile(r"^r:(.*)\[(\d+)\]\[(\d+)\]$")
+
+
+def array_bits(logic):
+    """Register arrays by name: {base: {(word, bit)}} from names of the form base[word][bit]."""
+    arrays = {}
+    for name in list(logic.points) + list(logic.leaves):
+        match = ARRAY_BIT.match(name)
+        if match:
+            arrays.setdefault(match.group(1), set()).add((int(match.group(2)), int(match.group(3))))
+    return arrays
+
+
+def packing_map(old, new):
+    """Names of the new netlist's register arrays in the old netlist's packing.
+
+    Synthesis can name the registers of an unpacked array either by entry and bit (base[e][k]) or
+    packed into wider words (base[w][b], with N = B/K entries a word, entry e = N*w + b/K and bit
+    k = b mod K). Where the two netlists name one array in the two ways, the new netlist's names
+    are given the old packing. Whether the packing was read right is proved with every other
+    compare point: a renamed register whose cone differs stops the derivation.
+    """
+    old_arrays = array_bits(old)
+    new_arrays = array_bits(new)
+    mapping = {}
+    for base, new_bits in new_arrays.items():
+        old_bits = old_arrays.get(base)
+        if not old_bits or old_bits == new_bits or len(old_bits) != len(new_bits):
+            continue
+        words = 1 + max(word for word, _ in old_bits)
+        width = 1 + max(bit for _, bit in old_bits)
+        entries = 1 + max(entry for entry, _ in new_bits)
+        bits = 1 + max(bit for _, bit in new_bits)
+        if (old_bits != {(w, b) for w in range(words) for b in range(width)}
+                or new_bits != {(e, k) for e in range(entries) for k in range(bits)}
+                or width % bits or entries != words * (width // bits)):
+            continue
+        per_word = width // bits
+        for entry, bit in new_bits:
+            mapping[f"r:{base}[{entry}][{bit}]"] = f"r:{base}[{entry // per_word}][{(entry % per_word) * bits + bit}]"
+        log(f"register array {base}: {entries} entries of {bits} bits here named as {words} words of"
+            f" {width} bits, as in the old netlist")
+    return mapping
+
+
+def rename_registers(logic, mapping):
+    """Rename register points and leaves of a netlist's logic."""
+    if not mapping:
+        return
+    logic.points = {mapping.get(name, name): net for name, net in logic.points.items()}
+    logic.leaves = {mapping.get(name, name): net for name, net in logic.leaves.items()}
+    for bit, (kind, name) in list(logic.driver.items()):
+        if kind in ("leaf", "not") and name in mapping:
+            logic.driver[bit] = (kind, mapping[name])
+    logic.cell_of_register = {mapping.get("r:" + name, "r:" + name)[2:]: cell
+                              for name, cell in logic.cell_of_register.items()}
+
+
 def simulate_points(logic, points, values, mask):
     nets = [logic.points[point] for point in points]
     result = logic.simulate(values, mask, nets)
@@ -190,7 +248,9 @@ def main():
     log(f"old {args.old}: {len(old.gates)} gates, {len(old.points)} compare points")
     log(f"new {args.new}: {len(new.gates)} gates, {len(new.points)} compare points")
 
-    # Match compare points and leaves by name
+    # Match compare points and leaves by name, register arrays in the old netlist's packing
+    renamed = packing_map(old, new)
+    rename_registers(new, renamed)
     only_old = sorted(set(old.points) - set(new.points))
     only_new = sorted(set(new.points) - set(old.points))
     for point in only_old:
@@ -211,6 +271,9 @@ def main():
         log(f"{len(unproved)} more differ by proof: {' '.join(unproved)}")
         changed = sorted(set(changed) | set(unproved))
     log(f"proved equal: {len(points) - len(changed)} compare points")
+    misread = sorted(set(changed) & set(renamed.values()))
+    if misread:
+        sys.exit(f"derive: renamed array registers differ, so their packing was misread: {' '.join(misread)}")
     if not changed:
         sys.exit("derive: the netlists are equivalent, so there is nothing to patch")
     for point in changed:
