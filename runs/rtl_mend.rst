@@ -84,3 +84,51 @@ worst setup and hold paths of the closed extraction are in ``runs/excerpts/mend_
 and ``mend_g900_hold.txt``.
 
 Setup has 4.48 ps of margin at SS, against 6.07 ps in run g900_spares and 11.37 ps in release 1.1.
+
+Stepping B (run mend_900b, on run mend_g900)
+--------------------------------------------
+
+``make signoff-900`` went on to stepping B after the grade's steps. The derivation stopped at once::
+
+    derive: only in the old netlist: r:g_port[3].u_port.left_count[0][2]
+    ...
+    derive: only in the new netlist: r:g_port[3].u_port.left_count[10][0]
+    derive: the new netlist has registers, ports or macros that the old one lacks
+
+Synthesis had named port 3's ``left_count`` (12 entries of 2 bits) as 3 words of 8 bits in the
+grade's netlist and by entry in stepping B's. Both hold 24 registers, and the flop types follow
+bit 0 and bit 1 of each entry, so the words hold four consecutive entries. ``derive.py`` now reads
+the new netlist's names in the old packing, and stops if any renamed register's cone differs
+(commit deab9d6). With that reading::
+
+    derive: register array g_port[3].u_port.left_count: 12 entries of 2 bits here named as 3 words of 8 bits, as in the old netlist
+    derive: 5 compare points differ on random values: r:u_config.cfg_out_data[0] ... r:u_config.error_q[7]
+    derive: proved equal: 7955 compare points
+
+With the entries of each word read in reverse order (a copy of the script), 41 compare points
+differed and the derivation stopped::
+
+    derive: renamed array registers differ, so their packing was misread: r:g_port[3].u_port.left_count[0][0] ...
+
+The change rewired 16 spare gates for the same five configuration registers as in run g900_spares
+and routed 33 nets on M2 to M4 with 56,358 nets held, with 0 violations in the first attempt
+(``eco/900b/changes.txt``).
+
+The first whole sign-off run failed equivalence alone (``runs/excerpts/mend_900b_first_signoff.txt``)::
+
+    FAIL  equiv        5 of 6 items passed, 490 s
+            fail registers: 460 of 5985 registers' next states differ from the synthesised netlist
+
+since the command matches registers by name, and the routed netlist keeps the grade's. Sign-off
+now reads a copy of stepping B's synthesized netlist with its arrays named as in the grade's
+(``eco/900b/name_like.py``), and the second run (``runs/excerpts/mend_900b_signoff.txt``) gave::
+
+    PASS  equiv        6 of 6 items passed, 226 s
+    PASS  frozen       15 of 15 items passed, 297 s
+    SIGNOFF PASS lugger_iq_900b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Frozen: 0 changes in base layers, placement, clock tree, pins, outline and each layer from V4 to
+M9. Setup +4.48 ps at SS, hold +3.87 ps, static drop 2.26%, power 75.7 mW. Every own check passed:
+hold at 10 ps at SS and FF in both modes, the clock check (the grade's figures), the reset
+simulations on the patched RTL and the netlist, the shift through 16 chains with the chain map
+equal to the grade's, the targets, the floorplan and the pin check.

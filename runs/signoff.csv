@@ -29,18 +29,18 @@ lugger_iq_900,timed_endpoints,26746
 lugger_iq_900,wire_length_um,538531
 lugger_iq_900b,bench_issues_per_cycle,4
 lugger_iq_900b,bench_operands_per_cycle,8
-lugger_iq_900b,cell_area_um2,7941.99
+lugger_iq_900b,cell_area_um2,7870.6
 lugger_iq_900b,core_area_um2,20291.6
 lugger_iq_900b,die_area_um2,21573.7
 lugger_iq_900b,excepted_endpoints,0
 lugger_iq_900b,exceptions,2
-lugger_iq_900b,hold_slack_ns,0.005038
+lugger_iq_900b,hold_slack_ns,0.003869
 lugger_iq_900b,period_ns,1.111
-lugger_iq_900b,power_mw,76.4286
-lugger_iq_900b,setup_slack_ns,0.007365
-lugger_iq_900b,synth_cells,49474
+lugger_iq_900b,power_mw,75.6845
+lugger_iq_900b,setup_slack_ns,0.004476
+lugger_iq_900b,synth_cells,49554
 lugger_iq_900b,timed_endpoints,26746
-lugger_iq_900b,wire_length_um,551161
+lugger_iq_900b,wire_length_um,538759
 lugger_iq_eco,bench_issues_per_cycle,4
 lugger_iq_eco,bench_operands_per_cycle,8
 lugger_iq_eco,cell_area_um2,7572.69
