@@ -5,6 +5,7 @@ Lugger-IQ (``lugger_iq``) is a flat hardened block for the ASAP7 PDK with one cl
 It is 117.504 um wide and 183.6 um high, holds eight ``fakeregfile_64x64`` macros, 52,664 standard cells and 3,156 taps (base revision, final database of run clean_full; the production revision adds 250 cells), routes its signals on M2 to M7 and takes its supply on M8 and M9 straps.
 Two revisions exist, built from the same RTL: the base revision and the production revision, which is an ECO on the base's routed database.
 Release 1.0 (commit 476917e) holds both, and each is signed off.
+Release 1.0 is built from the RTL before commit 311cb05, which mends the configuration response at reset and the operands where both load ports name one register (interface specification, Reset and Load tags). The base and production revisions are not yet signed off on the mended RTL.
 These notes give what you need to place, connect, time and supply the block at the chip level.
 The ports and their cycle behaviour are in the Lugger-IQ interface specification.
 
@@ -188,14 +189,14 @@ Not run: DRC on the whole die (the command checks a sample of windows), LVS of t
 
 The 900 MHz grade, ``lugger_iq_900``, is the same block at 1,111 ps, built by its own flow settings (``flow/g900/``) from the same RTL, and judged against its own limits (``signoff/lugger_iq_900.toml``) at the production stepping's rules.
 It is meant to drop into the 850 MHz part's place.
-It is signed off and released as 1.1: run g900_route2 (commit 2f50a98) gave SIGNOFF PASS in its whole sign-off run and in its release run, with setup +11.37 ps at SS and hold +3.12 ps at FF with 10 ps of uncertainty. Its views are written in ``build/g900/views`` by ``make signoff-900`` (``runs/g900_trials.rst``).
+Release 1.1 (run g900_route2, commit 2f50a98) signed it off on the RTL before the mend. On the mended RTL, run mend_g900 gives SIGNOFF PASS in its whole sign-off run, with setup +4.48 ps at SS and hold +3.87 ps with 10 ps of uncertainty, and stepping B made on it (run mend_900b) gives SIGNOFF PASS too. Its views are written in ``build/g900/views`` by ``make signoff-900`` (``runs/rtl_mend.rst``).
 What follows is what the grade keeps and changes by its construction.
 
 What is the same as the 850 MHz part:
 
 - The outline (117.504 x 183.6 um), every pin's name, layer, shape and place, and the M9 supply straps that are the supply pins. ``scripts/check_pins.py`` holds the grade's abstract LEF to a table of release 1.0's pins and outline (``flow/g900/pins_1_0.txt``).
 - The ports, the reset, the configuration registers, the modes (``func`` and ``shift`` at 10 ns), and 16 scan chains of 374 or 375 flops with the same inversion rule.
-- The function. The RTL is the one frozen at commit f31b464.
+- The function: the grade is built from the same RTL as the 850 MHz part.
 
 What differs:
 
@@ -229,16 +230,16 @@ What differs:
 
 Because the chain order is the grade's own, scan patterns made for the 850 MHz part fail on the grade.
 Take them from the grade's netlist, with the chain map that the shift check writes beside the grade's views (``lugger_iq_chains.txt``: chain, position, scan input and output, flop, and whether its output is inverted).
-On the grade's final database (run g900_route2):
+On the grade's final database (run mend_g900):
 
-- Clock insertion delay at the registers 307.1 ps at SS, 232.8 ps at TT and 196.3 ps at FF, against 271.7 ps at SS in the 850 MHz part, with register skew 82.5, 60.8 and 51.7 ps (``runs/excerpts/g900_route2_clock.txt``). The latest registers are ready bits and wakeup counts that useful skew delays on purpose. A top level that balances its tree to the block takes these from the grade's own views.
-- Hold slack +3.12 ps at FF with 10 ps of uncertainty, and no endpoint failing at 10 ps at SS or FF in either mode.
-- Power 76.2 mW from the sustained workload at 1,111 ps, with 1.28 mW a macro assumed, and static drop 2.25% on VDD and 2.17% on VSS at the assumed bump sites.
+- Clock insertion delay 286.0 ps at SS, 224.7 ps at TT and 194.1 ps at FF, against 271.7 ps at SS in the 850 MHz part, with tree skew 38.5, 33.9 and 35.8 ps (51.3, 46.6 and 45.9 ps with the macros) and register offsets behind useful-skew buffers of up to 42.3 ps at SS (``runs/excerpts/mend_g900_clock.txt``). The latest registers are ready bits and wakeup counts that useful skew delays on purpose. A top level that balances its tree to the block takes these from the grade's own views.
+- Hold slack +3.87 ps with 10 ps of uncertainty, and no endpoint failing at 10 ps at SS or FF in either mode.
+- Power 75.7 mW from the sustained workload at 1,111 ps, with 1.28 mW a macro assumed, and static drop 2.26% on VDD and 2.17% on VSS at the assumed bump sites.
 
 Spare cells of the 900 MHz grade
 --------------------------------
 
-From release 1.2 the grade's base layers hold spare gates, so that a change after its masks can be made in metal alone.
+The grade's base layers hold spare gates (since run g900_spares), so that a change after its masks can be made in metal alone.
 They are placed right after global placement by ``flow/g900/spares.tcl``, in 88 clusters on regular grids:
 
 .. list-table::
@@ -281,7 +282,7 @@ IDENT reads 0x1A8, so that software can tell stepping B from the parts that read
 The interface specification gives both steppings' rules.
 
 It is made from the grade's final database by a metal-only change.
-``make g900b-eco`` derives the change from the grade's synthesized netlist and stepping B's (five registers change: ``cfg_out_data[3:0]`` and ``error_q[7]``, each now its old next state XOR a condition), maps it onto 16 spare gates of clusters 1, 2, 3 and 39 in the configuration unit, and rewires them and their tie nets.
+``make g900b-eco`` derives the change from the grade's synthesized netlist and stepping B's (five registers change: ``cfg_out_data[3:0]`` and ``error_q[7]``, each now its old next state XOR a condition), maps it onto 16 spare gates of clusters 1 to 4 in the configuration unit (run mend_900b), and rewires them and their tie nets.
 No cell is added, removed, moved or resized.
 The 33 changed nets are routed on M2 to M4, with every other net held as it was, so the masks from V4 up are the grade's.
 The script checks that no shape on V4 to M9 changed in the GDS, and proves the changed registers against the old netlist before the change and the new one after it.

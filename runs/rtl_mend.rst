@@ -132,3 +132,30 @@ M9. Setup +4.48 ps at SS, hold +3.87 ps, static drop 2.26%, power 75.7 mW. Every
 hold at 10 ps at SS and FF in both modes, the clock check (the grade's figures), the reset
 simulations on the patched RTL and the netlist, the shift through 16 chains with the chain map
 equal to the grade's, the targets, the floorplan and the pin check.
+
+850 MHz base (run mend_base)
+----------------------------
+
+Synthesis, floorplan, placement, clock stage and global routing ran beside the grade's stages
+(``make place`` and ``make grt``, done at 17:20). Global routing's repair ended at +9.98 ps on the
+fitted estimate. Detailed routing waited for the grade's to end. Its first run, started beside the
+grade's closure, was stopped by the kernel for lack of memory at 19:03: the closure's session
+peaked at 24.3 GB in pin access while the routing held about 23 GB, of 47 GB. It ran again,
+alone with the grade's later steps, from 19:37 to 20:23 on 14 threads (45 min 54 s, peak 24.6 GB).
+
+The closure found 27 setup endpoints failing on the routed extraction and repaired them on the
+estimate::
+
+    close: routed: 27 setup endpoints fail, 0 hold endpoints fail, 0 pins over their transition limit, 0 over capacitance
+    close: repaired: 0 setup endpoints fail, 0 hold endpoints fail, 0 pins over their transition limit, 0 over capacitance
+    close: 74 cells added, 2 resized, 0 moved
+
+Its routing of the changed nets stopped on a pin without an access point::
+
+    [ERROR DRT-1231] Pin g_port\[3\].u_port.entry_payload\[349\]$_DFF_P_/SE does not have access point
+    Error: close.tcl, 211 DRT-1231
+
+The base's closure script had no retry, where the grade's has one (run g900_route1). It now
+routes the nets of that pin's register again, as the grade's does (commit 1e35c02), and the
+stage was run again from the routed database. The retry began at 21,499 violations after its
+first iteration, as in the grade's closure, then 3,885 and 3,243.

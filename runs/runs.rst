@@ -495,3 +495,51 @@ grade's trials give slack on the fitted global-route estimate as the routing gat
      - 0 at global routing
      - 0 router violations; sign-off routing, DRC and LVS pass
      - 7,942.0
+   * - mend_g900 (mended RTL, ``runs/rtl_mend.rst``): global routing
+     - global routing and its gate
+     - +4.2 (fitted estimate)
+     - 0
+     - \-
+     - 0
+     - \-
+     - \-
+   * - mend_g900: closure, final steps and whole sign-off run
+     - whole sign-off run, SIGNOFF PASS
+     - +4.48 (sign-off)
+     - 0
+     - +3.87 at 10 ps (sign-off)
+     - 0 at global routing
+     - 0 router violations after the closure's retry; sign-off routing, DRC and LVS pass
+     - 7,870.6
+   * - mend_900b (stepping B on mend_g900): first whole sign-off run
+     - whole sign-off run, SIGNOFF FAIL on equivalence by register names
+     - +4.48 (sign-off)
+     - 0
+     - +3.87 at 10 ps (sign-off)
+     - \-
+     - 0 router violations on M2 to M4
+     - 7,870.6
+   * - mend_900b: second whole sign-off run
+     - whole sign-off run, SIGNOFF PASS
+     - +4.48 (sign-off)
+     - 0
+     - +3.87 at 10 ps (sign-off)
+     - \-
+     - 0 router violations; frozen layers unchanged
+     - 7,870.6
+   * - mend_base (mended RTL, 850 MHz base): first detailed routing
+     - stopped by the kernel for lack of memory beside the grade's closure
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - mend_base: detailed routing and closure
+     - closure, stopped on DRT-1231; run again with the retry
+     - \-
+     - \-
+     - \-
+     - \-
+     - 21,499, 3,885 and 3,243 violations after the retry's first three iterations
+     - \-

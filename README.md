@@ -13,9 +13,29 @@ The picture shows the final database of run route_mesh, after the closure stage:
 
 The block is described in the Lugger-IQ specification, its ports and registers in the Lugger-IQ interface specification, and the findings of the plan's review in the Lugger-IQ design review, all in `doc/`.
 
-A 900 MHz speed grade, `lugger_iq_900`, is built from the same RTL at 1,111 ps, pin for pin interchangeable with the 850 MHz part, with its own flow settings in `flow/g900/` and its own limits in `signoff/lugger_iq_900.limits.toml`. It was **signed off** and released as 1.1 (run g900_route2, commit 2f50a98: SIGNOFF PASS in its whole and release runs). Since then it carries spare cells and a new clock check, and stepping B (`lugger_iq_900b`) is made from it by a metal-only change; that version is not signed off (see its status below).
+A 900 MHz speed grade, `lugger_iq_900`, is built from the same RTL at 1,111 ps, pin for pin interchangeable with the 850 MHz part, with its own flow settings in `flow/g900/` and its own limits in `signoff/lugger_iq_900.limits.toml`. It carries spare cells, and stepping B (`lugger_iq_900b`) is made from it by a metal-only change.
 
-## Targets
+## Status on the mended RTL
+
+Commit 311cb05 mends two defects of the RTL that show at the ports:
+
+- The configuration response register was cleared by the reset pin itself, so a request taken in the cycle in which the pin fell, or a response still waiting then, was never shown. It is now cleared by the logic reset alone, and the response shows in the first cycle in reset (interface specification, Reset).
+- Where both load ports named one register in one cycle, consumers granted one to three cycles later received the OR of both loads' data. Port 0's data, which the bank keeps, now feeds every consumer (interface specification, Load tags).
+
+Releases 1.0 (commit 476917e) and 1.1 (commit 2f50a98), and every figure below that names a run before run mend_g900, come from the RTL before the mend and carry both defects. The testbench's reset and loads runs and two reference model tests fail on that RTL and pass on the mended one (`runs/rtl_mend.rst`).
+
+Each revision is laid out again from the mended RTL, starting from an empty build folder on this machine:
+
+| Revision | Run | Result |
+|---|---|---|
+| 900 MHz grade | mend_g900 (stages from commit bce6348) | **SIGNOFF PASS** (28 checks) and every own check passed: setup +4.48 ps at SS, hold +3.87 ps with 10 ps of uncertainty, clock-pin slew 43.5 ps, drop 2.26%, power 75.7 mW, utilization 48.47%, SLVT 16.62%, hold-buffer area 2.01%, clock check at SS 286.0 ps insertion, 51.3 ps tree skew with macros, 42.3 ps worst offset |
+| Stepping B | mend_900b (metal-only change on mend_g900, commit deab9d6) | **SIGNOFF PASS** (29 checks, frozen base layers and V4 to M9 with 0 changes) and every own check passed, with the grade's figures; 16 spare gates rewired, 33 nets routed on M2 to M4 |
+| 850 MHz base | mend_base | not signed off: laid out from the mended RTL through detailed routing; its closure stopped on DRT-1231 and was running again with the retry of the grade's closure (commit 1e35c02) when this work ended (`runs/rtl_mend.rst`) |
+| 850 MHz production | \- | not laid out on the mended RTL: its ECO (`make prod`) runs on the base's final database, after the base's sign-off |
+
+`make signoff-900 SIGNOFF_FLAGS=--record` after `make g900-place` built the grade and stepping B from that empty build folder. It ended `signoff: 900 MHz grade: SIGNOFF PASS and every own check passed` and failed stepping B at its derivation, whose fix (commit deab9d6) `make signoff-900b-steps` then used; the whole is recorded in `runs/rtl_mend.rst`. Releases 1.0 and 1.1 are not rebuilt; their commits build them as released.
+
+## Targets of release 1.0 and release 1.1 (RTL before the mend)
 
 Setup is judged at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 35 ps of uncertainty, and hold at SS, TT and FF with 5 ps in the base revision and 10 ps in the production revision.
 The macro has a typical view only, so every figure that passes through it is an estimate.
@@ -43,9 +63,9 @@ Each figure is the same as in runs route_mesh and prod_eco_rerun, on whose datab
 | Operands per cycle, sustained | 7.92 | 8.00 (`signoff`, bench run `test=workload`) | the same RTL | 8.00 (`signoff`, run g900_route2) |
 | Routing layers | signals M2 to M7, supply M8 and M9 | as set; routing, DRC and LVS pass (`signoff`) | as set; routing, DRC and LVS pass (`signoff`) | the same; routing, DRC and LVS pass (`signoff`, run g900_route2) |
 
-## Status
+## Status of release 1.0 (RTL before the mend)
 
-Both revisions are **signed off**, and both have been built and signed off from an empty build folder.
+Both revisions of release 1.0 were **signed off**, and both were built and signed off from an empty build folder.
 On this machine `make signoff SIGNOFF_FLAGS=--record`, started on a clean clone with an empty build folder, built the base from synthesis to GDS, gave SIGNOFF PASS (27 checks passed; lock not applicable in a clone without the locked files) and passed every own check in 5 h 56 min, and was then stopped at the production ECO (run clean_full).
 `make signoff-prod SIGNOFF_FLAGS=--record` in the same build folder ran the ECO on the base's final database, its GDS and views, its whole sign-off run (SIGNOFF PASS, 28 checks passed, the frozen and equivalence checks among them) and its own checks, all passed, in 1 h 55 min (run clean_prod).
 A second `make signoff` in that build folder found every stage up to date, ran both sign-offs again and ended in 59 min with `signoff: base revision: SIGNOFF PASS and every own check passed` and the same line for the production revision (run clean_both, `runs/excerpts/clean_both_signoff.txt`).
@@ -65,8 +85,8 @@ On an earlier machine, a `make signoff` started from a clean clone of commit a9e
 The same clone, moved to commit a4557aa (documents only since a9ecde5), then ran `make signoff SIGNOFF_FLAGS=--record` from the closure stage on: the closed and final databases came out identical to the signed-off ones, the whole base run gave SIGNOFF PASS with the same figures, and every own check passed (run clean_signoff). The machine was shut down during the production ECO that followed, and the clone's build folder was lost with it. Both runs are recorded in `runs/clean_rebuild.rst`.
 On a new machine, one `make signoff SIGNOFF_FLAGS=--record` from an empty build folder (run clean_full, stages from commit 56d697d and sign-off steps from 8388b4a, which changes no stage's input) rebuilt the base from synthesis into the same closed and final databases and the same GDS, gave SIGNOFF PASS with the same figures, and passed every own check, in 5 h 56 min without a stop. It was stopped at the production ECO that follows, which run clean_prod built in the same build folder with the same 273 changes (`eco/prod_changes.txt` came out unchanged) and the same sign-off figures.
 
-RTL freeze is declared at commit f31b464: `rtl/` has not changed since.
-At that RTL, with `QUEUE_DEPTH` 48, synthesis gives 49,349 cells, and the final database holds 52,664 standard cells of 7,539.6 um<sup>2</sup> and eight macros.
+Releases 1.0 and 1.1 were built from the RTL frozen at commit f31b464. Commit 311cb05 changes `rtl/lq_config.sv` and `rtl/lq_read_addr.sv` (see the status on the mended RTL above).
+At the RTL of commit f31b464, with `QUEUE_DEPTH` 48, synthesis gives 49,349 cells, and the final database holds 52,664 standard cells of 7,539.6 um<sup>2</sup> and eight macros.
 
 Closed:
 
@@ -119,49 +139,43 @@ Stepping B (`lugger_iq_900b`) sets ERROR bit 7 only on a write to addresses 4 to
 
 `make signoff-900` builds the grade and then stepping B, and runs the views, the whole `signoff run ... --record` and every own check of each, with one verdict line each.
 
-Release 1.2 is **not** named. The grade with spares (run g900_spares, stages from commit c063b02 in one build folder, `make signoff-900-steps SIGNOFF_FLAGS=--record`) gives `SIGNOFF FAIL` on one item of the clocks check, with 27 checks passed:
+The grade on the mended RTL (run mend_g900) gives SIGNOFF PASS in its whole `signoff run signoff/lugger_iq_900.toml --record` (`runs/excerpts/mend_g900_signoff.txt`), and every own check passes on it: the clock check (`runs/excerpts/mend_g900_clock.txt`), hold at 10 ps at SS and FF in both modes with no net over 180 ps, the reset simulations, the shift through 16 chains of 375 flops, the targets, the floorplan check and the pin check against release 1.0. Its clock stage gives a useful-skew buffer at most six registers; with eight, one BUFx2 drove a register clock pin at 60.625 ps at TT in run g900_spares, over the 60 ps of the clocks check. Run mend_g900 reads 43.5 ps there.
 
-    FAIL  clocks       8 of 10 items passed, 786 s
-            fail slew/func/TT: 60.625 ps (at most 60), g_port[0].u_port.entry_payload[236]$_DFF_P_/CLK; 1 of 6000 pins over
+![Layout of the 900 MHz grade](doc/g900_layout.png)
 
-That register hangs on a skew buffer of the clock stage (`lq_skew_net_2023793`), a BUFx2 that useful skew gives up to eight registers. Every other check passes: setup +6.07 ps at SS, hold +5.04 ps at FF with 10 ps of uncertainty, static drop 2.25%, power 76.4 mW, routing, DRC and LVS (`runs/excerpts/g900_spares_signoff.txt`). Every own check passes on it, the new clock check among them (SS: insertion 283.5 ps, tree skew 39.1 ps, 46.7 ps with the macros, worst offset 54.1 ps against 55.5; `runs/excerpts/g900_spares_clock.txt`), with utilization 48.82%, SLVT 17.98%, hold-buffer area 2.14% (2,330 cells), 56,845 placed cells, hold at 10 ps at SS and FF in both modes with no net over 180 ps, the reset simulations, the shift through 16 chains of 375 flops, and the pin check against release 1.0. `runs/signoff.csv` holds this run's figures for `lugger_iq_900`, and release 1.1's are in its commit.
+The picture shows the final database of run mend_g900 (`make g900-picture`), `doc/g900_spares.png` the spare clusters over it (`make g900-spare-picture`), and `doc/g900_congestion.png` its global-route congestion map (`make g900-congestion`).
 
-![Layout of the 900 MHz grade with spares](doc/g900_layout.png)
+Stepping B on the mended RTL (run mend_900b) was made on run mend_g900's final database: 16 spare gates rewired for five configuration registers, no cell added, removed, moved or resized, 33 nets routed on M2 to M4 with every other net held (0 router violations in the first attempt), and the changed registers proved (`eco/900b/changes.txt`). Its whole `signoff run signoff/lugger_iq_900b.toml --record` gives SIGNOFF PASS with 29 checks (`runs/excerpts/mend_900b_signoff.txt`): the frozen check (0 changes in base layers, placement, clock tree, pins, outline and each layer from V4 to M9), equivalence with its resynthesized netlist, the RTL check against the patched RTL and its bench among them. Synthesis named one register array of port 3 by words in the grade's netlist and by entries in stepping B's, so the derivation reads them in the grade's packing and sign-off reads a copy of stepping B's netlist with the grade's names (`eco/900b/name_like.py`); the first sign-off run, without that copy, failed equivalence on 460 registers (`runs/excerpts/mend_900b_first_signoff.txt`). Every own check passed, its chain map equal to the grade's.
 
-The picture shows the final database of run g900_spares (`make g900-picture`), `doc/g900_spares.png` the spare clusters over it (`make g900-spare-picture`), and `doc/g900_congestion.png` its global-route congestion map (`make g900-congestion`). The runs are recorded in `runs/g900_spares.rst`.
-
-Stepping B is **not** signed off either. `make g900b-final` built it on run g900_spares's final database: 16 spare gates of clusters 1, 2, 3 and 39 rewired for five registers, no cell added, removed, moved or resized, 33 nets routed on M2 to M4 with every other net held (0 router violations in the second attempt, which left out a spare gate under another net's wire), V4 to M9 unchanged in the GDS, and the changed registers proved (`eco/900b/changes.txt`). Its whole `signoff run signoff/lugger_iq_900b.toml --record` passed 28 checks, the frozen check (base layers, placement, clock tree, pins, outline and V4 to M9: 0 cells changed, 33 nets rerouted), equivalence with its resynthesized netlist, the RTL check against the patched RTL and its bench among them, and failed only on the grade's clock-pin slew at TT, which it inherits (`runs/excerpts/g900b_signoff.txt`). Setup is +7.37 ps at SS and hold +5.04 ps at FF. Every own check passed: hold at 10 ps, the clock check, the reset simulations on the patched RTL and its netlist, the shift through 16 chains with its chain map equal to the grade's, the targets, the floorplan and the pin check.
-
-| Target (grade's limits) | Limit | Grade with spares (run g900_spares, commit c063b02) | Stepping B (ECO on run g900_spares) |
+| Target (grade's limits) | Limit | Grade (run mend_g900, commit bce6348) | Stepping B (run mend_900b, on mend_g900) |
 |---|---|---|---|
-| Setup at SS | 1,111 ps, WNS 0 | +6.07 ps (`signoff`) | +7.37 ps (`signoff`) |
-| Hold at 10 ps | slack 0 | +5.04 ps at FF (`signoff`) | +5.04 ps at FF (`signoff`) |
-| Clock-pin slew at TT (`signoff` clocks) | 60 ps | 60.625 ps at one pin, **fails** | 60.625 ps at one pin, **fails** |
-| Clock check at SS (own: 300 ps, 55.5 ps) | insertion, tree skew, offset | 283.5 ps, 46.7 ps with macros, 54.1 ps | the same |
-| Static IR drop | 2.5% | 2.25% (`signoff`) | 2.25% (`signoff`) |
-| Power | | 76.4 mW (`signoff`) | 76.4 mW (`signoff`) |
-| Utilization | 47% +- 2 | 48.82% | 48.82% |
-| SLVT share | 35% | 17.98% | 17.98% |
-| Hold-buffer area | under 8% | 2.14% (2,330 cells) | 2.14% |
-| Spare cells | about 1% | 75.7 um<sup>2</sup> (0.96%), 792 gates and ties, 11 flops | 16 gates used |
-| Frozen base layers, V4 to M9 | unchanged | \- | 0 cells changed, 33 nets rerouted, V4 to M9 unchanged (`signoff` frozen) |
+| Setup at SS | 1,111 ps, WNS 0 | +4.48 ps (`signoff`) | +4.48 ps (`signoff`) |
+| Hold at 10 ps | slack 0 | +3.87 ps (`signoff`) | +3.87 ps (`signoff`) |
+| Clock-pin slew (`signoff` clocks) | 60 ps at TT | 43.5 ps worst (`signoff`) | 43.5 ps (`signoff`) |
+| Clock check at SS (own: 300 ps, 55.5 ps) | insertion, tree skew, offset | 286.0 ps, 38.5 ps (51.3 ps with macros), 42.3 ps | the same |
+| Static IR drop | 2.5% | 2.26% VDD, 2.17% VSS (`signoff`) | 2.26% (`signoff`) |
+| Power | | 75.7 mW (`signoff`) | 75.7 mW (`signoff`) |
+| Utilization | 47% +- 2 | 48.47% | 48.47% |
+| SLVT share | 35% | 16.62% | 16.62% |
+| Hold-buffer area | under 8% | 2.01% (2,172 cells) | 2.01% |
+| Placed standard cells | about 48,000 | 56,060 (7,870.6 um<sup>2</sup>) | 56,060 |
+| Spare cells | about 1% | 75.7 um<sup>2</sup>, 792 gates and ties, 11 flops | 16 gates used |
+| Frozen base layers, V4 to M9 | unchanged | \- | 0 changes (`signoff` frozen) |
 
-Release 1.0 keeps building as released: the input hash of every 850 MHz stage and of the production ECO is unchanged (`make stage-hashes`, `runs/excerpts/g900_stage_hashes.txt`).
+The mended RTL changes the synthesis input of every stage, so the input hashes of the 1.0 stages and of the production ECO differ from release 1.0's (`make stage-hashes`). Releases 1.0 and 1.1 build as released from their commits (476917e and 2f50a98) in a clean checkout with an empty build folder.
 
 Open:
 
-- The clocks check's slew at TT on one register clock pin behind a clock-stage skew buffer (60.625 ps against 60). The likely fix is a stronger skew cell or fewer registers a buffer in the clock stage's pass, followed by a rebuild from the clock stage; it was not tried.
-- The worst register offset at SS is 54.1 ps against the 55.5 ps cap, 1.4 ps of margin.
-- Setup at SS has 6.07 ps of margin, against 11.37 ps in release 1.1: the tree balance raised the registers' mean, and with it the port budgets' reference, by 2.4 ps, and the capped offsets hold back the load-tag registers.
-- `make signoff-900` has not run as one command from an empty build folder. The grade was built in one build folder in steps: synthesis and floorplan reused at their unchanged input hashes, placement at commit c568174, the clock stage and global routing at 91ca001, routing and closure at 91ca001, the hold mend and the final steps at c063b02. On this machine the stages took: placement 7 min, clock stage 22, global routing 23, detailed routing 46, closure about 35, hold mend 19, final steps 6, views with the sign-off run and own checks about 20.
-- Release 1.1 was not rebuilt from its commit in this work.
+- Setup at SS has 4.48 ps of margin, against 6.07 ps in run g900_spares and 11.37 ps in release 1.1.
+- `make signoff-900` has not run as one uninterrupted command from an empty build folder to two passing verdicts: in run mend_g900 it followed `make g900-place` in the same empty build folder and stopped at stepping B's derivation, which was then fixed and run by `make signoff-900b-steps`. On this machine the grade's stages took: synthesis to placement 13 min, clock stage 18, global routing 32, detailed routing 43 (26.6 GB), closure with its extraction 56 (with one DRT-1231 retry), final steps 4, views with the sign-off run and own checks 27; stepping B's resynthesis and change about 18 min and its sign-off steps 26.
+- Releases 1.0 and 1.1 were not rebuilt in this work.
 
 Weaknesses seen and not yet removed:
 
 - The closure's repair times the opened routed database on the placement estimate, so its own "repaired" figures are estimates; the hold mend judges the extraction instead.
 - With the wider launch rule, later skew passes after repair find registers that the earlier ones made fail (188 and 104 in passes 2 and 4 of run g900_spares_grt3).
 - The path report of the global-route stage reads the constraints before the parasitics, so its port budgets count from another reference register than sign-off's.
-- Utilization is 48.82%, near the top of the 47% +- 2 window.
+- Utilization is 48.47%, near the top of the 47% +- 2 window.
 
 ## What you need
 
