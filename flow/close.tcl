@@ -257,6 +257,24 @@ if { ![design_is_routed] } {
   utl::error FLW 772 "the design has unrouted nets"
 }
 
+# Stop on violations that the router left, which sign-off's routing and DRC checks would find:
+# run mend_base's retry ended its iterations at 280 and the stage went on. The router writes an
+# empty report when it leaves none, so a missing report fails too.
+proc close_violations { report } {
+  if { ![file exists $report] } {
+    utl::error FLW 779 "the router wrote no violation report $report"
+  }
+  set stream [open $report]
+  set count [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+set violations [close_violations $::env(REPORTS_DIR)/5_4_close_drc.rpt]
+if { $violations > 0 } {
+  utl::error FLW 780 "detailed routing left $violations violations, see $::env(REPORTS_DIR)/5_4_close_drc.rpt"
+}
+puts "close: detailed routing left no violations"
+
 # Fill and connect supplies
 filler_placement $::env(FILL_CELLS)
 check_placement
