@@ -158,4 +158,16 @@ Its routing of the changed nets stopped on a pin without an access point::
 The base's closure script had no retry, where the grade's has one (run g900_route1). It now
 routes the nets of that pin's register again, as the grade's does (commit 1e35c02), and the
 stage was run again from the routed database. The retry began at 21,499 violations after its
-first iteration, as in the grade's closure, then 3,885 and 3,243.
+first iteration, as in the grade's closure, then 3,885, 3,243, 382 and 284, and stayed at 280
+until the router's last iteration; the stage checked only that every net was routed, and wrote
+its database::
+
+    [INFO DRT-0199]   Number of violations = 280.
+    close: wrote /work/main/build/flow/results/asap7/lugger_iq/base/5_4_close.odb
+
+The 280 are 161 metal spacing faults, 58 shorts, 51 end-of-line keep-outs and a few cut faults,
+spread over the die, mostly on M2 (``5_4_close_drc.rpt``). The stage now stops when the router's
+report holds a violation, or when there is no report (commit 040359f; the check reads 0 on the
+grade's closure and 280 on this one). The ``make signoff`` that followed was stopped at the final
+steps, so the base has no sign-off run on the mended RTL. Why this retry does not converge, where
+the grade's did, was not found in this work.

@@ -536,10 +536,10 @@ grade's trials give slack on the fitted global-route estimate as the routing gat
      - \-
      - \-
    * - mend_base: detailed routing and closure
-     - closure, stopped on DRT-1231; run again with the retry
+     - closure, stopped on DRT-1231; run again with the retry, which ended at 280 router violations
      - \-
      - \-
      - \-
      - \-
-     - 21,499, 3,885 and 3,243 violations after the retry's first three iterations
+     - 280 router violations after the retry's last iteration
      - \-

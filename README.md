@@ -30,10 +30,16 @@ Each revision is laid out again from the mended RTL, starting from an empty buil
 |---|---|---|
 | 900 MHz grade | mend_g900 (stages from commit bce6348) | **SIGNOFF PASS** (28 checks) and every own check passed: setup +4.48 ps at SS, hold +3.87 ps with 10 ps of uncertainty, clock-pin slew 43.5 ps, drop 2.26%, power 75.7 mW, utilization 48.47%, SLVT 16.62%, hold-buffer area 2.01%, clock check at SS 286.0 ps insertion, 51.3 ps tree skew with macros, 42.3 ps worst offset |
 | Stepping B | mend_900b (metal-only change on mend_g900, commit deab9d6) | **SIGNOFF PASS** (29 checks, frozen base layers and V4 to M9 with 0 changes) and every own check passed, with the grade's figures; 16 spare gates rewired, 33 nets routed on M2 to M4 |
-| 850 MHz base | mend_base | not signed off: laid out from the mended RTL through detailed routing; its closure stopped on DRT-1231 and was running again with the retry of the grade's closure (commit 1e35c02) when this work ended (`runs/rtl_mend.rst`) |
+| 850 MHz base | mend_base | **not signed off**: laid out from the mended RTL through detailed routing (0 violations). Its closure stopped on DRT-1231; with the grade's retry (commit 1e35c02) the router ended at 280 violations, and the stage now stops on any violation left (commit 040359f). No sign-off run (`runs/rtl_mend.rst`) |
 | 850 MHz production | \- | not laid out on the mended RTL: its ECO (`make prod`) runs on the base's final database, after the base's sign-off |
 
 `make signoff-900 SIGNOFF_FLAGS=--record` after `make g900-place` built the grade and stepping B from that empty build folder. It ended `signoff: 900 MHz grade: SIGNOFF PASS and every own check passed` and failed stepping B at its derivation, whose fix (commit deab9d6) `make signoff-900b-steps` then used; the whole is recorded in `runs/rtl_mend.rst`. Releases 1.0 and 1.1 are not rebuilt; their commits build them as released.
+
+Open on the mended RTL:
+
+- The base's closure: after the DRT-1231 retry the router ends at 280 violations (mostly M2 spacing and shorts over the die), where the grade's retry converged to 0; the cause is not found. Then the base's final steps and sign-off (`make signoff SIGNOFF_FLAGS=--record` from its routed database).
+- The production revision, whose ECO (`make prod`, inside `make signoff`) runs on the base's final database.
+- The grade's closure script (`flow/g900/close.tcl`) does not yet stop on violations that the router leaves, as the base's now does; in run mend_g900 the router's report was empty. It was left as is so that the signed-off grade's stage inputs stay those of its run.
 
 ## Targets of release 1.0 and release 1.1 (RTL before the mend)
 
