@@ -35,7 +35,7 @@ CTS_INPUTS = flow/clock.mk flow/clock_prepare.tcl flow/clock.tcl flow/scan_reord
 	flow/useful_skew.tcl flow/hold_census.tcl
 GRT_INPUTS = flow/route.mk flow/route_layers.tcl flow/grt_repair.tcl flow/rc_fit.tcl
 ROUTE_INPUTS = flow/route.mk
-CLOSE_INPUTS = flow/pdn_mesh.tcl flow/close.tcl flow/extract.tcl flow/setup.tcl constraints/func.sdc
+CLOSE_INPUTS = flow/pdn_mesh.tcl flow/close.tcl flow/route_changed.tcl flow/extract.tcl flow/setup.tcl constraints/func.sdc
 FINAL_INPUTS =
 
 # Hash each stage's inputs by content, chained to the stage before.
@@ -117,6 +117,23 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
 	$(ORFS) do-5_3_fillcell
 	touch $@
 
+# Detailed routing of the nets that a closure or an ECO changed (flow/route_changed.tcl), each
+# attempt a new session. An attempt that stops on DRT-1231 adds the pin's instance to the retry
+# list and ends with FLW-0781; any other failure ends the loop.
+# Arguments: flow command, database in, database out, violation report, retry list, log stem.
+define route_changed
+	rm -f $(5)
+	for attempt in 1 2 3 4 5; do \
+		status=0; \
+		LQ_ROUTE_IN=$(2) LQ_ROUTE_OUT=$(3) LQ_ROUTE_DRC=$(4) LQ_ROUTE_RETRY_LIST=$(5) \
+			$(1) run RUN_SCRIPT=$(CURDIR)/flow/route_changed.tcl RUN_LOG_NAME_STEM=$(notdir $(6))_$$attempt \
+			|| status=$$?; \
+		if [ $$status -eq 0 ]; then break; fi; \
+		grep -q 'FLW-0781' $(6)_$$attempt.log || exit 1; \
+	done; \
+	test $$status -eq 0
+endef
+
 # Closure on the routed database: the wider M8 and M9 mesh, extraction, setup and hold repair on
 # it, routing of the changed nets, then extraction and timing again, each in a session of its
 # own. The closed database and its constraints become the routed database that the final steps
@@ -125,12 +142,14 @@ RESULTS = $(WORK_HOME)/results/asap7/lugger_iq/$(FLOW_VARIANT)
 close: $(STAMPS)/close.done
 $(STAMPS)/close.done: $(STAMPS)/close.hash $(STAMPS)/route.done
 	rm -f $(RESULTS)/5_4_mesh.odb $(RESULTS)/5_4_close.odb $(RESULTS)/5_4_close_before.spef \
-		$(RESULTS)/5_4_close.spef
+		$(RESULTS)/5_4_close.spef $(RESULTS)/5_4_close_grt.odb
 	LQ_MESH_ODB=$(RESULTS)/5_3_fillcell.odb LQ_MESH_OUT=$(RESULTS)/5_4_mesh.odb \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pdn_mesh.tcl RUN_LOG_NAME_STEM=5_4_close_mesh
 	LQ_EXTRACT_ODB=$(RESULTS)/5_4_mesh.odb LQ_EXTRACT_SPEF=$(RESULTS)/5_4_close_before.spef \
 		LQ_EXTRACT_REPORT=routed $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_close_extract
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/close.tcl RUN_LOG_NAME_STEM=5_4_close
+	test -f $(RESULTS)/5_4_close_grt.odb
+	$(call route_changed,$(ORFS) NUM_CORES=$(ROUTE_CORES),$(RESULTS)/5_4_close_grt.odb,$(RESULTS)/5_4_close.odb,$(WORK_HOME)/reports/asap7/lugger_iq/$(FLOW_VARIANT)/5_4_close_drc.rpt,$(RESULTS)/5_4_close_retry.txt,$(WORK_HOME)/logs/asap7/lugger_iq/$(FLOW_VARIANT)/5_4_close_route)
 	test -f $(RESULTS)/5_4_close.odb
 	LQ_EXTRACT_ODB=$(RESULTS)/5_4_close.odb LQ_EXTRACT_SPEF=$(RESULTS)/5_4_close.spef \
 		LQ_EXTRACT_REPORT=closed $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_close_report

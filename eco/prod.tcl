@@ -8,9 +8,6 @@ foreach name {LQ_BASE_ODB LQ_SDC} {
 }
 set estimate [expr {[info exists ::env(LQ_ESTIMATE)] && $::env(LQ_ESTIMATE) eq "1"}]
 set route [expr {![info exists ::env(LQ_DETAILED_ROUTE)] || $::env(LQ_DETAILED_ROUTE) ne "0"}]
-if { $route && ![info exists ::env(LQ_ROUTE_THREADS)] } {
-  utl::error FLW 762 "set LQ_ROUTE_THREADS to the detailed router's thread count"
-}
 # Read the slow and fast corners
 # The macro has a typical view only, which stands in at both corners.
 define_corners ss ff
@@ -377,49 +374,15 @@ if { !$route } {
   exit
 }
 
-# Route the changed nets
-# A routed block's ECO can stop with DRT-1231 (a pin without access point) on a net that was
-# not touched. That net's wires are then removed too, and routing starts again. The error
-# itself carries only its number, so the pin is read from the router's log.
-set_thread_count $::env(LQ_ROUTE_THREADS)
-set route_command [list detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt -verbose 1]
-for {set attempt 1} {1} {incr attempt} {
-  puts "eco: detailed routing, attempt $attempt, $::env(LQ_ROUTE_THREADS) threads"
-  if { ![catch {tee -variable route_log $route_command} message] } {
-    break
-  }
-  if { $attempt == 3 || ![regexp {DRT-1231\] Pin (\S+) } $route_log -> pin_name] } {
-    utl::error FLW 766 "detailed routing failed: $message"
-  }
-  set iterm [$block findITerm $pin_name]
-  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL" } {
-    utl::error FLW 767 "detailed routing failed on $pin_name, whose net has no wires to remove"
-  }
-  puts "eco: removing the wires of [[$iterm getNet] getName] for $pin_name"
-  odb::dbWire_destroy [[$iterm getNet] getWire]
-}
-if { ![design_is_routed] } {
-  utl::error FLW 768 "the design has unrouted nets"
-}
-
-# Fill and connect supplies
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-report_changes "routed"
-
-# Write the routed database
-# The first production run wrote it after OpenRCX in this session, and its GDS then missed three
-# M2 pieces and broke corner spacing and via enclosure across the design, with most of the
-# router's patches gone. The file gets its name once every step has passed.
-# Extraction and timing of the routed database run in a session of their own (flow/extract.tcl),
-# as in the closure stage. This session, timed on its own extraction after the edits and the
-# routing, read setup at SS 3.3 ps above a fresh session and the sign-off command on the same
-# parasitics (run prod_setup_trace).
+# Write the globally routed database and the production constraints
+# flow/route_changed.tcl routes the changed nets in detail in a session of its own and writes
+# 6_1_fill.odb, so that a retry after DRT-1231 (a pin without access point, on a net that was
+# not touched) starts from this database and not from the state of a router that stopped.
+# Extraction and timing of the routed database run in a session of their own too
+# (flow/extract.tcl), as in the closure stage. An ECO session timed on its own extraction after
+# the edits and the routing read setup at SS 3.3 ps above a fresh session and the sign-off
+# command on the same parasitics (run prod_setup_trace).
 set results $::env(RESULTS_DIR)
-write_db $results/6_1_fill_routed.odb
-
-# Name the production database and write its constraints
 write_sdc -no_timestamp $results/6_1_fill.sdc
-file rename -force $results/6_1_fill_routed.odb $results/6_1_fill.odb
-puts "eco: wrote $results/6_1_fill.odb and $results/6_1_fill.sdc"
+write_db $results/6_0_eco_grt.odb
+puts "eco: wrote $results/6_0_eco_grt.odb and $results/6_1_fill.sdc"

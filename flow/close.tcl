@@ -1,4 +1,5 @@
-# Lugger-IQ timing closure on the routed database
+# Lugger-IQ timing closure on the routed database: repair, legalization and global routing of
+# the changed nets
 
 foreach name {LQ_SDC_FILE RESULTS_DIR REPORTS_DIR RCX_RULES} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
@@ -205,85 +206,12 @@ foreach net [$block getNets] {
 }
 puts "close: removed the wires of $cleared nets"
 
-# Route the changed nets
+# Route the changed nets globally
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_close_congestion.rpt
-set_thread_count $::env(NUM_CORES)
-# The router can stop with DRT-1231 on a pin without an access point, on a net that repair did not
-# touch (run mend_base: the scan-enable pin of a payload register, in the first iteration). As
-# 'signoff help closing' advises, that pin's instance has the wires of its signal nets removed,
-# and those nets are routed globally and in detail again, as in the 900 MHz grade's closure.
-proc route_changed { } {
-  global block
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    if { ![catch {tee -variable route_log \
-                    "detailed_route -output_drc $::env(REPORTS_DIR)/5_4_close_drc.rpt -verbose 1"} message] } {
-      return
-    }
-    if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name] } {
-      utl::error FLW 776 "detailed_route failed: $message"
-    }
-    set inst_name [string range $pin_name 0 [expr { [string last / $pin_name] - 1 }]]
-    set inst [$block findInst $inst_name]
-    if { $inst eq "NULL" } {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if { $inst eq "NULL" } {
-      utl::error FLW 777 "detailed_route stopped on DRT-1231 at $pin_name, whose instance is not found"
-    }
-    global_route -start_incremental
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL} } {
-        continue
-      }
-      if { [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-      foreach net_iterm [$net getITerms] {
-        $net_iterm disconnect
-        $net_iterm connect $net
-      }
-      lappend nets [$net getName]
-    }
-    puts "close: detailed routing stopped on DRT-1231 at $pin_name; routing again the nets of\
-      [$inst getName]: $nets"
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_close_congestion_$attempt.rpt
-  }
-  utl::error FLW 778 "detailed_route stopped on DRT-1231 $attempt times"
-}
-route_changed
-if { ![design_is_routed] } {
-  utl::error FLW 772 "the design has unrouted nets"
-}
 
-# Stop on violations that the router left, which sign-off's routing and DRC checks would find:
-# run mend_base's retry ended its iterations at 280 and the stage went on. The router writes an
-# empty report when it leaves none, so a missing report fails too.
-proc close_violations { report } {
-  if { ![file exists $report] } {
-    utl::error FLW 779 "the router wrote no violation report $report"
-  }
-  set stream [open $report]
-  set count [regexp -all -line {^violation type:} [read $stream]]
-  close $stream
-  return $count
-}
-set violations [close_violations $::env(REPORTS_DIR)/5_4_close_drc.rpt]
-if { $violations > 0 } {
-  utl::error FLW 780 "detailed routing left $violations violations, see $::env(REPORTS_DIR)/5_4_close_drc.rpt"
-}
-puts "close: detailed routing left no violations"
-
-# Fill and connect supplies
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# The changed nets are extracted and timed by flow/extract.tcl in a session of its own
-
-# Write the database and its constraints
-# The database is written last, so that it exists only when every step has passed.
+# Write the globally routed database and the constraints
+# flow/close_route.tcl routes the changed nets in detail in a session of its own, so that a retry
+# after DRT-1231 starts from this database and not from the state of a router that stopped.
 write_sdc -no_timestamp $results/5_4_close.sdc
-write_db $results/5_4_close.odb
-puts "close: wrote $results/5_4_close.odb"
+write_db $results/5_4_close_grt.odb
+puts "close: wrote $results/5_4_close_grt.odb"

@@ -19,7 +19,7 @@ ORFS_PROD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
 
 # Hash the ECO's inputs, chained to the base's final stage
-ECO_INPUTS = flow/eco.mk eco/prod.tcl flow/extract.tcl constraints/prod_func.sdc constraints/func.sdc \
+ECO_INPUTS = flow/eco.mk eco/prod.tcl flow/route_changed.tcl flow/extract.tcl constraints/prod_func.sdc constraints/func.sdc \
 	flow/setup.tcl
 ECO_HASH := $(call digest,$(ECO_INPUTS),$(FINAL_HASH) $(ECO_ROUTE_CORES))
 
@@ -40,8 +40,9 @@ $(PROD_STAMPS)/eco.done: $(PROD_STAMPS)/eco.hash $(STAMPS)/final.done $(PROD_SPE
 	rm -f $(PROD_RESULTS)/6_*
 	LQ_BASE_ODB=$(abspath $(BASE_RESULTS)/6_final.odb) LQ_SDC=$(CURDIR)/constraints/prod_func.sdc \
 		LQ_SPEF_SS=$(abspath $(VIEWS_DIR)/lugger_iq_ss.spef) LQ_SPEF_FF=$(abspath $(VIEWS_DIR)/lugger_iq_ff.spef) \
-		LQ_ROUTE_THREADS=$(ECO_ROUTE_CORES) \
 		$(ORFS_PROD) run RUN_SCRIPT=$(CURDIR)/eco/prod.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(PROD_RESULTS)/6_0_eco_grt.odb
+	$(call route_changed,$(ORFS_PROD) NUM_CORES=$(ECO_ROUTE_CORES),$(abspath $(PROD_RESULTS)/6_0_eco_grt.odb),$(abspath $(PROD_RESULTS)/6_1_fill.odb),$(abspath $(WORK_HOME)/reports/asap7/lugger_iq/$(PROD_VARIANT)/6_0_eco_route_drc.rpt),$(abspath $(PROD_RESULTS)/6_0_eco_retry.txt),$(abspath $(WORK_HOME)/logs/asap7/lugger_iq/$(PROD_VARIANT)/6_0_eco_route))
 	test -f $(PROD_RESULTS)/6_1_fill.odb
 	LQ_EXTRACT_ODB=$(abspath $(PROD_RESULTS)/6_1_fill.odb) LQ_EXTRACT_SPEF=$(abspath $(PROD_RESULTS)/6_1_fill.spef) \
 		LQ_EXTRACT_REPORT=production $(ORFS_PROD) LQ_SDC_FILE=$(CURDIR)/constraints/prod_func.sdc \
