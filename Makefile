@@ -117,15 +117,16 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
 	$(ORFS) do-5_3_fillcell
 	touch $@
 
-# Detailed routing of the nets that a closure or an ECO changed (flow/route_changed.tcl), each
-# attempt a new session. An attempt that stops on DRT-1231 adds the pin's instance to the retry
-# list and ends with FLW-0781; any other failure ends the loop.
-# Arguments: flow command, database in, database out, violation report, retry list, log stem.
+# Detailed routing after a closure or an ECO (flow/route_changed.tcl), each attempt a new
+# session. An attempt that stops on DRT-1231 marks the retry file and ends with FLW-0781, and the
+# second attempt routes every net; any other failure ends the stage.
+# Arguments: flow command, database in, database out, violation report, retry file, log stem,
+# 1 to route every net from the first attempt.
 define route_changed
 	rm -f $(5)
-	for attempt in 1 2 3 4 5; do \
+	for attempt in 1 2; do \
 		status=0; \
-		LQ_ROUTE_IN=$(2) LQ_ROUTE_OUT=$(3) LQ_ROUTE_DRC=$(4) LQ_ROUTE_RETRY_LIST=$(5) \
+		LQ_ROUTE_IN=$(2) LQ_ROUTE_OUT=$(3) LQ_ROUTE_DRC=$(4) LQ_ROUTE_RETRY=$(5) LQ_ROUTE_ALL=$(7) \
 			$(1) run RUN_SCRIPT=$(CURDIR)/flow/route_changed.tcl RUN_LOG_NAME_STEM=$(notdir $(6))_$$attempt \
 			|| status=$$?; \
 		if [ $$status -eq 0 ]; then break; fi; \
@@ -137,7 +138,9 @@ endef
 # Closure on the routed database: the wider M8 and M9 mesh, extraction, setup and hold repair on
 # it, routing of the changed nets, then extraction and timing again, each in a session of its
 # own. The closed database and its constraints become the routed database that the final steps
-# read.
+# read. The closure routes every net again from its global route (the last argument of
+# route_changed): in run mend_base2, routing only the changed nets stopped on DRT-1231 in three
+# sessions, at a pin of another payload register each time.
 RESULTS = $(WORK_HOME)/results/asap7/lugger_iq/$(FLOW_VARIANT)
 close: $(STAMPS)/close.done
 $(STAMPS)/close.done: $(STAMPS)/close.hash $(STAMPS)/route.done
@@ -149,7 +152,7 @@ $(STAMPS)/close.done: $(STAMPS)/close.hash $(STAMPS)/route.done
 		LQ_EXTRACT_REPORT=routed $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_close_extract
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/close.tcl RUN_LOG_NAME_STEM=5_4_close
 	test -f $(RESULTS)/5_4_close_grt.odb
-	$(call route_changed,$(ORFS) NUM_CORES=$(ROUTE_CORES),$(RESULTS)/5_4_close_grt.odb,$(RESULTS)/5_4_close.odb,$(WORK_HOME)/reports/asap7/lugger_iq/$(FLOW_VARIANT)/5_4_close_drc.rpt,$(RESULTS)/5_4_close_retry.txt,$(WORK_HOME)/logs/asap7/lugger_iq/$(FLOW_VARIANT)/5_4_close_route)
+	$(call route_changed,$(ORFS) NUM_CORES=$(ROUTE_CORES),$(RESULTS)/5_4_close_grt.odb,$(RESULTS)/5_4_close.odb,$(WORK_HOME)/reports/asap7/lugger_iq/$(FLOW_VARIANT)/5_4_close_drc.rpt,$(RESULTS)/5_4_close_retry.txt,$(WORK_HOME)/logs/asap7/lugger_iq/$(FLOW_VARIANT)/5_4_close_route,1)
 	test -f $(RESULTS)/5_4_close.odb
 	LQ_EXTRACT_ODB=$(RESULTS)/5_4_close.odb LQ_EXTRACT_SPEF=$(RESULTS)/5_4_close.spef \
 		LQ_EXTRACT_REPORT=closed $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_close_report

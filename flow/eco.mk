@@ -42,7 +42,7 @@ $(PROD_STAMPS)/eco.done: $(PROD_STAMPS)/eco.hash $(STAMPS)/final.done $(PROD_SPE
 		LQ_SPEF_SS=$(abspath $(VIEWS_DIR)/lugger_iq_ss.spef) LQ_SPEF_FF=$(abspath $(VIEWS_DIR)/lugger_iq_ff.spef) \
 		$(ORFS_PROD) run RUN_SCRIPT=$(CURDIR)/eco/prod.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(PROD_RESULTS)/6_0_eco_grt.odb
-	$(call route_changed,$(ORFS_PROD) NUM_CORES=$(ECO_ROUTE_CORES),$(abspath $(PROD_RESULTS)/6_0_eco_grt.odb),$(abspath $(PROD_RESULTS)/6_1_fill.odb),$(abspath $(WORK_HOME)/reports/asap7/lugger_iq/$(PROD_VARIANT)/6_0_eco_route_drc.rpt),$(abspath $(PROD_RESULTS)/6_0_eco_retry.txt),$(abspath $(WORK_HOME)/logs/asap7/lugger_iq/$(PROD_VARIANT)/6_0_eco_route))
+	$(call route_changed,$(ORFS_PROD) NUM_CORES=$(ECO_ROUTE_CORES),$(abspath $(PROD_RESULTS)/6_0_eco_grt.odb),$(abspath $(PROD_RESULTS)/6_1_fill.odb),$(abspath $(WORK_HOME)/reports/asap7/lugger_iq/$(PROD_VARIANT)/6_0_eco_route_drc.rpt),$(abspath $(PROD_RESULTS)/6_0_eco_retry.txt),$(abspath $(WORK_HOME)/logs/asap7/lugger_iq/$(PROD_VARIANT)/6_0_eco_route),0)
 	test -f $(PROD_RESULTS)/6_1_fill.odb
 	LQ_EXTRACT_ODB=$(abspath $(PROD_RESULTS)/6_1_fill.odb) LQ_EXTRACT_SPEF=$(abspath $(PROD_RESULTS)/6_1_fill.spef) \
 		LQ_EXTRACT_REPORT=production $(ORFS_PROD) LQ_SDC_FILE=$(CURDIR)/constraints/prod_func.sdc \
