@@ -169,5 +169,34 @@ The 280 are 161 metal spacing faults, 58 shorts, 51 end-of-line keep-outs and a 
 spread over the die, mostly on M2 (``5_4_close_drc.rpt``). The stage now stops when the router's
 report holds a violation, or when there is no report (commit 040359f; the check reads 0 on the
 grade's closure and 280 on this one). The ``make signoff`` that followed was stopped at the final
-steps, so the base has no sign-off run on the mended RTL. Why this retry does not converge, where
-the grade's did, was not found in this work.
+steps, so the base has no sign-off run on the mended RTL.
+
+850 MHz base, closure routing in sessions of their own (run mend_base2, commit 66eec7a)
+-----------------------------------------------------------------------------------------
+
+The log of run mend_base shows where the retry's 280 came from: the first attempt stopped on
+DRT-1231 in its first iteration, at 60% of its workers, with 280 violations already counted, and
+the retry in the same session began its first iteration with those 280 and ended with them. The
+grade's first attempt had stopped at 10% with none. So the closure now writes its database after
+global routing, and detailed routing runs in sessions of their own (``flow/route_changed.tcl``);
+an attempt that stops on DRT-1231 adds the pin's register to a retry list, and the next session
+removes the wires of that register's nets before it routes. The stage ran again from the routed
+database. In attempts 2 and 3 each iteration visited every worker and took 8 to 9 min, with a
+peak of 24.4 GB::
+
+    attempt 1: [ERROR DRT-1231] Pin g_port\[3\].u_port.entry_payload\[349\]$_DFF_P_/SE does not have access point
+    attempt 2: 414, then 231 violations; in the third iteration
+               [ERROR DRT-1231] Pin g_port\[2\].u_port.entry_payload\[11\]$_DFF_P_/SE does not have access point
+    attempt 3: 414, then 231 violations; in the third iteration
+               [ERROR DRT-1231] Pin g_port\[2\].u_port.entry_payload\[419\]$_DFF_P_/D does not have access point
+
+Each stop came at another register's pin, the second on another scan-enable net (``net16793``,
+30 pins) than the first (``net16839``); no cell within 2 um of that register on its row, or on
+the rows next to it, was added by the closure (a listing of the globally routed database, read
+by cell name). The fourth attempt was stopped. The base's first detailed routing, which routed
+every net from its global route, never stopped so. The closure therefore routes every net again
+from its global route, keeping the global routes and removing every wire but the supplies'
+(commit d82a9b0), as 'signoff help closing' (ECOs on a routed block) reports for a block that met
+the same error. The production ECO routes its changed nets alone, and after a DRT-1231 stop
+every net, in a new session.
+

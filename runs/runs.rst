@@ -543,3 +543,11 @@ grade's trials give slack on the fitted global-route estimate as the routing gat
      - \-
      - 280 router violations after the retry's last iteration
      - \-
+   * - mend_base2: closure with routing in sessions of its own (commit 66eec7a)
+     - three sessions routing the changed nets each stopped on DRT-1231 at another register's pin; the fourth was stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - 231 router violations after the second iteration of attempts 2 and 3
+     - \-
