@@ -37,7 +37,36 @@ proc lq_scan_next { net } {
     return $found
 }
 
-# Find the input of the first buffer after a net that leads to a scan_out port
+# Tell whether every load below a net is a buffer towards a scan_out port, or the port itself
+proc lq_scan_only_exit { net } {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || ![lq_scan_only_exit $output]} {
+            return 0
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {![string match {scan_out*} [$bterm getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Find the input of the first buffer after a net that leads to a scan_out port and drives
+# nothing else below it
+# That input is moved to the new last flop. Repair can hang functional loads on a buffer of the
+# old last flop's path to the port (run mend_base2: load_slew buffers after the QN of
+# g_port[0].u_port.entry_payload[193] fed XNOR gates and scan_out[3]); moving such a buffer
+# moved those loads to another flop, and equivalence failed on g_port[0].u_port.right_ready[8].
+# A buffer with other loads below it is passed, and the search goes on after it.
 proc lq_scan_exit { net } {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
@@ -51,14 +80,23 @@ proc lq_scan_exit { net } {
         if {$output eq "NULL"} {
             continue
         }
+        set reaches_port 0
         foreach bterm [$output getBTerms] {
             if {[string match {scan_out*} [$bterm getName]]} {
-                return $iterm
+                set reaches_port 1
             }
         }
-        if {[lq_scan_exit $output] ne ""} {
+        set below [lq_scan_exit $output]
+        if {!$reaches_port && $below eq ""} {
+            continue
+        }
+        if {[lq_scan_only_exit $output]} {
             return $iterm
         }
+        if {$below eq ""} {
+            error "the net of [$inst getName]'s output drives a scan_out port and other loads"
+        }
+        return $below
     }
     return ""
 }
