@@ -200,3 +200,51 @@ from its global route, keeping the global routes and removing every wire but the
 the same error. The production ECO routes its changed nets alone, and after a DRT-1231 stop
 every net, in a new session.
 
+
+850 MHz base, closure and whole sign-off run (run mend_base3, commit d82a9b0)
+-----------------------------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` from the routed database of run mend_base. The closure's
+repair gave the same counts as before (27 setup endpoints repaired, 74 cells added, 2 resized).
+Routing every net from its global route took 45 min 31 s on 14 threads with a peak of 24.5 GB,
+and went from 20,889 violations after the first iteration to 3,797, 3,118, 78, 10, 10 and 0,
+with no DRT-1231. The closed extraction::
+
+    extract: closed: 0 setup endpoints fail, 0 hold endpoints fail, 0 pins over their transition limit, 0 over capacitance
+    worst slack max 3.99
+    worst slack min 8.60
+
+The whole sign-off run failed (25 passed)::
+
+    FAIL  equiv        5 of 6 items passed, 160 s
+            fail registers: 1 of 5989 registers' next states differ from the synthesised netlist: g_port[0].u_port.right_ready[8]
+    FAIL  gatesim      23 of 24 items passed, 300 s
+            fail final/test=sweep: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: bench: cycle 3973: disp_ready is 0, expected 1
+    FAIL  rtl          3 of 6 items passed, 474 s
+    SIGNOFF FAIL lugger_iq (not signed off): 25 passed; failed: gatesim, equiv, rtl
+
+with setup +3.99 ps and hold +8.60 ps at sign-off, and drc, lvs, routing, ir, power, slack,
+clocks and the rest passing. Of the own checks, the clock check at SS failed: the registers'
+clock arrivals spread over 60.8 ps (214.9 to 275.7 ps), over the 58.8 ps allowed; the latest are
+count registers behind useful-skew buffers. The production ECO was stopped, since it reads this
+database.
+
+``signoff run signoff/lugger_iq.toml --only equiv -D stage=STAGE`` on the saved databases found
+where the register changed::
+
+    3_place     PASS  equiv        6 of 6 items passed, 32 s
+    4_cts       FAIL  equiv        5 of 6 items passed, 45 s  (g_port[0].u_port.right_ready[8])
+    5_1_grt, 5_2_route, 5_route: the same failure
+
+A comparison of each cell's inputs between 3_place and 4_cts, followed back through buffers to
+the driving cell, found the cause in the scan reorder: the old last flop of chains 3 and 4 drove
+scan_out through load_slew buffers that also fed XNOR gates, and the reorder moved the first of
+those buffers to the new last flop, so the gates read ``g_port[0].u_port.age[30]`` in place of
+``entry_payload[193]`` and ``entry_payload[202]`` in place of ``entry_payload[189]``. Every other
+changed input was a pin swap between equivalent inputs or a scan connection. The reorder now
+moves the first buffer whose path below leads to the port alone (commit b2b92c4), and the
+base is built again from the clock stage. Both rules, read on each chain's last flop in the
+placed databases (a session that sourced the old and the new procedures), pick the same buffer
+on all 16 chains of the grade's, so the grade's clock stage would make the same database, and
+differ on chains 3 and 4 of the base's, where the new rule picks ``load_slew16942`` and
+``scan_buffer_scan_out_4``.
