@@ -248,3 +248,53 @@ placed databases (a session that sourced the old and the new procedures), pick t
 on all 16 chains of the grade's, so the grade's clock stage would make the same database, and
 differ on chains 3 and 4 of the base's, where the new rule picks ``load_slew16942`` and
 ``scan_buffer_scan_out_4``.
+
+850 MHz base on the mended scan reorder (run mend_base4, commit b2b92c4)
+------------------------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` built the base again from the clock stage, after
+``make cts`` and an equivalence run on its database::
+
+    4_cts       PASS  equiv        6 of 6 items passed, 27 s
+
+The clock stage took about 5 min; useful skew moved 221 registers behind 59 buffers (25.0 ps
+added at the slow corner on average). Global routing had 0 overflow (34.93% usage) and its repair
+ended at setup +10.11 ps and hold +10.01 ps on the fitted estimate. Detailed routing took 38 min
+49 s on 14 threads with a peak of 24.7 GB and ended with 0 violations. The closure found 65 setup
+endpoints failing on the routed extraction, repaired them with 65 cells added and 3 resized, and
+routed every net again from its global route in 38 min 15 s (peak 25.0 GB): 20,788 violations
+after the first iteration, then 3,569, 2,831, 67, 1, 1 and 0, with no DRT-1231. The closed
+extraction::
+
+    extract: closed: 0 setup endpoints fail, 0 hold endpoints fail, 0 pins over their transition limit, 0 over capacitance
+    worst slack max 10.63
+    worst slack min 7.37
+
+Whole sign-off run (``runs/excerpts/mend_base4_signoff.txt``)::
+
+    PASS  equiv        6 of 6 items passed, 106 s
+    PASS  gatesim      24 of 24 items passed, 342 s
+    PASS  rtl          6 of 6 items passed, 436 s
+    SIGNOFF PASS lugger_iq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +10.27 ps at SS and hold +7.38 ps, cell area 7,548.4 um2 and power 71.1 mW
+(``runs/signoff.csv``). Of the own checks (``runs/excerpts/mend_base4_own_checks.txt``), the
+targets (utilization 46.88%, SLVT 15.92%, hold-buffer area 1.83%), hold at 10 ps at SS and FF in
+both modes, the reset simulations on the RTL and the netlist, the shift through 16 chains and the
+floorplan check passed. The clock check failed at SS and passed at TT and FF
+(``runs/excerpts/mend_base4_clock.txt``)::
+
+    clock check: registers  5989 pins, latency  215.2 to  275.7 ps, mean  236.1, skew   60.4
+    FAIL register skew at ss: 60.4 ps, limit 58.8 ps (parasitics from SPEF)
+    FAIL skew with macros at ss: 60.4 ps, limit 58.8 ps (parasitics from SPEF)
+    PASS register skew at tt: 44.3 ps, limit 58.8 ps (parasitics from SPEF)
+    PASS register skew at ff: 36.8 ps, limit 58.8 ps (parasitics from SPEF)
+
+The same registers are earliest and latest as in run mend_base3 (60.8 ps), so the spread comes
+from the clock stage, which the scan reorder's mend does not touch. The base is therefore not
+signed off by the project's rule (SIGNOFF PASS and every own check). The layout picture in the
+README is of this run's final database (``make picture``).
+
+``make signoff`` then started the production ECO on this database: 223 cells added, 16 resized
+and 7 moved (0.45% of 52,684, allowance 1,580), 0 hold and setup endpoints failing on its
+estimate, and the wires of 169 nets removed.

@@ -551,3 +551,19 @@ grade's trials give slack on the fitted global-route estimate as the routing gat
      - \-
      - 231 router violations after the second iteration of attempts 2 and 3
      - \-
+   * - mend_base3: closure routing every net from its global route (commit d82a9b0), final steps and whole sign-off run
+     - whole sign-off run, SIGNOFF FAIL on equivalence, gate-level bench and RTL match (scan reorder defect); own clock check at SS failed (60.8 ps)
+     - +3.99 (sign-off)
+     - 0
+     - +8.60 (sign-off)
+     - \-
+     - 0 router violations; sign-off routing, DRC and LVS pass
+     - 7,548.9
+   * - mend_base4: clock stage to sign-off with the scan reorder mended (commit b2b92c4)
+     - whole sign-off run, SIGNOFF PASS; every own check but the clock check at SS (60.4 ps spread against 58.8 ps)
+     - +10.27 (sign-off)
+     - 0
+     - +7.38 (sign-off)
+     - 0 at global routing (setup +10.11 on the fitted estimate)
+     - 0 router violations; sign-off routing, DRC and LVS pass
+     - 7,548.4

@@ -1,18 +1,18 @@
 name,figure,value
 lugger_iq,bench_issues_per_cycle,4
 lugger_iq,bench_operands_per_cycle,8
-lugger_iq,cell_area_um2,7539.55
+lugger_iq,cell_area_um2,7548.42
 lugger_iq,core_area_um2,20291.6
 lugger_iq,die_area_um2,21573.7
 lugger_iq,excepted_endpoints,0
 lugger_iq,exceptions,2
-lugger_iq,hold_slack_ns,0.008468
+lugger_iq,hold_slack_ns,0.007375
 lugger_iq,period_ns,1.176
-lugger_iq,power_mw,70.8768
-lugger_iq,setup_slack_ns,0.006511
-lugger_iq,synth_cells,49349
+lugger_iq,power_mw,71.1269
+lugger_iq,setup_slack_ns,0.010274
+lugger_iq,synth_cells,49227
 lugger_iq,timed_endpoints,26724
-lugger_iq,wire_length_um,541484
+lugger_iq,wire_length_um,543157
 lugger_iq_900,bench_issues_per_cycle,4
 lugger_iq_900,bench_operands_per_cycle,8
 lugger_iq_900,cell_area_um2,7870.6

@@ -9,7 +9,7 @@ Peak throughput is four issues and eight operands per cycle.
 
 ![Layout of the base revision](doc/layout.png)
 
-The picture shows the final database of run route_mesh, after the closure stage: the dispatch pins on the north edge, load tags, configuration and reset on the west, the execution-pipe pins on the east, and the clock and scan pins on the south. The eight macros stand in two mirrored columns with bank 0 at the south, and the queue logic fills the west part. It is made by `make picture`.
+The picture shows the final database of run mend_base4, the base revision on the mended RTL after the closure stage: the dispatch pins on the north edge, load tags, configuration and reset on the west, the execution-pipe pins on the east, and the clock and scan pins on the south. The eight macros stand in two mirrored columns with bank 0 at the south, and the queue logic fills the west part. It is made by `make picture`.
 
 The block is described in the Lugger-IQ specification, its ports and registers in the Lugger-IQ interface specification, and the findings of the plan's review in the Lugger-IQ design review, all in `doc/`.
 
@@ -30,16 +30,17 @@ Each revision is laid out again from the mended RTL, starting from an empty buil
 |---|---|---|
 | 900 MHz grade | mend_g900 (stages from commit bce6348) | **SIGNOFF PASS** (28 checks) and every own check passed: setup +4.48 ps at SS, hold +3.87 ps with 10 ps of uncertainty, clock-pin slew 43.5 ps, drop 2.26%, power 75.7 mW, utilization 48.47%, SLVT 16.62%, hold-buffer area 2.01%, clock check at SS 286.0 ps insertion, 51.3 ps tree skew with macros, 42.3 ps worst offset |
 | Stepping B | mend_900b (metal-only change on mend_g900, commit deab9d6) | **SIGNOFF PASS** (29 checks, frozen base layers and V4 to M9 with 0 changes) and every own check passed, with the grade's figures; 16 spare gates rewired, 33 nets routed on M2 to M4 |
-| 850 MHz base | mend_base | **not signed off**: laid out from the mended RTL through detailed routing (0 violations). Its closure stopped on DRT-1231; with the grade's retry (commit 1e35c02) the router ended at 280 violations, and the stage now stops on any violation left (commit 040359f). No sign-off run (`runs/rtl_mend.rst`) |
-| 850 MHz production | \- | not laid out on the mended RTL: its ECO (`make prod`) runs on the base's final database, after the base's sign-off |
+| 850 MHz base | mend_base4 (synthesis to placement from run mend_base, later stages from commit b2b92c4) | **SIGNOFF PASS** (28 checks): setup +10.27 ps at SS, hold +7.38 ps, cell area 7,548.4 um<sup>2</sup>, power 71.1 mW. Every own check passed but one: **the clock check at SS fails**, with the registers' clock arrivals 60.4 ps apart (215.2 to 275.7 ps) against the 58.8 ps allowed (44.3 ps at TT and 36.8 ps at FF pass). Utilization 46.88%, SLVT 15.92%, hold-buffer area 1.83%, hold at 10 ps with no endpoint failing at SS or FF in either mode, reset simulations, shift through 16 chains and the floorplan check pass (`runs/excerpts/mend_base4_*.txt`) |
+| 850 MHz production | \- | not laid out on the mended RTL: its ECO (`make signoff-prod`, inside `make signoff`) was started on run mend_base4's final database and was still routing when this record was written |
 
 `make signoff-900 SIGNOFF_FLAGS=--record` after `make g900-place` built the grade and stepping B from that empty build folder. It ended `signoff: 900 MHz grade: SIGNOFF PASS and every own check passed` and failed stepping B at its derivation, whose fix (commit deab9d6) `make signoff-900b-steps` then used; the whole is recorded in `runs/rtl_mend.rst`. Releases 1.0 and 1.1 are not rebuilt; their commits build them as released.
 
 Open on the mended RTL:
 
-- The base's closure: after the DRT-1231 retry the router ends at 280 violations (mostly M2 spacing and shorts over the die), where the grade's retry converged to 0; the cause is not found. Then the base's final steps and sign-off (`make signoff SIGNOFF_FLAGS=--record` from its routed database).
-- The production revision, whose ECO (`make prod`, inside `make signoff`) runs on the base's final database.
-- The grade's closure script (`flow/g900/close.tcl`) does not yet stop on violations that the router leaves, as the base's now does; in run mend_g900 the router's report was empty. It was left as is so that the signed-off grade's stage inputs stay those of its run.
+- The base's clock check at SS: 60.4 ps of spread against 58.8 ps. The latest registers are port 1's and port 3's `left_count` and `right_count` (274 to 276 ps), the earliest port 3's `entry_payload` (215 ps); run route_mesh, on which release 1.0's base was signed off, read 50.9 ps. The fix is in the clock stage, which means a new layout from the clock stage on (2 h 5 min in run mend_base4, sign-off included).
+- The production revision, whose ECO runs on the base's final database (`make signoff-prod`).
+- Closure routing: after the closure's repair, routing only the changed nets on the routed database stopped on DRT-1231 at untouched registers' pins in four sessions (runs mend_base and mend_base2), so the base's closure routes every net again from its global route (`flow/route_changed.tcl`, about 40 min). The cause inside the router is not known. The production ECO routes its changed nets, and every net after a DRT-1231 stop.
+- The grade's closure script (`flow/g900/close.tcl`) keeps its in-session retry and does not stop on violations that the router leaves; in run mend_g900 the router's report was empty. It was left as is so that the signed-off grade's closure inputs stay those of its run. The scan reorder (`flow/scan_reorder.tcl`), an input of the grade's clock stage, changed after run mend_g900 (commit b2b92c4); on the grade's placed database the old and new rules pick the same buffer on all 16 chains, but the grade was not built again with it.
 
 ## Targets of release 1.0 and release 1.1 (RTL before the mend)
 
