@@ -291,7 +291,13 @@ floorplan check passed. The clock check failed at SS and passed at TT and FF
     PASS register skew at ff: 36.8 ps, limit 58.8 ps (parasitics from SPEF)
 
 The same registers are earliest and latest as in run mend_base3 (60.8 ps), so the spread comes
-from the clock stage, which the scan reorder's mend does not touch. The base is therefore not
+from the clock stage, which the scan reorder's mend does not touch. A copy of the check that
+printed 40 pins at each end (run on the same database and SPEF, not kept) showed only three
+registers beyond 274.0 ps, 58.8 ps after the earliest: ``g_port[3].u_port.left_count[2][1]`` and
+``right_count[2][5]`` at 274.1 ps and ``g_port[1].u_port.right_count[2][3]`` at 275.7 ps, all
+behind the useful-skew buffer ``lq_skew_buf_1217068`` (BUFx2, four loads) on
+``clkbuf_leaf_27_clk_regs``. The next register reads 273.9 ps. Useful skew admits a register
+only while the buffer keeps it within the registers' latency range on the placement estimate. The base is therefore not
 signed off by the project's rule (SIGNOFF PASS and every own check). The layout picture in the
 README is of this run's final database (``make picture``).
 

@@ -37,7 +37,7 @@ Each revision is laid out again from the mended RTL, starting from an empty buil
 
 Open on the mended RTL:
 
-- The base's clock check at SS: 60.4 ps of spread against 58.8 ps. The latest registers are port 1's and port 3's `left_count` and `right_count` (274 to 276 ps), the earliest port 3's `entry_payload` (215 ps); run route_mesh, on which release 1.0's base was signed off, read 50.9 ps. The fix is in the clock stage, which means a new layout from the clock stage on (2 h 5 min in run mend_base4, sign-off included).
+- The base's clock check at SS: 60.4 ps of spread against 58.8 ps. Only three registers lie beyond the 58.8 ps window from the earliest (274.1, 274.1 and 275.7 ps against 274.0): port 1's and port 3's `left_count` and `right_count` bits, all behind one useful-skew buffer (`lq_skew_buf_1217068`, BUFx2 with four loads, on leaf 27); the earliest are port 3's `entry_payload` (215 ps). Useful skew admits a register only while the buffer keeps it within the registers' latency range on the placement estimate, and the routed parasitics put these three 1.7 ps beyond it; run route_mesh, on which release 1.0's base was signed off, read 50.9 ps. The fix is in the clock stage, which means a new layout from the clock stage on (2 h 5 min in run mend_base4, sign-off included).
 - The production revision, whose ECO runs on the base's final database (`make signoff-prod`).
 - Closure routing: after the closure's repair, routing only the changed nets on the routed database stopped on DRT-1231 at untouched registers' pins in four sessions (runs mend_base and mend_base2), so the base's closure routes every net again from its global route (`flow/route_changed.tcl`, about 40 min). The cause inside the router is not known. The production ECO routes its changed nets, and every net after a DRT-1231 stop.
 - The grade's closure script (`flow/g900/close.tcl`) keeps its in-session retry and does not stop on violations that the router leaves; in run mend_g900 the router's report was empty. It was left as is so that the signed-off grade's closure inputs stay those of its run. The scan reorder (`flow/scan_reorder.tcl`), an input of the grade's clock stage, changed after run mend_g900 (commit b2b92c4); on the grade's placed database the old and new rules pick the same buffer on all 16 chains, but the grade was not built again with it.
