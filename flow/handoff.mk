@@ -81,7 +81,7 @@ signoff:
 		if [ "$$(cat build/signoff_$$revision.status)" = 0 ]; then \
 			echo "signoff: $$revision revision: SIGNOFF PASS and every own check passed"; \
 		else \
-			echo "signoff: $$revision revision: not signed off, see build/checks$${revision/base/}/failed"; \
+			echo "signoff: $$revision revision: not signed off, see build/checks$${revision/base/}/failed" | sed "s/checksprod/checks_prod/"; \
 		fi; \
 	done
 	@[ "$$(cat build/signoff_base.status)$$(cat build/signoff_prod.status)" = 00 ]

@@ -301,6 +301,26 @@ only while the buffer keeps it within the registers' latency range on the placem
 signed off by the project's rule (SIGNOFF PASS and every own check). The layout picture in the
 README is of this run's final database (``make picture``).
 
-``make signoff`` then started the production ECO on this database: 223 cells added, 16 resized
-and 7 moved (0.45% of 52,684, allowance 1,580), 0 hold and setup endpoints failing on its
-estimate, and the wires of 169 nets removed.
+Production revision (run mend_prod4)
+------------------------------------
+
+``make signoff`` then ran the production ECO on this database: 223 cells added, 16 resized and
+7 moved (0.45% of 52,684, allowance 1,580), 0 hold and setup endpoints failing on its estimate,
+and the wires of 169 nets removed. ``flow/route_changed.tcl`` routed the changed nets in its
+first session, from 2,876 violations after the first iteration to 369, 276 and 0, with no
+DRT-1231. The production extraction::
+
+    extract: production: 0 setup endpoints fail, 0 hold endpoints fail, 0 pins over their transition limit, 0 over capacitance
+
+Whole sign-off run (``runs/excerpts/mend_prod4_signoff.txt``)::
+
+    PASS  frozen       6 of 6 items passed, 219 s
+    SIGNOFF PASS lugger_iq_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +11.15 ps at SS, hold +2.93 ps at 10 ps of uncertainty, power 71.2 mW and cell area
+7,577.8 um2 (``runs/signoff.csv``). The own checks (``runs/excerpts/mend_prod4_own_checks.txt``)
+passed but for the clock check at SS, 60.6 ps against 58.8 ps, from the base's tree::
+
+    signoff: prod revision: not signed off, see build/checksprod/failed
+
+(The verdict line named ``build/checksprod``; the folder is ``build/checks_prod``, and the line now says so.)

@@ -567,3 +567,11 @@ grade's trials give slack on the fitted global-route estimate as the routing gat
      - 0 at global routing (setup +10.11 on the fitted estimate)
      - 0 router violations; sign-off routing, DRC and LVS pass
      - 7,548.4
+   * - mend_prod4: production ECO on mend_base4 and whole sign-off run
+     - whole sign-off run, SIGNOFF PASS (frozen table passed); every own check but the clock check at SS (60.6 ps)
+     - +11.15 (sign-off)
+     - 0
+     - +2.93 at 10 ps (sign-off)
+     - \-
+     - 0 router violations in the first session; sign-off routing, DRC and LVS pass
+     - 7,577.8

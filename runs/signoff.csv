@@ -43,15 +43,15 @@ lugger_iq_900b,timed_endpoints,26746
 lugger_iq_900b,wire_length_um,538759
 lugger_iq_eco,bench_issues_per_cycle,4
 lugger_iq_eco,bench_operands_per_cycle,8
-lugger_iq_eco,cell_area_um2,7572.69
+lugger_iq_eco,cell_area_um2,7577.78
 lugger_iq_eco,core_area_um2,20291.6
 lugger_iq_eco,die_area_um2,21573.7
 lugger_iq_eco,excepted_endpoints,0
 lugger_iq_eco,exceptions,2
-lugger_iq_eco,hold_slack_ns,0.001525
+lugger_iq_eco,hold_slack_ns,0.002932
 lugger_iq_eco,period_ns,1.176
-lugger_iq_eco,power_mw,70.9053
-lugger_iq_eco,setup_slack_ns,0.005312
-lugger_iq_eco,synth_cells,49349
+lugger_iq_eco,power_mw,71.1695
+lugger_iq_eco,setup_slack_ns,0.011154
+lugger_iq_eco,synth_cells,49227
 lugger_iq_eco,timed_endpoints,26724
-lugger_iq_eco,wire_length_um,541386
+lugger_iq_eco,wire_length_um,543270

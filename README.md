@@ -31,14 +31,14 @@ Each revision is laid out again from the mended RTL, starting from an empty buil
 | 900 MHz grade | mend_g900 (stages from commit bce6348) | **SIGNOFF PASS** (28 checks) and every own check passed: setup +4.48 ps at SS, hold +3.87 ps with 10 ps of uncertainty, clock-pin slew 43.5 ps, drop 2.26%, power 75.7 mW, utilization 48.47%, SLVT 16.62%, hold-buffer area 2.01%, clock check at SS 286.0 ps insertion, 51.3 ps tree skew with macros, 42.3 ps worst offset |
 | Stepping B | mend_900b (metal-only change on mend_g900, commit deab9d6) | **SIGNOFF PASS** (29 checks, frozen base layers and V4 to M9 with 0 changes) and every own check passed, with the grade's figures; 16 spare gates rewired, 33 nets routed on M2 to M4 |
 | 850 MHz base | mend_base4 (synthesis to placement from run mend_base, later stages from commit b2b92c4) | **SIGNOFF PASS** (28 checks): setup +10.27 ps at SS, hold +7.38 ps, cell area 7,548.4 um<sup>2</sup>, power 71.1 mW. Every own check passed but one: **the clock check at SS fails**, with the registers' clock arrivals 60.4 ps apart (215.2 to 275.7 ps) against the 58.8 ps allowed (44.3 ps at TT and 36.8 ps at FF pass). Utilization 46.88%, SLVT 15.92%, hold-buffer area 1.83%, hold at 10 ps with no endpoint failing at SS or FF in either mode, reset simulations, shift through 16 chains and the floorplan check pass (`runs/excerpts/mend_base4_*.txt`) |
-| 850 MHz production | \- | not laid out on the mended RTL: its ECO (`make signoff-prod`, inside `make signoff`) was started on run mend_base4's final database and was still routing when this record was written |
+| 850 MHz production | mend_prod4 (ECO on run mend_base4's final database, commit b2b92c4) | **SIGNOFF PASS** (29 checks, frozen table passed): setup +11.15 ps at SS, hold +2.93 ps with 10 ps of uncertainty, power 71.2 mW, cell area 7,577.8 um<sup>2</sup>; 239 cells changed against the base (`eco/prod_changes.txt`), routed with 0 violations in the first session. Every own check passed but one: **the clock check at SS fails** with the base's tree (60.6 ps against 58.8 ps). Utilization 47.03%, SLVT 15.91%, hold-buffer area 1.83%, hold at 10 ps in both modes with no net over 180 ps, frozen-cell check, reset simulation and shift pass (`runs/excerpts/mend_prod4_*.txt`) |
 
 `make signoff-900 SIGNOFF_FLAGS=--record` after `make g900-place` built the grade and stepping B from that empty build folder. It ended `signoff: 900 MHz grade: SIGNOFF PASS and every own check passed` and failed stepping B at its derivation, whose fix (commit deab9d6) `make signoff-900b-steps` then used; the whole is recorded in `runs/rtl_mend.rst`. Releases 1.0 and 1.1 are not rebuilt; their commits build them as released.
 
 Open on the mended RTL:
 
 - The base's clock check at SS: 60.4 ps of spread against 58.8 ps. Only three registers lie beyond the 58.8 ps window from the earliest (274.1, 274.1 and 275.7 ps against 274.0): port 1's and port 3's `left_count` and `right_count` bits, all behind one useful-skew buffer (`lq_skew_buf_1217068`, BUFx2 with four loads, on leaf 27); the earliest are port 3's `entry_payload` (215 ps). Useful skew admits a register only while the buffer keeps it within the registers' latency range on the placement estimate, and the routed parasitics put these three 1.7 ps beyond it; run route_mesh, on which release 1.0's base was signed off, read 50.9 ps. The fix is in the clock stage, which means a new layout from the clock stage on (2 h 5 min in run mend_base4, sign-off included).
-- The production revision, whose ECO runs on the base's final database (`make signoff-prod`).
+- The production revision inherits the base's clock tree and fails the same clock check at SS (60.6 ps); it is rebuilt by `make signoff-prod` once the base's clock stage is mended.
 - Closure routing: after the closure's repair, routing only the changed nets on the routed database stopped on DRT-1231 at untouched registers' pins in four sessions (runs mend_base and mend_base2), so the base's closure routes every net again from its global route (`flow/route_changed.tcl`, about 40 min). The cause inside the router is not known. The production ECO routes its changed nets, and every net after a DRT-1231 stop.
 - The grade's closure script (`flow/g900/close.tcl`) keeps its in-session retry and does not stop on violations that the router leaves; in run mend_g900 the router's report was empty. It was left as is so that the signed-off grade's closure inputs stay those of its run. The scan reorder (`flow/scan_reorder.tcl`), an input of the grade's clock stage, changed after run mend_g900 (commit b2b92c4); on the grade's placed database the old and new rules pick the same buffer on all 16 chains, but the grade was not built again with it.
 
