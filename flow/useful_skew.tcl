@@ -5,7 +5,9 @@
 # register whose setup slack is below LQ_SKEW_THRESHOLD, and whose own launch paths and hold
 # checks can give up one buffer's delay, is moved behind a small buffer on its leaf net.
 # A register is taken only if its clock arrives early enough that the buffer leaves it within
-# the registers' present latency range, so insertion delay and skew do not grow.
+# the registers' present latency range, so insertion delay does not grow, and within
+# lq_skew_window of the earliest register, so that the routed tree keeps the clock check's skew
+# limit of 58.8 ps at SS. A buffer whose measured delay breaks that is taken back.
 #
 # Needs: the constraints read with the tree built, parasitics estimated, slow and fast corners.
 
@@ -17,6 +19,13 @@ set lq_skew_delay_slow 26.0
 set lq_skew_delay_fast 15.0
 set lq_skew_hold_margin $::env(HOLD_SLACK_MARGIN)
 set lq_skew_max_loads 8
+# Late arrivals at the slow corner on the placement estimate, from the earliest register clock
+# pin. The clock check takes the midpoint of early and late arrival on routed parasitics. In run
+# mend_base4 the registers' spread grew from 55.1 ps on this estimate after the clock stage to
+# 60.4 ps routed. Its four latest registers routed, three of them beyond 58.8 ps, were behind one
+# skew buffer, and their late arrivals on the estimate were more than 54 ps after the earliest.
+# Had the registers beyond 54 ps been left out, that tree's routed spread would have been 54.7 ps.
+set lq_skew_window 54.0
 set lq_skew_max_buffers 400
 
 proc lq_skew_value { pin property } {
@@ -31,12 +40,19 @@ set block [ord::get_db_block]
 
 # The registers' latency range at the slow corner
 set lq_skew_latest -1e9
+set lq_skew_earliest 1e9
 foreach clock_pin [all_registers -clock_pins] {
     set late [lq_skew_value $clock_pin arrival_max_rise]
     if { $late ne "" && $late > $lq_skew_latest } {
         set lq_skew_latest $late
     }
+    if { $late ne "" && $late < $lq_skew_earliest } {
+        set lq_skew_earliest $late
+    }
 }
+set lq_skew_limit [expr { min($lq_skew_latest, $lq_skew_earliest + $lq_skew_window) }]
+puts [format "Useful skew: late arrivals %.1f to %.1f ps at the slow corner; a delayed register may reach %.1f ps" \
+    $lq_skew_earliest $lq_skew_latest $lq_skew_limit]
 
 # Choose the registers
 set candidates [dict create]
@@ -76,7 +92,7 @@ foreach db_inst [$block getInsts] {
     }
     set clock_pin [get_pins $name/CLK]
     set late [lq_skew_value $clock_pin arrival_max_rise]
-    if { $late eq "" || $late + $lq_skew_delay_slow > $lq_skew_latest } {
+    if { $late eq "" || $late + $lq_skew_delay_slow > $lq_skew_limit } {
         dict incr counts range
         continue
     }
@@ -123,16 +139,62 @@ foreach net [$block getNets] {
     }
 }
 
-# Report the added latency
+# Take back the buffers that delay a register beyond the limit
+# The choice above plans each buffer at lq_skew_delay_slow, but a buffer's delay grows with its
+# loads and wire. Each register's late arrival is measured with the buffers in place, and a
+# buffer that puts any of its registers beyond lq_skew_limit is removed, its registers going back
+# on the leaf net.
 estimate_parasitics -placement
+set taken_back 0
+foreach inst [$block getInsts] {
+    if { ![string match lq_skew_buf_* [$inst getName]] } {
+        continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    set loads {}
+    set beyond 0
+    foreach iterm [$output_net getITerms] {
+        if { [$iterm isOutputSignal] } {
+            continue
+        }
+        lappend loads $iterm
+        set late [lq_skew_value [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+        if { $late eq "" || $late > $lq_skew_limit } {
+            set beyond 1
+        }
+    }
+    if { !$beyond } {
+        continue
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr taken_back
+}
+if { $taken_back } {
+    estimate_parasitics -placement
+}
+puts "Useful skew: $taken_back buffers taken back for registers beyond [format %.1f $lq_skew_limit] ps"
+
+# Report the added latency
 set added 0.0
+set kept 0
 foreach name $delayed {
+    set driver [[[[$block findInst $name] findITerm CLK] getNet] getFirstOutput]
+    if { $driver eq "NULL" || ![string match lq_skew_buf_* [[$driver getInst] getName]] } {
+        continue
+    }
     set late [lq_skew_value [get_pins $name/CLK] arrival_max_rise]
     set added [expr { $added + $late - [dict get $arrivals_before $name] }]
+    incr kept
 }
-if { [llength $delayed] } {
+if { $kept } {
     puts [format "Useful skew: %d registers behind %d buffers, %.1f ps added at the slow corner on average" \
-        [llength $delayed] $buffers [expr { $added / [llength $delayed] }]]
+        $kept [expr { $buffers - $taken_back }] [expr { $added / $kept }]]
 } else {
     puts "Useful skew: no register delayed"
 }
