@@ -5,7 +5,7 @@ Lugger-IQ (``lugger_iq``) is a flat hardened block for the ASAP7 PDK with one cl
 It is 117.504 um wide and 183.6 um high, holds eight ``fakeregfile_64x64`` macros, 52,664 standard cells and 3,156 taps (base revision, final database of run clean_full; the production revision adds 250 cells), routes its signals on M2 to M7 and takes its supply on M8 and M9 straps.
 Two revisions exist, built from the same RTL: the base revision and the production revision, which is an ECO on the base's routed database.
 Release 1.0 (commit 476917e) holds both, and each is signed off.
-Release 1.0 is built from the RTL before commit 311cb05, which mends the configuration response at reset and the operands where both load ports name one register (interface specification, Reset and Load tags). On the mended RTL the base and production revisions pass ``signoff`` (runs mend_base4 and mend_prod4) but fail the project's clock check at SS (60.4 and 60.6 ps of register spread against 58.8 ps); the README's status section gives the figures.
+Release 1.0 is built from the RTL before commit 311cb05, which mends the configuration response at reset and the operands where both load ports name one register (interface specification, Reset and Load tags). On the mended RTL the base and production revisions pass ``signoff`` and every project check (runs mend_base5 and mend_prod5), with setup met at SS by 0.85 and 0.23 ps; the README's status section gives the figures.
 These notes give what you need to place, connect, time and supply the block at the chip level.
 The ports and their cycle behaviour are in the Lugger-IQ interface specification.
 

@@ -324,3 +324,93 @@ passed but for the clock check at SS, 60.6 ps against 58.8 ps, from the base's t
     signoff: prod revision: not signed off, see build/checksprod/failed
 
 (The verdict line named ``build/checksprod``; the folder is ``build/checks_prod``, and the line now says so.)
+
+850 MHz base with the useful-skew window (run mend_base5, commit c77a613)
+-------------------------------------------------------------------------
+
+A scratch session (not kept) timed every register clock pin of run mend_base4 at SS twice: on
+the clock stage's database with the placement estimate, and on the final database with the SPEF
+of the views, each pin at the midpoint of its early and late arrival as the clock check takes
+it. The spread was 55.1 ps on the estimate and 60.4 ps routed: routing brought the early
+registers in by about 18.5 ps and the four latest, all behind ``lq_skew_buf_1217068``, by only
+13.2 to 13.8 ps. Their late arrivals on the estimate lay 55.6 to 56.8 ps after the earliest
+register's, up to 1.0 ps beyond the latest arrival (307.7 ps, a macro's) that useful skew had
+measured before inserting its buffers: the buffer's delay on its four loads and wire was more
+than the planned 26 ps.
+``flow/useful_skew.tcl`` now admits a register only while its late arrival plus the planned delay
+stays within 54 ps of the earliest register's (and within the latest), and after insertion takes
+back any buffer that puts one of its registers beyond that limit. Leaving out the four registers
+beyond 54 ps would have given that tree 54.7 ps routed.
+
+``make cts`` then an equivalence run on its database::
+
+    Useful skew: late arrivals 251.9 to 307.7 ps at the slow corner; a delayed register may reach 305.9 ps
+    Useful skew: 705 registers below 30 ps of setup slack; 32 kept for their launch paths, 452 for hold, 0 for the latency range; 221 taken
+    Useful skew: 1 buffers taken back for registers beyond 305.9 ps
+    Useful skew: 217 registers behind 58 buffers, 24.8 ps added at the slow corner on average
+    4_cts       PASS  equiv        6 of 6 items passed, 33 s
+
+The clock check on that database with the placement estimate read 50.3 ps of register spread.
+``make signoff SIGNOFF_FLAGS=--record`` then built the rest. Global routing had 0 overflow (34.93%
+usage) and its repair ended at setup +8.52 ps and hold +10.02 ps on the fitted estimate.
+Detailed routing took 39 min 25 s (peak 24.9 GB) and ended with 0 violations. The closure found
+4 setup endpoints failing on the routed extraction (worst -3.46 ps), repaired them with 71 cells
+added and 3 resized, and routed every net again from its global route in 43 min 49 s (peak 24.6
+GB): 20,150 violations after the first iteration, then 3,521, 2,987, 85 and 0, with no DRT-1231.
+The closed extraction::
+
+    extract: closed: 0 setup endpoints fail, 0 hold endpoints fail, 0 pins over their transition limit, 0 over capacitance
+    worst slack max 0.85
+    worst slack min 8.30
+
+Whole sign-off run (``runs/excerpts/mend_base5_signoff.txt``)::
+
+    PASS  equiv        6 of 6 items passed, 102 s
+    PASS  gatesim      24 of 24 items passed, 342 s
+    PASS  rtl          6 of 6 items passed, 439 s
+    SIGNOFF PASS lugger_iq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +0.85 ps at SS and hold +8.30 ps, cell area 7,549.3 um2 and power 71.1 mW
+(``runs/signoff.csv``). The worst setup path launches from ``g_port[3].u_port.left_ready[8]``,
+behind a skew buffer, and ends at ``u_scoreboard.ready_bit[147]``. Every own check passed
+(``runs/excerpts/mend_base5_own_checks.txt`` and ``mend_base5_clock.txt``)::
+
+    clock check: registers  5989 pins, latency  215.8 to  269.2 ps, mean  236.3, skew   53.4
+    PASS register skew at ss: 53.4 ps, limit 58.8 ps (parasitics from SPEF)
+    PASS register skew at tt: 40.2 ps, limit 58.8 ps (parasitics from SPEF)
+    PASS register skew at ff: 38.1 ps, limit 58.8 ps (parasitics from SPEF)
+    signoff: every step passed
+
+From ``make cts`` to the base's last own check took 2 h 14 min. The layout picture in the README
+is of this run's final database (``make picture``).
+
+Production revision (run mend_prod5)
+------------------------------------
+
+``make signoff`` then ran the production ECO on run mend_base5's final database: 212 cells added
+and 21 resized, 9 of them also moved (233 cells changed, 0.44% of 52,687, allowance 1,580), 0
+hold and setup endpoints failing and no data net over its transition limit on its estimate, and
+the wires of 174 nets removed. ``flow/route_changed.tcl`` routed the changed nets in its first
+session, from 2,917 violations after the first iteration to 307, 259, 4 and 0, with no DRT-1231.
+The production extraction::
+
+    extract: production: 0 setup endpoints fail, 0 hold endpoints fail, 0 pins over their transition limit, 0 over capacitance
+
+Whole sign-off run (``runs/excerpts/mend_prod5_signoff.txt``)::
+
+    PASS  equiv        6 of 6 items passed, 168 s
+    PASS  frozen       6 of 6 items passed, 206 s
+    SIGNOFF PASS lugger_iq_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +0.23 ps at SS, hold +3.03 ps at 10 ps of uncertainty, power 71.2 mW and cell area
+7,577.1 um2 (``runs/signoff.csv``). The worst setup path again launches from
+``g_port[3].u_port.left_ready[8]``. Every own check passed
+(``runs/excerpts/mend_prod5_own_checks.txt``), the clock check at SS with 53.2 ps of register
+spread. The build ended::
+
+    signoff: base revision: SIGNOFF PASS and every own check passed
+    signoff: prod revision: SIGNOFF PASS and every own check passed
+
+54 min passed from the base's last own check to the production revision's. The setup margins
+of runs mend_base5 and mend_prod5 (0.85 and 0.23 ps) are far below those of runs mend_base4 and
+mend_prod4 (10.27 and 11.15 ps); the cause was not traced, and no further repair was run.

@@ -575,3 +575,19 @@ grade's trials give slack on the fitted global-route estimate as the routing gat
      - \-
      - 0 router violations in the first session; sign-off routing, DRC and LVS pass
      - 7,577.8
+   * - mend_base5: clock stage to sign-off with the useful-skew window (commit c77a613)
+     - whole sign-off run, SIGNOFF PASS; every own check passed (clock check at SS 53.4 ps spread against 58.8 ps)
+     - +0.85 (sign-off)
+     - 0
+     - +8.30 (sign-off)
+     - 0 at global routing (setup +8.52 on the fitted estimate)
+     - 0 router violations; sign-off routing, DRC and LVS pass
+     - 7,549.3
+   * - mend_prod5: production ECO on mend_base5 and whole sign-off run
+     - whole sign-off run, SIGNOFF PASS (frozen table passed); every own check passed (clock check at SS 53.2 ps)
+     - +0.23 (sign-off)
+     - 0
+     - +3.03 at 10 ps (sign-off)
+     - \-
+     - 0 router violations in the first session; sign-off routing, DRC and LVS pass
+     - 7,577.1

@@ -9,7 +9,7 @@ Peak throughput is four issues and eight operands per cycle.
 
 ![Layout of the base revision](doc/layout.png)
 
-The picture shows the final database of run mend_base4, the base revision on the mended RTL after the closure stage: the dispatch pins on the north edge, load tags, configuration and reset on the west, the execution-pipe pins on the east, and the clock and scan pins on the south. The eight macros stand in two mirrored columns with bank 0 at the south, and the queue logic fills the west part. It is made by `make picture`.
+The picture shows the final database of run mend_base5, the base revision on the mended RTL after the closure stage: the dispatch pins on the north edge, load tags, configuration and reset on the west, the execution-pipe pins on the east, and the clock and scan pins on the south. The eight macros stand in two mirrored columns with bank 0 at the south, and the queue logic fills the west part. It is made by `make picture`.
 
 The block is described in the Lugger-IQ specification, its ports and registers in the Lugger-IQ interface specification, and the findings of the plan's review in the Lugger-IQ design review, all in `doc/`.
 
@@ -24,21 +24,20 @@ Commit 311cb05 mends two defects of the RTL that show at the ports:
 
 Releases 1.0 (commit 476917e) and 1.1 (commit 2f50a98), and every figure below that names a run before run mend_g900, come from the RTL before the mend and carry both defects. The testbench's reset and loads runs and two reference model tests fail on that RTL and pass on the mended one (`runs/rtl_mend.rst`).
 
-Each revision is laid out again from the mended RTL, starting from an empty build folder on this machine:
+Each revision is laid out again from the mended RTL on this machine; the run column names the commits of its stages:
 
 | Revision | Run | Result |
 |---|---|---|
 | 900 MHz grade | mend_g900 (stages from commit bce6348) | **SIGNOFF PASS** (28 checks) and every own check passed: setup +4.48 ps at SS, hold +3.87 ps with 10 ps of uncertainty, clock-pin slew 43.5 ps, drop 2.26%, power 75.7 mW, utilization 48.47%, SLVT 16.62%, hold-buffer area 2.01%, clock check at SS 286.0 ps insertion, 51.3 ps tree skew with macros, 42.3 ps worst offset |
 | Stepping B | mend_900b (metal-only change on mend_g900, commit deab9d6) | **SIGNOFF PASS** (29 checks, frozen base layers and V4 to M9 with 0 changes) and every own check passed, with the grade's figures; 16 spare gates rewired, 33 nets routed on M2 to M4 |
-| 850 MHz base | mend_base4 (synthesis to placement from run mend_base, later stages from commit b2b92c4) | **SIGNOFF PASS** (28 checks): setup +10.27 ps at SS, hold +7.38 ps, cell area 7,548.4 um<sup>2</sup>, power 71.1 mW. Every own check passed but one: **the clock check at SS fails**, with the registers' clock arrivals 60.4 ps apart (215.2 to 275.7 ps) against the 58.8 ps allowed (44.3 ps at TT and 36.8 ps at FF pass). Utilization 46.88%, SLVT 15.92%, hold-buffer area 1.83%, hold at 10 ps with no endpoint failing at SS or FF in either mode, reset simulations, shift through 16 chains and the floorplan check pass (`runs/excerpts/mend_base4_*.txt`) |
-| 850 MHz production | mend_prod4 (ECO on run mend_base4's final database, commit b2b92c4) | **SIGNOFF PASS** (29 checks, frozen table passed): setup +11.15 ps at SS, hold +2.93 ps with 10 ps of uncertainty, power 71.2 mW, cell area 7,577.8 um<sup>2</sup>; 239 cells changed against the base (`eco/prod_changes.txt`), routed with 0 violations in the first session. Every own check passed but one: **the clock check at SS fails** with the base's tree (60.6 ps against 58.8 ps). Utilization 47.03%, SLVT 15.91%, hold-buffer area 1.83%, hold at 10 ps in both modes with no net over 180 ps, frozen-cell check, reset simulation and shift pass (`runs/excerpts/mend_prod4_*.txt`) |
+| 850 MHz base | mend_base5 (synthesis to placement from run mend_base, later stages from commit c77a613) | **SIGNOFF PASS** (28 checks) and every own check passed: setup +0.85 ps at SS, hold +8.30 ps, cell area 7,549.3 um<sup>2</sup>, power 71.1 mW; clock check at SS 269.2 ps insertion and 53.4 ps of register spread against 58.8 ps (40.2 ps at TT, 38.1 ps at FF); utilization 46.89%, SLVT 15.91%, hold-buffer area 1.83%, hold at 10 ps with no endpoint failing at SS or FF in either mode, reset simulations, shift through 16 chains and the floorplan check pass (`runs/excerpts/mend_base5_*.txt`) |
+| 850 MHz production | mend_prod5 (ECO on run mend_base5's final database, commit c77a613) | **SIGNOFF PASS** (29 checks, frozen table passed) and every own check passed: setup +0.23 ps at SS, hold +3.03 ps with 10 ps of uncertainty, power 71.2 mW, cell area 7,577.1 um<sup>2</sup>; 233 cells changed against the base (`eco/prod_changes.txt`), routed with 0 violations in the first session; clock check at SS 53.2 ps of register spread; utilization 47.02%, SLVT 15.90%, hold-buffer area 1.83%, hold at 10 ps in both modes with no net over 180 ps, frozen-cell check, reset simulation and shift pass (`runs/excerpts/mend_prod5_*.txt`) |
 
-`make signoff-900 SIGNOFF_FLAGS=--record` after `make g900-place` built the grade and stepping B from that empty build folder. It ended `signoff: 900 MHz grade: SIGNOFF PASS and every own check passed` and failed stepping B at its derivation, whose fix (commit deab9d6) `make signoff-900b-steps` then used; the whole is recorded in `runs/rtl_mend.rst`. Releases 1.0 and 1.1 are not rebuilt; their commits build them as released.
+`make signoff SIGNOFF_FLAGS=--record` after `make cts` built the base from the clock stage on and then the production ECO, and ended with `SIGNOFF PASS and every own check passed` for both revisions, 3 h 8 min after `make cts` began (runs mend_base5 and mend_prod5, `runs/rtl_mend.rst`). `make signoff-900 SIGNOFF_FLAGS=--record` after `make g900-place` built the grade and stepping B from an empty build folder. It ended `signoff: 900 MHz grade: SIGNOFF PASS and every own check passed` and failed stepping B at its derivation, whose fix (commit deab9d6) `make signoff-900b-steps` then used; the whole is recorded in `runs/rtl_mend.rst`. Releases 1.0 and 1.1 are not rebuilt; their commits build them as released.
 
 Open on the mended RTL:
 
-- The base's clock check at SS: 60.4 ps of spread against 58.8 ps. Only three registers lie beyond the 58.8 ps window from the earliest (274.1, 274.1 and 275.7 ps against 274.0): port 1's and port 3's `left_count` and `right_count` bits, all behind one useful-skew buffer (`lq_skew_buf_1217068`, BUFx2 with four loads, on leaf 27); the earliest are port 3's `entry_payload` (215 ps). Useful skew admits a register only while the buffer keeps it within the registers' latency range on the placement estimate, and the routed parasitics put these three 1.7 ps beyond it; run route_mesh, on which release 1.0's base was signed off, read 50.9 ps. The fix is in the clock stage, which means a new layout from the clock stage on (2 h 5 min in run mend_base4, sign-off included).
-- The production revision inherits the base's clock tree and fails the same clock check at SS (60.6 ps); it is rebuilt by `make signoff-prod` once the base's clock stage is mended.
+- Setup at SS is met by 0.85 ps in the base (run mend_base5) and by 0.23 ps in the production revision (run mend_prod5), against +10.27 and +11.15 ps in runs mend_base4 and mend_prod4, whose tree had four more registers behind useful skew; the cause of the difference was not traced. In both the worst path launches from `g_port[3].u_port.left_ready[8]`, which useful skew delays. The base's closure found 4 setup endpoints failing on the routed extraction (-3.46 ps) and repaired them; after its routing the closed extraction read +0.85 ps, as sign-off does. No further repair was run on these databases.
 - Closure routing: after the closure's repair, routing only the changed nets on the routed database stopped on DRT-1231 at untouched registers' pins in four sessions (runs mend_base and mend_base2), so the base's closure routes every net again from its global route (`flow/route_changed.tcl`, about 40 min). The cause inside the router is not known. The production ECO routes its changed nets, and every net after a DRT-1231 stop.
 - The grade's closure script (`flow/g900/close.tcl`) keeps its in-session retry and does not stop on violations that the router leaves; in run mend_g900 the router's report was empty. It was left as is so that the signed-off grade's closure inputs stay those of its run. The scan reorder (`flow/scan_reorder.tcl`), an input of the grade's clock stage, changed after run mend_g900 (commit b2b92c4); on the grade's placed database the old and new rules pick the same buffer on all 16 chains, but the grade was not built again with it.
 
