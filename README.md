@@ -200,7 +200,7 @@ make ci
 
 It runs the reference model's tests, the tests of the pin check and the routing gate, the lock and design checks of the production and 900 MHz configurations, and `signoff run signoff/lugger_iq.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement at full size and beside the 900 MHz grade's synthesis, on whose netlist `signoff run signoff/lugger_iq_900.toml --early` then holds the grade's constraints to its limits (2 min 40 s here). Then three checks of the placed database run side by side: the placement and constraint checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early`, and the floorplan and scan check.
 On the global placement of run clean_full these three took 78 s, 100 s and 10 s one after the other, and 132 s side by side beside the flow's placement.
-A clean run of `.ci/run` with an empty HOME on a clone of commit 0be2f5e took 36.7 minutes while the main flow's global-route repair and then its detailed routing on 14 threads shared the 15 cores. Synthesis and global placement took most of it. Earlier clean runs, with the RTL sign-off after the flow, took 31 to 42 minutes on shared cores. CI of the landing of commit da43648 took 1,194 s, under the 20 minutes that CI aims at, and the two landings before it took 1,552 s and 1,454 s with the same steps. A clean run of `.ci/run` with an empty environment on a clone of commit 44e8097 passed in 1,391 s here, with the cores to itself. With the grade's steps, a clean run on a clone of commit f5a1412 passed in 1,279 s (21 min 19 s) while three of the grade's flow runs shared the cores. On the present machine a clean run on a clone of commit 6720cff, which has the same CI steps, passed in 586 s beside one of the grade's flow runs on 8 threads. On the machine of the mended RTL's runs, a clean run with an empty environment on a clone of commit 9341341 passed in 777 s beside the base's closure, and one on a clone of commit 019d813 in 728 s with the cores to itself.
+A clean run of `.ci/run` with an empty HOME on a clone of commit 0be2f5e took 36.7 minutes while the main flow's global-route repair and then its detailed routing on 14 threads shared the 15 cores. Synthesis and global placement took most of it. Earlier clean runs, with the RTL sign-off after the flow, took 31 to 42 minutes on shared cores. CI of the landing of commit da43648 took 1,194 s, under the 20 minutes that CI aims at, and the two landings before it took 1,552 s and 1,454 s with the same steps. A clean run of `.ci/run` with an empty environment on a clone of commit 44e8097 passed in 1,391 s here, with the cores to itself. With the grade's steps, a clean run on a clone of commit f5a1412 passed in 1,279 s (21 min 19 s) while three of the grade's flow runs shared the cores. On the present machine a clean run on a clone of commit 6720cff, which has the same CI steps, passed in 586 s beside one of the grade's flow runs on 8 threads. On the machine of the mended RTL's runs, a clean run with an empty environment on a clone of commit 9341341 passed in 777 s beside the base's closure, one on a clone of commit 019d813 in 728 s with the cores to itself, and one on a clone of commit f5a5917 in 654 s with the cores to itself.
 
 ## Building
 
